@@ -68,7 +68,7 @@ Each complex product uses four fixed-width real products::
 The fixed-width product FW(w, x) of a 16-bit coefficient and a 12-bit sample
 drops the 11 lowest columns of the partial-product matrix of the magnitudes,
 keeps column 11 as the compensation column (h = 0 in the paper), and rounds
-at column 11. With A = |w| (15 bits), B = |x| (12 bits, |-2048| = 2048) and
+at column 11. With A = ``|w|`` (15 bits), B = ``|x|`` (12 bits, ``|-2048|`` = 2048) and
 a_i, b_j their bits::
 
     T  = sum over i, j with i + j >= 11 of  a_i * b_j * 2^(i+j)
@@ -510,3 +510,432 @@ exempt. rst_n is synchronous, from the top's reset pipeline.
      - in, in, out
      - 1, 8, 8
      - scan shift enable and the leg's eight chains
+
+Floorplan
+---------
+
+The die is 460 x 230 um, twice as wide as it is tall. The four legs sit in a
+2 x 2 cluster against the east edge, and the top's own logic and SRAMs take
+the west region. The sketch is not to scale::
+
+    y = 230 +------------------------------------------------------+
+            | snapshot SRAMs  +-----------------+ +----------------+
+            | register file   | north-west leg  | | north-east leg |
+            |                 | R0              | | R0             |
+            |                 |===== pins ======| |===== pins =====|
+      121   |                 +-----------------+ +----------------+
+            | ingress, frame   spine (frame and cancelled east,    |
+            | sequencer,       snapshot west)               egress | east pins
+      109   | power SRAM      +-----------------+ +----------------+
+            |                 |===== pins ======| |===== pins =====|
+            | +-----------+   | MX              | | MX             |
+            | |  keep-out |   | south-west leg  | | south-east leg |
+            | +-----------+   +-----------------+ +----------------+
+          0 +------------------------------------------------------+
+            0 13.8    90.5   100              274 286            460
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 460
+     - 0 to 230
+   * - south-west leg (MX)
+     - 100 to 274
+     - 9 to 109
+   * - south-east leg (MX)
+     - 286 to 460
+     - 9 to 109
+   * - north-west leg (R0)
+     - 100 to 274
+     - 121 to 221
+   * - north-east leg (R0)
+     - 286 to 460
+     - 121 to 221
+   * - spine (horizontal channel)
+     - 100 to 460
+     - 109 to 121
+   * - vertical channel
+     - 274 to 286
+     - 9 to 221
+   * - west region
+     - 0 to 100
+     - 0 to 230
+   * - keep-out
+     - 13.8 to 90.5
+     - 13.8 to 90.5
+
+The cluster is 2 x 174 + 12 = 360 um wide and 2 x 100 + 12 = 212 um tall.
+Against the east edge and centred in height, it leaves a west region of
+460 - 360 = 100 um and margins of (230 - 212) / 2 = 9 um above and below.
+Channels are at most 12 um wide, and both are planned at that width.
+
+The leg outline of 174 x 100 um is a first estimate. Utilization here is the
+area of the standard cells and macros over the outline, and the leg is
+planned at 52%. That gives 0.52 x 17,400 = 9,048 um2, of which the macros take
+4,254 um2, so about 4,790 um2 remains for 27,000 cells (0.18 um2 a cell). The
+outline, and the die with it, is fixed at RTL freeze from the measured cell
+area.
+
+Spine and pin edges
+~~~~~~~~~~~~~~~~~~~
+
+The horizontal channel between the two rows of legs is the spine. Frame
+broadcasts and configuration run east along it from the frame sequencer at
+its west end, cancelled samples run east to the egress at its east end, and
+snapshot data run west to the snapshot SRAMs.
+
+A leg has all its signal pins on its south edge, with the clock pin at the
+centre. The north-row legs are placed R0 and the south-row legs MX, so every
+leg's pin edge faces the spine. A leg routes on M1 to M6 and the top on M1 to
+M7. Over a leg the top has only M7, which runs north to south, so the top's
+east-west wiring stays in the spine and the margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - die edge
+     - pins placed
+   * - west
+     - above the keep-out (y above 90.5 um), the stream pins around mid-height
+       beside the ingress
+   * - north
+     - over the west region, above the register file
+   * - east
+     - in the mouth of the spine (y 109 to 121 um), since the legs reach the
+       east edge
+   * - south
+     - in the mouth of the vertical channel (x 274 to 286 um), from where the
+       chains run north to the spine
+
+Keep-out
+~~~~~~~~
+
+The chip places its process and temperature monitor in a keep-out of W/6 x
+H/3, which is 460 / 6 = 76.7 um by 230 / 3 = 76.7 um. Its lower-left corner
+lies at 3% of the width and 6% of the height, 0.03 x 460 = 13.8 um and
+0.06 x 230 = 13.8 um, so it covers x and y from 13.8 to 90.5 um. Its centre
+(52.1, 52.1) is off the centre of the south-west quadrant (115, 57.5).
+
+The keep-out is a hard placement blockage with routing blockages on M1 to M7.
+It ends 100 - 90.5 = 9.5 um west of the south-west leg. The west pins lie north
+of it, so the reference path from the ingress to the spine runs straight east
+and does not go round it. M8 and M9 are not blocked, and the top's grid and the
+bumps of the two south rows pass over it.
+
+West region
+~~~~~~~~~~~
+
+* The ingress is at mid-height beside the west pins, level with the spine.
+* The frame sequencer and the reference-power SRAM are at the west end of
+  the spine.
+* The two snapshot SRAMs and the register file are in the north-west corner
+  under the AXI pins. Side by side the SRAMs are 2 x 33.25 = 66.5 um wide,
+  and they reach from the north edge down to about y = 146 um.
+
+The egress is at the east end of the spine, beside the east pins.
+
+Less the keep-out, the west region has 100 x 230 - 76.7 x 76.7 = 17,120 um2.
+The top's macros take 5,937 um2 and its 14,000 cells about 2,500 um2 at the
+leg's 0.18 um2 a cell, so the region is about half full (an estimate).
+
+Leg interior
+~~~~~~~~~~~~
+
+Seen unmirrored (R0), with the pin edge at the south, a leg has its eight
+macros along the north edge in three facing pairs. A pair of coefficient banks
+stands at each end, and the four delay-line banks sit in the middle as a pair
+of stacks two high (2 x 21.6 = 43.2 um). In each pair the western macro or
+stack is placed MY and the eastern one R0. A fakeram has all its pins on one
+side edge (M4), so both pin edges face the common channel between them, which
+opens south to the logic.
+
+The six macro columns take 6 x 16.72 = 100.3 um of the 174 um width, which
+leaves 73.7 um for the three pin channels and the gaps between pairs. The
+macro row is at most 43.2 um deep, so the logic has about 57 um below it.
+
+The lanes stand in columns below the macros, and the tracker sits beside the
+coefficient banks. The error unit is at the centre of the pin edge next to the
+clock pin, where the lane sums meet and from where the error returns to every
+lane.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - use
+     - per leg
+     - top
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 361.2
+     - delay-line bank
+     - 4
+     - 0
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 702.2
+     - coefficient bank
+     - 4
+     - 0
+   * - fakeram7_256x256
+     - 33.25 x 84.0
+     - 2,793.0
+     - snapshot store
+     - 0
+     - 2
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - 351.1
+     - reference-power ring
+     - 0
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - leg
+     - top's own
+     - block
+   * - cells
+     - 27,000
+     - 14,000
+     - 122,000
+   * - macros
+     - 8
+     - 3
+     - 35
+   * - macro area (um2)
+     - 4,253.6
+     - 5,937.1
+     - 22,951.4
+
+The block's figures are four legs and the top's own: 4 x 27,000 + 14,000 =
+122,000 cells and 4 x 4,253.6 + 5,937.1 = 22,951.4 um2 of macros.
+
+At each level at most 25% of the cells are SLVT. Clock nets use LVT cells of
+drive x4 and up, and no flop or hold buffer is SLVT.
+
+Power grid and IR drop
+----------------------
+
+A leg's power grid ends in M6 straps, which are its supply pins. The top's
+grid runs on M8 and M9, which carry nothing else, and reaches the legs' M6
+straps through vias on M7.
+
+Bumps
+~~~~~
+
+The bumps stand in rows 50 um apart, the first 15 um above the south edge, so
+the five rows lie at y = 15, 65, 115, 165 and 215 um, the last 15 um below the
+north edge. Along each row VDD and VSS alternate every 25 um, so each rail has
+a bump every 50 um in every row, a 50 x 50 um grid. At 25 um a 460 um row
+holds about 18 bumps, nine of each rail, which gives about 45 bumps a rail.
+
+Because both rails share every row, each leg has two rows of both rails over
+it, and the macro rows along the legs' outer edges lie under the rows at
+y = 15 and 215 um.
+
+Source model
+~~~~~~~~~~~~
+
+Each bump is modelled as several source points spread over its pad on the M9
+straps, and these points are the sources of the top's IR analysis. M9 is thin,
+so one point a bump would gather the current into a single via stack and
+overstate the drop. A leg's own analysis is fed at the points where the top's
+vias land on its M6 straps.
+
+Shares
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static IR-drop share, per rail
+     - analysis fed at
+   * - leg
+     - 0.7%
+     - the top's via points on its M6 straps
+   * - top
+     - 1.8%
+     - the points over each bump pad on M9
+   * - block
+     - 2.5%
+     -
+
+The two drops add. The leg's analysis takes its M6 straps as ideal, and the
+top's analysis gives the drop from the bumps to those straps, so a cell in a
+leg sees the top's drop at the via plus the leg's drop from the via to the
+cell. Adding the two worst figures is pessimistic, since they need not fall
+on the same via, and 0.7% + 1.8% = 2.5%.
+
+Macro power
+~~~~~~~~~~~
+
+The IR analysis takes these figures for the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - mW each
+     - leg (mW)
+     - top (mW)
+     - block (mW)
+   * - fakeram7_256x256
+     - 8
+     - 0
+     - 16
+     - 16
+   * - fakeram_256x64
+     - 4
+     - 16
+     - 0
+     - 64
+   * - fakeram7_128x64
+     - 3
+     - 12
+     - 0
+     - 48
+   * - fakeram7_256x32
+     - 2
+     - 0
+     - 2
+     - 2
+   * - total
+     -
+     - 28
+     - 18
+     - 130
+
+Leg load at the top
+~~~~~~~~~~~~~~~~~~~
+
+The top's IR analysis must load each leg's M6 supply pins with that leg's
+whole power, which is its 28 mW of macros plus the power of its cells in the
+sustained workload. The legs' current flows through the top's M8 and M9 grid
+on its way to them. The legs hold 112 of the block's 130 mW of macro power and
+108,000 of its 122,000 cells, so a top analysis that sees only its own cells
+misses most of the current in its own grid.
+
+Latency budget
+--------------
+
+The planned receive-to-cancelled path, port to port, is as follows. Figures in
+clk are 1 ns a cycle and figures in sclk 9.766 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - cycles
+     - ns
+   * - input register and FIFO write
+     - sclk
+     - 2
+     - 19.53
+   * - two-flop pointer synchronization and read
+     - clk
+     - 4
+     - 4
+   * - wait for a running frame
+     - clk
+     - up to 8
+     - 8
+   * - spine to the leg
+     - clk
+     - 2
+     - 2
+   * - leg to e(n)
+     - clk
+     - 13
+     - 13
+   * - east to the egress and FIFO write
+     - clk
+     - 2
+     - 2
+   * - synchronization, read and output register
+     - sclk
+     - 3
+     - 29.30
+   * - egress start (START_DELAY, planned at 2)
+     - sclk
+     - 2
+     - 19.53
+   * - total
+     -
+     - 7 sclk + 29 clk
+     - 97.36
+
+With every step at its worst, the path takes 97.36 ns, or 9.97 sclk cycles,
+which is inside the specification's limit of 10 cycles (97.66 ns) by 0.30 ns.
+All figures are estimates until the bench measures them.
+
+In steady streaming the frame wait should not arise. The core then sees
+a new sample every 9 or 10 clk cycles, more than a frame's 8, and the egress
+schedule is set by the first sample of a burst, which finds no frame running.
+Later waits are taken up by START_DELAY. Without the wait the path is
+7 sclk + 21 clk = 9.15 sclk cycles, so we expect a steady stream to measure
+about 9.
+
+START_DELAY must cover the spread of arrivals at the egress, which is at most
+8 clk of frame wait, 1 clk of phase at the read side of the input FIFO and
+1 sclk of phase at the egress synchronizer (18.8 ns). Two sclk cycles
+(19.53 ns) just cover it. START_DELAY and the FIFO synchronizers are the
+places where cycles can be won back if the measured worst case is over the
+limit, as the other steps are set by the frame and the leg pipeline.
+
+Scan
+----
+
+The 40 chains are numbered as the interface gives them, and each leg's eight
+run through its own scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - runs through
+     - domain
+     - flops each (estimate)
+   * - 8i to 8i+7
+     - leg i
+     - clk
+     - about 830
+   * - 32 to 35
+     - top
+     - clk
+     - about 620
+   * - 36 to 38
+     - top
+     - sclk
+     - about 530
+   * - 39
+     - top
+     - aclk
+     - about 350
+
+The lengths come from counting the registers that this specification
+describes, before synthesis. A leg has about 6,600 flops, most of them in the
+tap lines and coefficient sets of its lanes (about 3,500) and in the tracker's
+held samples and words (about 1,100). The top has about 2,500 flops in clk,
+1,600 in sclk (mostly the input FIFOs) and 350 in aclk, so its eight chains
+are split four, three and one, each under about 700 flops. The split is
+fixed when the top is stitched, from its real counts.
+
+At the shift period of 10 ns, loading the longest chain takes about
+830 x 10 ns = 8.3 us.
