@@ -939,3 +939,136 @@ fixed when the top is stitched, from its real counts.
 
 At the shift period of 10 ns, loading the longest chain takes about
 830 x 10 ns = 8.3 us.
+
+Convergence on the test plants
+------------------------------
+
+We ran the reference model on three test plants to see how deep the
+cancellation gets and how long the windows take to settle. This section
+records those runs and sets no rule.
+
+Test plants
+~~~~~~~~~~~
+
+x and a are complex noise at -12 dBFS, flat over ``|f|`` < 0.45 fs. d is the
+echo of x through the plant plus the leakage of a through eight taps plus
+receiver noise of 3 LSB rms per component, quantized to 12 bits. Each
+reflection is an echo of two taps, its gain at lag L and 0.3 - 0.2j times its
+gain at lag L+1, with gains of 0.3 to 0.5. Every leg has a plant of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plant
+     - reflections
+   * - inside
+     - Three, all within the initial windows (lags 0 to 22).
+   * - three
+     - Three, at lags from 40 to 1000, all outside the initial windows.
+   * - jump
+     - One each at lags 2 and 12 and one at a lag from 230 to 845. Halfway
+       through the run the one at lag 12 jumps to a lag from 95 to 700.
+
+Each plant ran for 32,768 samples, once with the register reset values and
+once with the values that the test cases write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - reset value
+     - cases
+   * - STEP
+     - 4
+     - 4
+   * - QSCALE
+     - 6
+     - 4
+   * - PFLOOR
+     - 8
+     - 8
+   * - MOVE_THRESHOLD
+     - 0x04000
+     - 0x00800
+   * - HOLD_LEVEL
+     - 0x01000
+     - 0x01800
+   * - DWELL
+     - 2
+     - 0
+
+Results
+~~~~~~~
+
+The depth is 10 log10 of the receive power over the cancelled power in the
+last 2,048 samples of a run. A leg has converged at the end of the first
+256-sample block after which every block stays within 3 dB of that depth.
+For the jump plant the samples are counted from the jump. The four figures in
+a cell belong to legs 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plant
+     - registers
+     - samples to converge
+     - depth (dB)
+   * - inside
+     - reset
+     - 2,816, 5,120, 2,816, 2,816
+     - 25.7, 25.2, 25.0, 24.9
+   * - inside
+     - cases
+     - 3,072, 16,384, 9,728, 7,168
+     - 36.0, 35.6, 34.6, 35.1
+   * - three
+     - reset
+     - not reached
+     - 0.0, 0.0, -0.1, 0.0
+   * - three
+     - cases
+     - 16,384, 5,632, 7,424, 9,984
+     - 37.2, 11.2, 37.1, 36.8
+   * - jump
+     - reset
+     - not reached
+     - 2.5, 2.5, 2.5, 2.5
+   * - jump
+     - cases
+     - 3,584, 3,072, not reached, 3,072
+     - 37.0, 37.1, 5.4, 37.5
+
+The table comes from::
+
+    python3 model/convergence.py
+
+which takes about two minutes on four cores. It also prints each leg's final
+windows, its number of moves and the largest activity A of any sweep's best
+candidate.
+
+With the reset values no window moved on any plant, so only the inside plant
+is cancelled. QSCALE 6 sets q to zero for every error below 64 LSB, and at
+these levels that holds the depth near 25 dB even with every reflection inside
+a window, where QSCALE 4 reaches 35 to 36 dB. The best candidate of a sweep
+reached an activity of at most 8,256, half of the MOVE_THRESHOLD reset value,
+so no move was ever decided. The cases therefore write the values above.
+MOVE_THRESHOLD 0x00800 lets a window move while a large error remains.
+HOLD_LEVEL 0x01800 lets a lane that sits on noise be chosen as the victim
+while the error is still large, and DWELL 0 lets it move at every sweep end.
+
+Window search
+~~~~~~~~~~~~~
+
+Windows find reflections slowly, by a search that is biased but largely
+random. A lag's activity is refreshed once a sweep and remembers about eight
+refreshes, so a reflection raises the activity of its lags by not much more
+than the noise of the others. The best of the 509 candidates is then usually
+a noise candidate, and on the three plant the legs made 21 to 74 moves to
+place three windows. Once a window holds a reflection, its energy rises above
+HOLD_LEVEL and it stays.
+
+A window that catches only one tap of a two-tap reflection stays as well, and
+with every lane holding energy no lane is left to take the other tap. Leg 1 of
+the three plant (windows at 88 and 838 for the reflections at lags 95 and 845)
+and leg 2 of the jump plant (windows at 334 and 604 for lags 333 and 611)
+ended that way, at 11.2 and 5.4 dB.
