@@ -1,0 +1,77 @@
+{
+  "top": "pec_top",
+  "files": [
+    "rtl/pec_pkg.sv",
+    "rtl/pec_sram_128x64.sv",
+    "rtl/pec_sram_256x64.sv",
+    "rtl/pec_clock_gate.sv",
+    "rtl/pec_fw_multiplier.sv",
+    "rtl/pec_lane_step.sv",
+    "rtl/pec_lane_mac.sv",
+    "rtl/pec_lane_update.sv",
+    "rtl/pec_lane.sv",
+    "rtl/pec_lane_spare.sv",
+    "rtl/pec_delay_line.sv",
+    "rtl/pec_error.sv",
+    "rtl/pec_leg_seq.sv",
+    "rtl/pec_leg_snapshot.sv",
+    "rtl/pec_leg_windows.sv",
+    "rtl/pec_tracker.sv",
+    "rtl/pec_leg.sv",
+    "rtl/pec_sram_256x256.sv",
+    "rtl/pec_sram_256x32.sv",
+    "rtl/pec_sync.sv",
+    "rtl/pec_reset_sync.sv",
+    "rtl/pec_async_fifo.sv",
+    "rtl/pec_ingress.sv",
+    "rtl/pec_frame.sv",
+    "rtl/pec_top_power_step.sv",
+    "rtl/pec_refpower.sv",
+    "rtl/pec_egress.sv",
+    "rtl/pec_snapshot.sv",
+    "rtl/pec_axi.sv",
+    "rtl/pec_regs.sv",
+    "rtl/pec_top_leg_port.sv",
+    "rtl/pec_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "aclk", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "sclk", "period_ns": 9.765625, "target_ns": 9.765625}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "aresetn", "active": "low", "sync": false},
+    {"port": "srst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "pec_tb",
+    "files": ["tb/pec_tb_protocol.sv", "tb/pec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pec_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "fakeram7_256x32",
+    "pec_leg"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pec_top/setup.tcl",
+    "sdc": ["constraints/pec_top_func.sdc"]
+  },
+  "goal": {"figure": "bench_stream_msps", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Novel Low-Power High-Precision Implementation for Sign-Magnitude DLMS Adaptive Filters, sections 2.2 and 2.3"
+    ]
+  }
+}
