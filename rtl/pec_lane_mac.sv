@@ -1,0 +1,159 @@
+// MAC pipeline of one lane. Each cycle a complex tap product of four fixed-width products
+// is accumulated exactly into the lane's 20-bit sums, so the taps of cycles 0 to 7 are
+// summed at the end of cycle 10. The coefficient magnitudes also give the lane's energy
+// over w(n), complete at the end of cycle 8.
+module pec_lane_mac
+  import pec_pkg::*;
+(
+  input  logic                       clk,
+  input  logic [15:0]                frame_cycle,
+  input  logic [2*COEFF_WIDTH-1:0]   coeff,
+  input  logic [SAMPLE_WIDTH-1:0]    sample,
+  input  logic                       energy_frame,
+  output logic signed [19:0]         acc_re,
+  output logic signed [19:0]         acc_im,
+  output logic [ENERGY_WIDTH-1:0]    energy
+);
+
+  typedef logic [19:0] sum_t;
+
+  function automatic logic [14:0] coeff_magnitude(input logic [15:0] value);
+    return value[15] ? 15'(-value) : value[14:0];
+  endfunction
+
+  function automatic logic [11:0] sample_magnitude(input logic [11:0] value);
+    return value[11] ? -value : value;
+  endfunction
+
+  function automatic sum_t carries(input sum_t a, input sum_t b, input sum_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [14:0] wr_magnitude;
+  logic [14:0] wi_magnitude;
+  logic [11:0] xr_magnitude;
+  logic [11:0] xi_magnitude;
+  logic [3:0]  negative;
+  logic [3:0]  negative_stage1;
+  logic [3:0]  negative_stage2;
+  logic [14:0] product_rr;
+  logic [14:0] product_ii;
+  logic [14:0] product_ri;
+  logic [14:0] product_ir;
+
+  // magnitudes and product signs
+  always_ff @(posedge clk) begin
+    wr_magnitude <= coeff_magnitude(coeff[15:0]);
+    wi_magnitude <= coeff_magnitude(coeff[31:16]);
+    xr_magnitude <= sample_magnitude(sample[11:0]);
+    xi_magnitude <= sample_magnitude(sample[23:12]);
+    negative[0] <= coeff[15] ^ sample[11];
+    negative[1] <= coeff[31] ^ sample[23];
+    negative[2] <= coeff[15] ^ sample[23];
+    negative[3] <= coeff[31] ^ sample[11];
+  end
+
+  // fixed-width products
+  pec_fw_multiplier u_product_rr (
+    .clk              (clk),
+    .coeff_magnitude  (wr_magnitude),
+    .sample_magnitude (xr_magnitude),
+    .product          (product_rr)
+  );
+
+  pec_fw_multiplier u_product_ii (
+    .clk              (clk),
+    .coeff_magnitude  (wi_magnitude),
+    .sample_magnitude (xi_magnitude),
+    .product          (product_ii)
+  );
+
+  pec_fw_multiplier u_product_ri (
+    .clk              (clk),
+    .coeff_magnitude  (wr_magnitude),
+    .sample_magnitude (xi_magnitude),
+    .product          (product_ri)
+  );
+
+  pec_fw_multiplier u_product_ir (
+    .clk              (clk),
+    .coeff_magnitude  (wi_magnitude),
+    .sample_magnitude (xr_magnitude),
+    .product          (product_ir)
+  );
+
+  always_ff @(posedge clk) begin
+    negative_stage1 <= negative;
+    negative_stage2 <= negative_stage1;
+  end
+
+  // coefficient energy
+  logic energy_tap;
+
+  always_ff @(posedge clk) begin
+    energy_tap <= energy_frame & (|frame_cycle[7:0]);
+  end
+
+  logic [ENERGY_WIDTH-1:0] energy_base;
+  logic [ENERGY_WIDTH-1:0] energy_sum;
+  logic [ENERGY_WIDTH-1:0] energy_carry;
+
+  assign energy_base = frame_cycle[1] ? '0 : energy;
+  assign energy_sum = energy_base ^ ENERGY_WIDTH'(wr_magnitude) ^ ENERGY_WIDTH'(wi_magnitude);
+  assign energy_carry = ((energy_base & ENERGY_WIDTH'(wr_magnitude)) | (energy_base & ENERGY_WIDTH'(wi_magnitude))
+                       | (ENERGY_WIDTH'(wr_magnitude) & ENERGY_WIDTH'(wi_magnitude))) << 1;
+
+  always_ff @(posedge clk) begin
+    if (energy_tap) begin
+      energy <= energy_sum + energy_carry;
+    end
+  end
+
+  // accumulation of rr - ii and ri + ir
+  // A negative term is its magnitude inverted plus one, and both carry-ins ride in free
+  // carry bits, so each sum takes one carry-propagate add.
+  sum_t base_re;
+  sum_t base_im;
+  sum_t term_rr;
+  sum_t term_ii;
+  sum_t term_ri;
+  sum_t term_ir;
+  sum_t sum_re1;
+  sum_t carry_re1;
+  sum_t sum_re2;
+  sum_t carry_re2;
+  sum_t sum_im1;
+  sum_t carry_im1;
+  sum_t sum_im2;
+  sum_t carry_im2;
+  sum_t inject_re;
+  sum_t inject_im;
+
+  assign base_re = frame_cycle[3] ? '0 : sum_t'(acc_re);
+  assign base_im = frame_cycle[3] ? '0 : sum_t'(acc_im);
+  assign term_rr = sum_t'(product_rr) ^ {20{negative_stage2[0]}};
+  assign term_ii = sum_t'(product_ii) ^ {20{~negative_stage2[1]}};
+  assign term_ri = sum_t'(product_ri) ^ {20{negative_stage2[2]}};
+  assign term_ir = sum_t'(product_ir) ^ {20{negative_stage2[3]}};
+  assign inject_re = {19'd0, ~negative_stage2[1]};
+  assign inject_im = {19'd0, negative_stage2[3]};
+
+  always_comb begin
+    sum_re1 = base_re ^ term_rr ^ term_ii;
+    carry_re1 = carries(base_re, term_rr, term_ii);
+    carry_re1[0] = negative_stage2[0];
+    sum_re2 = sum_re1 ^ carry_re1 ^ inject_re;
+    carry_re2 = carries(sum_re1, carry_re1, inject_re);
+    sum_im1 = base_im ^ term_ri ^ term_ir;
+    carry_im1 = carries(base_im, term_ri, term_ir);
+    carry_im1[0] = negative_stage2[2];
+    sum_im2 = sum_im1 ^ carry_im1 ^ inject_im;
+    carry_im2 = carries(sum_im1, carry_im1, inject_im);
+  end
+
+  always_ff @(posedge clk) begin
+    acc_re <= sum_re2 + carry_re2;
+    acc_im <= sum_im2 + carry_im2;
+  end
+
+endmodule

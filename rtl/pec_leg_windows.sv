@@ -1,0 +1,269 @@
+// Window and move control of the reflection lanes. It keeps the window starts and dwell
+// counts, picks the victim lane at each sweep end and runs the move sequence. The spare pair
+// is preloaded for every move candidate, and the switch happens only when a victim exists.
+// It also tells the tracker and the snapshot which lags a lane owns and which starts are legal.
+module pec_leg_windows
+  import pec_pkg::*;
+(
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+  input  logic                                          init,
+  input  logic                                          boundary,
+  input  logic [15:0]                                   frame_cycle,
+  input  logic [LAG_WIDTH-1:0]                          frame,
+  input  logic [3:0]                                    dwell_limit,
+  input  logic [ENERGY_WIDTH-1:0]                       hold_level,
+  input  logic [REFLECTION_LANES-1:0][ENERGY_WIDTH-1:0] energy,
+  input  logic                                          candidate_valid,
+  input  logic [LAG_WIDTH-1:0]                          candidate_start,
+  output logic [REFLECTION_LANES-1:0][LAG_WIDTH-1:0]    start,
+  output logic [REFLECTION_LANES-1:0]                   on_spare,
+  output logic [REFLECTION_LANES-1:0]                   spare_update,
+  output logic [REFLECTION_LANES-1:0]                   handover,
+  output logic [REFLECTION_LANES-1:0]                   preload_lane,
+  output logic [REFLECTION_LANES-1:0]                   sample_from_pin,
+  output logic [REFLECTION_LANES-1:0][LAG_WIDTH-1:0]    next_start,
+  output logic [1:0]                                    move_lane,
+  output logic                                          spare_shift,
+  output logic                                          preload_frame,
+  output logic                                          retire_frame,
+  output logic [LAG_WIDTH-1:0]                          target,
+  output logic [LAG_WIDTH-1:0]                          old_start,
+  output logic [TAPS-1:0]                               owned,
+  output logic [REFLECTION_LANES:0]                     window_hit,
+  output logic [REFLECTION_LANES:0][3:0]                window_offset,
+  output logic [3:0]                                    candidate_legal
+);
+
+  typedef enum logic [2:0] {
+    MOVE_IDLE,
+    MOVE_CANDIDATE,
+    MOVE_PRELOAD,
+    MOVE_SWITCH,
+    MOVE_HANDOVER,
+    MOVE_RETIRE,
+    MOVE_MIRROR
+  } move_state_t;
+
+  move_state_t                      move_state;
+  logic                             decided;
+  logic [2:0]                       mirror_count;
+  logic [REFLECTION_LANES-1:0][3:0] dwell;
+  logic                             old_live;
+  logic                             switching;
+  logic                             sweep_last;
+  logic                             victim_event;
+  logic [6:0]                       group;
+
+  assign group = frame[6:0];
+  assign old_live = (move_state == MOVE_SWITCH) | (move_state == MOVE_HANDOVER) | (move_state == MOVE_RETIRE);
+  assign switching = boundary & (move_state == MOVE_PRELOAD) & decided;
+  assign preload_frame = move_state == MOVE_PRELOAD;
+  assign retire_frame = move_state == MOVE_RETIRE;
+  assign victim_event = frame_cycle[10] & sweep_last;
+
+  // victim
+  // The settings are latched in cycle 7, the last cycle that is sure to see the sweep
+  // end's own values, and the energies are compared after they complete in cycle 8.
+  logic [REFLECTION_LANES-1:0] eligible;
+  logic [REFLECTION_LANES-1:0] below_hold;
+  logic [ENERGY_WIDTH-1:0]     hold_latched;
+  logic                        at_most01;
+  logic                        at_most02;
+  logic                        at_most12;
+  logic [REFLECTION_LANES-1:0] pick;
+  logic [1:0]                  victim_lane;
+  logic                        victim_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_last <= 1'b0;
+    end else if (frame_cycle[7]) begin
+      sweep_last <= group == 7'd127;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_cycle[7]) begin
+      hold_latched <= hold_level;
+      for (int l = 0; l < REFLECTION_LANES; l++) begin
+        eligible[l] <= dwell[l] >= dwell_limit;
+      end
+    end
+    if (frame_cycle[9]) begin
+      for (int l = 0; l < REFLECTION_LANES; l++) begin
+        below_hold[l] <= energy[l] < hold_latched;
+      end
+      at_most01 <= energy[0] <= energy[1];
+      at_most02 <= energy[0] <= energy[2];
+      at_most12 <= energy[1] <= energy[2];
+    end
+  end
+
+  assign pick[0] = eligible[0] & (~eligible[1] | at_most01) & (~eligible[2] | at_most02);
+  assign pick[1] = eligible[1] & ~pick[0] & (~eligible[2] | at_most12);
+  assign pick[2] = eligible[2] & ~pick[0] & ~pick[1];
+  assign victim_lane = pick[2] ? 2'd2 : pick[1] ? 2'd1 : 2'd0;
+  assign victim_ok = |(pick & below_hold);
+
+  // move sequence
+  // A candidate lands in cycle 9 of the sweep's last frame, which is already the preload
+  // frame when frames run back to back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_state <= MOVE_IDLE;
+      decided <= 1'b0;
+      mirror_count <= '0;
+      move_lane <= '0;
+      target <= '0;
+    end else begin
+      if (candidate_valid) begin
+        target <= candidate_start;
+        decided <= 1'b0;
+        if (group == 7'd127 && !boundary) begin
+          move_state <= MOVE_CANDIDATE;
+        end else begin
+          move_state <= MOVE_PRELOAD;
+        end
+      end else if (boundary) begin
+        case (move_state)
+          MOVE_CANDIDATE: move_state <= MOVE_PRELOAD;
+          MOVE_PRELOAD: begin
+            if (decided) begin
+              move_state <= MOVE_SWITCH;
+            end else begin
+              move_state <= MOVE_IDLE;
+            end
+          end
+          MOVE_SWITCH: move_state <= MOVE_HANDOVER;
+          MOVE_HANDOVER: move_state <= MOVE_RETIRE;
+          MOVE_RETIRE: move_state <= MOVE_MIRROR;
+          MOVE_MIRROR: begin
+            if (mirror_count == 3'd6) begin
+              move_state <= MOVE_IDLE;
+            end
+          end
+          default: move_state <= MOVE_IDLE;
+        endcase
+        mirror_count <= (move_state == MOVE_MIRROR) ? mirror_count + 3'd1 : 3'd0;
+      end
+      if (victim_event && victim_ok && (move_state == MOVE_CANDIDATE || move_state == MOVE_PRELOAD)) begin
+        decided <= 1'b1;
+        move_lane <= victim_lane;
+      end
+    end
+  end
+
+  // starts and dwell counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < REFLECTION_LANES; l++) begin
+        start[l] <= LAG_WIDTH'(TAPS * l);
+      end
+      dwell <= '0;
+      old_start <= '0;
+    end else begin
+      for (int l = 0; l < REFLECTION_LANES; l++) begin
+        if (switching && move_lane == 2'(l)) begin
+          start[l] <= target;
+          dwell[l] <= '0;
+        end else if (victim_event && dwell[l] != 4'd15) begin
+          dwell[l] <= dwell[l] + 4'd1;
+        end
+      end
+      if (switching) begin
+        old_start <= start[move_lane];
+      end
+    end
+  end
+
+  // lane roles
+  always_comb begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      logic moving;
+      moving = move_lane == 2'(l);
+      on_spare[l] = moving & (old_live | (move_state == MOVE_MIRROR));
+      spare_update[l] = moving & ((move_state == MOVE_RETIRE) | (move_state == MOVE_MIRROR));
+      handover[l] = moving & (move_state == MOVE_HANDOVER);
+      preload_lane[l] = moving & decided & (move_state == MOVE_PRELOAD);
+      next_start[l] = preload_lane[l] ? target : start[l];
+      sample_from_pin[l] = ~init & (next_start[l] == '0);
+    end
+  end
+
+  assign spare_shift = init | (decided & (move_state == MOVE_PRELOAD)) | old_live
+                     | ((move_state == MOVE_MIRROR) & (mirror_count != 3'd6));
+
+  // ownership
+  logic [REFLECTION_LANES:0][LAG_WIDTH-1:0] window_start;
+  logic [REFLECTION_LANES:0]                window_live;
+
+  always_comb begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      window_start[l] = start[l];
+      window_live[l] = 1'b1;
+    end
+    window_start[REFLECTION_LANES] = old_start;
+    window_live[REFLECTION_LANES] = old_live;
+    owned = '0;
+    for (int w = 0; w <= REFLECTION_LANES; w++) begin
+      logic signed [LAG_WIDTH:0] offset;
+      offset = signed'({1'b0, window_start[w]}) - signed'({1'b0, group, 3'b000});
+      window_hit[w] = window_live[w] & (offset > -11'sd8) & (offset < 11'sd8);
+      window_offset[w] = offset[3:0];
+      for (int i = 0; i < TAPS; i++) begin
+        if (window_hit[w] && 11'(i) >= offset && 11'(i) < offset + 11'sd8) begin
+          owned[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // candidate legality
+  logic [REFLECTION_LANES+1:0][LAG_WIDTH-1:0] reserved_start;
+  logic [REFLECTION_LANES+1:0]                reserved_live;
+  logic [3:0]                                 overlap;
+
+  always_comb begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      reserved_start[l] = start[l];
+      reserved_live[l] = 1'b1;
+    end
+    reserved_start[REFLECTION_LANES] = old_start;
+    reserved_live[REFLECTION_LANES] = old_live;
+    reserved_start[REFLECTION_LANES+1] = target;
+    reserved_live[REFLECTION_LANES+1] = decided & (move_state == MOVE_PRELOAD);
+    overlap = '0;
+    for (int r = 0; r <= REFLECTION_LANES + 1; r++) begin
+      logic signed [LAG_WIDTH:0] distance;
+      distance = signed'({1'b0, group, 3'b000}) - signed'({1'b0, reserved_start[r]});
+      for (int k = 0; k < 4; k++) begin
+        if (reserved_live[r] && distance > 11'(-2 - 2 * k) && distance < 11'(14 - 2 * k)) begin
+          overlap[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_cycle[4]) begin
+      for (int k = 0; k < 4; k++) begin
+        candidate_legal[k] <= ~overlap[k] & (group != '0 || k == 3);
+      end
+    end
+  end
+
+  // reserved windows apart
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int r = 0; r <= REFLECTION_LANES + 1; r++) begin
+        for (int t = 0; t <= REFLECTION_LANES + 1; t++) begin
+          if (t < r && reserved_live[r] && reserved_live[t]) begin
+            assert (reserved_start[r] - reserved_start[t] >= 10'd8 && reserved_start[t] - reserved_start[r] >= 10'd8);
+          end
+        end
+      end
+    end
+  end
+
+endmodule
