@@ -21,9 +21,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pec_tb",
     "files": [
@@ -46,20 +54,41 @@
       "tb/pec_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_leg0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=converge",
+      "+test=moves +skew=4",
+      "+test=resets",
+      "+test=mute",
+      "+test=saturation",
+      "+test=registers",
+      "+test=axi",
+      "+test=streams",
+      "+test=port_resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pec_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/pec_leg/setup.tcl",
-    "sdc": ["constraints/pec_leg_func.sdc"]
+    "sdc": [
+      "constraints/pec_leg_func.sdc"
+    ]
   },
-  "goal": {"figure": "core_area_um2", "claimed": null},
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

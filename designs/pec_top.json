@@ -36,22 +36,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "aclk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "sclk", "period_ns": 9.765625, "target_ns": 9.765625}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "sclk",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "aresetn", "active": "low", "sync": false},
-    {"port": "srst_n", "active": "low", "sync": false}
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "srst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pec_tb",
-    "files": ["tb/pec_tb_protocol.sv", "tb/pec_tb.sv"],
+    "files": [
+      "tb/pec_tb_protocol.sv",
+      "tb/pec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=converge",
+      "+test=moves +skew=4",
+      "+test=resets",
+      "+test=mute",
+      "+test=saturation",
+      "+test=registers",
+      "+test=axi",
+      "+test=streams",
+      "+test=port_resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pec_model.py",
@@ -65,9 +105,14 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/pec_top/setup.tcl",
-    "sdc": ["constraints/pec_top_func.sdc"]
+    "sdc": [
+      "constraints/pec_top_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_stream_msps", "claimed": null},
+  "goal": {
+    "figure": "bench_stream_msps",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

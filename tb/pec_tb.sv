@@ -1,0 +1,1505 @@
+// Powellite-EC top-level testbench, a player for the model's cases and directed port tests
+module pec_tb;
+
+  localparam real SCLK_NS = 9.765625;
+  localparam real SCLK_MSPS = 102.4;
+  localparam int MAX_SAMPLES = 32768;
+  localparam int MAX_EVENTS = 4096;
+  localparam int SNAP_WORDS = 4096;
+  localparam int LATENCY_LIMIT = 10;
+  localparam int CORE_RESET_GRACE = 3;
+  localparam int WINDOW_MIN = 64;
+  localparam int ERRORS_SHOWN = 25;
+
+  localparam logic [15:0] ID_ADDR = 16'h0000;
+  localparam logic [15:0] CTRL_ADDR = 16'h0004;
+  localparam logic [15:0] STEP_ADDR = 16'h0008;
+  localparam logic [15:0] MOVE_THRESHOLD_ADDR = 16'h000C;
+  localparam logic [15:0] HOLD_LEVEL_ADDR = 16'h0010;
+  localparam logic [15:0] DWELL_ADDR = 16'h0014;
+  localparam logic [15:0] STATUS_ADDR = 16'h0018;
+  localparam logic [15:0] SNAP_CTRL_ADDR = 16'h001C;
+  localparam logic [15:0] SNAP_COUNT_ADDR = 16'h0020;
+  localparam logic [15:0] WINDOW_ADDR = 16'h0040;
+  localparam logic [15:0] SNAPSHOT_ADDR = 16'h4000;
+
+  localparam logic [31:0] ID_VALUE = 32'h5045_4301;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0030;
+  localparam logic [31:0] STEP_RESET = 32'h0008_0604;
+  localparam logic [31:0] MOVE_THRESHOLD_RESET = 32'h0000_4000;
+  localparam logic [31:0] HOLD_LEVEL_RESET = 32'h0000_1000;
+  localparam logic [31:0] DWELL_RESET = 32'h0000_0002;
+  localparam int READY_BIT = 8;
+  localparam int SNAP_BUSY_BIT = 9;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [7:0] EVENT_WRITE = 8'h01;
+  localparam logic [7:0] EVENT_READ = 8'h02;
+  localparam logic [7:0] EVENT_SNAP_START = 8'h03;
+  localparam logic [7:0] EVENT_SNAP_CHECK = 8'h04;
+  localparam logic [7:0] EVENT_CORE_RESET = 8'h05;
+  localparam logic [7:0] EVENT_SAMPLE_RESET = 8'h06;
+  localparam logic [7:0] EVENT_AXI_RESET = 8'h07;
+  localparam logic [7:0] EVENT_PAUSE = 8'h08;
+  localparam logic [7:0] EVENT_END = 8'hff;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic sclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  logic srst_n = 1'b0;
+
+  // streams, 0 ref, 1 adj, 2 to 5 rx0 to rx3
+  logic [23:0] in_data [6];
+  logic [5:0]  in_valid = '0;
+  logic [5:0]  in_drop = '0;
+  int          in_index [6];
+  wire  [95:0] cancel_data;
+  wire  [3:0]  cancel_valid;
+
+  // AXI4-Lite master
+  logic [15:0] awaddr = '0;
+  logic        awvalid = 1'b0;
+  logic [31:0] wdata = '0;
+  logic [3:0]  wstrb = '0;
+  logic        wvalid = 1'b0;
+  logic        bready = 1'b0;
+  logic [15:0] araddr = '0;
+  logic        arvalid = 1'b0;
+  logic        rready = 1'b0;
+  wire         awready;
+  wire         wready;
+  wire  [1:0]  bresp;
+  wire         bvalid;
+  wire         arready;
+  wire  [31:0] rdata;
+  wire  [1:0]  rresp;
+  wire         rvalid;
+
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [39:0] scan_in = '0;
+  wire  [39:0] scan_out;
+
+  pec_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .sclk          (sclk),
+    .srst_n        (srst_n),
+    .ref_data      (in_data[0]),
+    .ref_valid     (in_valid[0]),
+    .adj_data      (in_data[1]),
+    .adj_valid     (in_valid[1]),
+    .rx_data       ({in_data[5], in_data[4], in_data[3], in_data[2]}),
+    .rx_valid      (in_valid[5:2]),
+    .cancel_data   (cancel_data),
+    .cancel_valid  (cancel_valid),
+    .s_axi_awaddr  (awaddr),
+    .s_axi_awvalid (awvalid),
+    .s_axi_awready (awready),
+    .s_axi_wdata   (wdata),
+    .s_axi_wstrb   (wstrb),
+    .s_axi_wvalid  (wvalid),
+    .s_axi_wready  (wready),
+    .s_axi_bresp   (bresp),
+    .s_axi_bvalid  (bvalid),
+    .s_axi_bready  (bready),
+    .s_axi_araddr  (araddr),
+    .s_axi_arvalid (arvalid),
+    .s_axi_arready (arready),
+    .s_axi_rdata   (rdata),
+    .s_axi_rresp   (rresp),
+    .s_axi_rvalid  (rvalid),
+    .s_axi_rready  (rready),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  logic armed = 1'b0;
+
+  pec_tb_protocol u_protocol (
+    .aclk_probe    (aclk_probe),
+    .aresetn       (aresetn),
+    .sclk_probe    (sclk_probe),
+    .armed         (armed),
+    .s_axi_awaddr  (awaddr),
+    .s_axi_awvalid (awvalid),
+    .s_axi_awready (awready),
+    .s_axi_wdata   (wdata),
+    .s_axi_wstrb   (wstrb),
+    .s_axi_wvalid  (wvalid),
+    .s_axi_wready  (wready),
+    .s_axi_bresp   (bresp),
+    .s_axi_bvalid  (bvalid),
+    .s_axi_bready  (bready),
+    .s_axi_araddr  (araddr),
+    .s_axi_arvalid (arvalid),
+    .s_axi_arready (arready),
+    .s_axi_rdata   (rdata),
+    .s_axi_rresp   (rresp),
+    .s_axi_rvalid  (rvalid),
+    .s_axi_rready  (rready),
+    .cancel_data   (cancel_data),
+    .cancel_valid  (cancel_valid)
+  );
+
+  // Set aclk in the same step as clk, so that flops of both domains see one edge and the
+  // paths between them stay free of races.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("BENCH FAIL +period_ns is missing");
+      $finish;
+    end
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns * 0.5ns);
+      clk = 1'b0;
+    end
+  end
+
+  // sclk with an odd phase against clk
+  initial begin
+    #3.217ns;
+    forever #(SCLK_NS * 0.5ns) sclk = ~sclk;
+  end
+
+  // Keep all bench activity off the clock edges, because under Verilator a nonblocking write
+  // in bench code lands before the flops of the same edge sample it. Inputs change a quarter
+  // period after the edge (falling probe) and outputs are sampled a quarter period before
+  // the next edge (rising probe).
+  logic aclk_probe = 1'b0;
+  logic sclk_probe = 1'b0;
+
+  always @(posedge aclk) begin
+    #(period_ns * 0.25ns) aclk_probe = 1'b0;
+    #(period_ns * 1.5ns) aclk_probe = 1'b1;
+  end
+
+  always @(posedge sclk) begin
+    #(SCLK_NS * 0.25ns) sclk_probe = 1'b0;
+    #(SCLK_NS * 0.5ns) sclk_probe = 1'b1;
+  end
+
+  int clk_cycles = 0;
+  always @(posedge clk) clk_cycles++;
+
+  // case and stimulus store
+  logic [143:0] stim [MAX_SAMPLES];
+  logic [95:0]  expect_mem [MAX_SAMPLES];
+  bit           expect_blank [MAX_SAMPLES];
+  logic [95:0]  events [MAX_EVENTS];
+  logic [31:0]  snap_expect [SNAP_WORDS];
+  logic [31:0]  snap_data [SNAP_WORDS];
+  logic [1:0]   snap_resp [SNAP_WORDS];
+  int           event_count = 0;
+  int           sample_count = 0;
+  string        case_dir;
+  string        test_name;
+  bit           passthrough = 1'b1;
+
+  // run settings
+  int gap_percent = 5;
+  int skew = 0;
+  bit figures = 1'b0;
+  bit verbose = 1'b0;
+
+  int errors = 0;
+
+  function automatic void report_error(string message);
+    errors++;
+    if (errors <= ERRORS_SHOWN)
+      $display("[%0.1f ns] error: %s", $realtime / 1ns, message);
+    else if (errors == ERRORS_SHOWN + 1)
+      $display("further errors not shown");
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("run %s: %0d cancelled samples checked", test_name, outputs_checked);
+      $display("FIGURE cycles %0d", clk_cycles);
+      $display("BENCH PASS");
+    end else begin
+      $display("FIGURE cycles %0d", clk_cycles);
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail_now(string message);
+    report_error(message);
+    finish_run();
+  endfunction
+
+  function automatic logic [23:0] expected_sample(int index, int stream);
+    if (passthrough)
+      return stim[index][48 + 24 * stream +: 24];
+    return expect_mem[index][24 * stream +: 24];
+  endfunction
+
+  // stream monitor and checker
+
+  logic [5:0] sent_mask [MAX_SAMPLES];
+  int         sent_edge [MAX_SAMPLES];
+  bit         in_step [MAX_SAMPLES];
+  int         rx_edge [4][MAX_SAMPLES];
+  int         out_edge [4][MAX_SAMPLES];
+  bit         out_seen [4][MAX_SAMPLES];
+  int         expect_queue [4][$];
+
+  int sclk_cycle = 0;
+  int outputs_checked = 0;
+  int worst_latency = -1;
+  bit srst_low_before = 1'b1;
+
+  // player requests to the monitor
+  bit core_quiet = 1'b1;
+  int flush_count = 0;
+  int flush_done = 0;
+  int resync_count = 0;
+  int resync_done = 0;
+  int resync_from = 0;
+  bit resync_active = 1'b0;
+
+  // runs of samples sent in step on consecutive edges
+  int burst_first = -1;
+  int burst_last = -1;
+  int burst_last_edge = -1;
+  int bursts_first [$];
+  int bursts_length [$];
+
+  initial begin
+    for (int m = 0; m < MAX_SAMPLES; m++) begin
+      sent_mask[m] = '0;
+      in_step[m] = 1'b0;
+      expect_blank[m] = 1'b0;
+      for (int i = 0; i < 4; i++)
+        out_seen[i][m] = 1'b0;
+    end
+    for (int s = 0; s < 6; s++) begin
+      in_data[s] = '0;
+      in_index[s] = 0;
+    end
+  end
+
+  function automatic void close_burst();
+    if (burst_first >= 0) begin
+      bursts_first.push_back(burst_first);
+      bursts_length.push_back(burst_last - burst_first + 1);
+    end
+    burst_first = -1;
+  endfunction
+
+  function automatic void expect_sample(int index);
+    if (!passthrough && expect_blank[index])
+      report_error($sformatf("sample %0d is sent outside a reset, but the case marks it as dropped",
+                             index));
+    for (int i = 0; i < 4; i++)
+      expect_queue[i].push_back(index);
+    if (in_step[index] && index == burst_last + 1 && sent_edge[index] == burst_last_edge + 1
+        && burst_first >= 0) begin
+      burst_last = index;
+    end else begin
+      close_burst();
+      if (in_step[index])
+        burst_first = index;
+      burst_last = index;
+    end
+    burst_last_edge = sent_edge[index];
+  endfunction
+
+  function automatic void monitor_inputs();
+    int completed [$];
+    for (int s = 0; s < 6; s++) begin
+      if (in_valid[s] && !in_drop[s]) begin
+        int index = in_index[s];
+        if (sent_mask[index][s])
+          report_error($sformatf("bench sent sample %0d twice on input %0d", index, s));
+        if (sent_mask[index] == '0) begin
+          sent_edge[index] = sclk_cycle;
+          in_step[index] = 1'b1;
+        end else if (sent_edge[index] != sclk_cycle) begin
+          in_step[index] = 1'b0;
+        end
+        sent_mask[index][s] = 1'b1;
+        if (s >= 2)
+          rx_edge[s - 2][index] = sclk_cycle;
+        if (sent_mask[index] == 6'h3f)
+          completed.push_back(index);
+      end
+    end
+    completed.sort();
+    foreach (completed[k])
+      expect_sample(completed[k]);
+  endfunction
+
+  function automatic void monitor_outputs();
+    int first_index = -1;
+    bit resync_over = 1'b0;
+    if (cancel_valid == '0)
+      return;
+    if (cancel_valid != 4'hf)
+      report_error($sformatf("cancelled streams out of step, cancel_valid %b", cancel_valid));
+    if (core_quiet)
+      report_error("cancelled output while the core is in reset or before a sample was sent");
+    if (!srst_n && srst_low_before)
+      report_error("cancelled output while srst_n is asserted");
+    for (int i = 0; i < 4; i++) begin
+      if (cancel_valid[i]) begin
+        logic [23:0] got = cancel_data[24 * i +: 24];
+        logic [23:0] want;
+        int index;
+        int latency;
+        if (resync_active) begin
+          while (expect_queue[i].size() > 0 && expect_queue[i][0] < resync_from
+                 && expected_sample(expect_queue[i][0], i) != got)
+            void'(expect_queue[i].pop_front());
+        end
+        if (expect_queue[i].size() == 0) begin
+          report_error($sformatf("stream %0d: unexpected cancelled sample %06h", i, got));
+          continue;
+        end
+        index = expect_queue[i].pop_front();
+        want = expected_sample(index, i);
+        outputs_checked++;
+        if (got !== want)
+          report_error($sformatf("stream %0d sample %0d mismatch: expected %06h got %06h",
+                                 i, index, want, got));
+        out_edge[i][index] = sclk_cycle;
+        out_seen[i][index] = 1'b1;
+        if (in_step[index]) begin
+          latency = sclk_cycle - rx_edge[i][index];
+          if (latency > worst_latency)
+            worst_latency = latency;
+          if (latency > LATENCY_LIMIT)
+            report_error($sformatf("stream %0d sample %0d: latency %0d sclk cycles, over the specification's %0d",
+                                   i, index, latency, LATENCY_LIMIT));
+        end
+        if (first_index < 0)
+          first_index = index;
+        else if (index != first_index)
+          report_error($sformatf("stream %0d gave sample %0d in the cycle of sample %0d",
+                                 i, index, first_index));
+        if (index >= resync_from)
+          resync_over = 1'b1;
+      end
+    end
+    if (resync_over)
+      resync_active = 1'b0;
+  endfunction
+
+  always @(posedge sclk_probe) begin
+    sclk_cycle++;
+    if (armed) begin
+      if (flush_done != flush_count) begin
+        flush_done = flush_count;
+        for (int i = 0; i < 4; i++)
+          expect_queue[i].delete();
+        close_burst();
+      end
+      if (resync_done != resync_count) begin
+        resync_done = resync_count;
+        resync_active = 1'b1;
+      end
+      monitor_inputs();
+      monitor_outputs();
+    end
+    srst_low_before = !srst_n;
+  end
+
+  function automatic bit queues_empty();
+    for (int i = 0; i < 4; i++)
+      if (expect_queue[i].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // stream driver
+
+  int next_sample = 0;
+
+  function automatic logic [11:0] random_component();
+    case ($urandom_range(15))
+      0: return 12'h800;
+      1: return 12'h7ff;
+      2: return 12'hfff;
+      3: return 12'h000;
+      default: return 12'($urandom);
+    endcase
+  endfunction
+
+  // new passthrough samples for the directed tests
+  function automatic int new_samples(int count);
+    int first = next_sample;
+    if (next_sample + count > MAX_SAMPLES)
+      fail_now("directed test ran out of sample store");
+    for (int m = first; m < first + count; m++)
+      for (int c = 0; c < 12; c++)
+        stim[m][12 * c +: 12] = random_component();
+    next_sample += count;
+    return first;
+  endfunction
+
+  task automatic drive(input logic [5:0] mask, input int index [6], input logic [5:0] drop);
+    @(negedge sclk_probe);
+    for (int s = 0; s < 6; s++) begin
+      in_valid[s] = mask[s];
+      in_drop[s] = drop[s];
+      in_index[s] = index[s];
+      in_data[s] = mask[s] ? stim[index[s]][24 * s +: 24] : 24'($urandom);
+    end
+    if ((mask & ~drop) != '0)
+      core_quiet = 1'b0;
+  endtask
+
+  task automatic drive_all(input int index, input bit drop);
+    int each [6] = '{default: 0};
+    foreach (each[s])
+      each[s] = index;
+    drive(6'h3f, each, drop ? 6'h3f : 6'h00);
+  endtask
+
+  task automatic drive_idle(input int cycles = 1);
+    int each [6] = '{default: 0};
+    repeat (cycles)
+      drive(6'h00, each, 6'h00);
+  endtask
+
+  // short gaps at gap_percent, and a long one, which empties the egress FIFOs, at a tenth of it
+  task automatic random_gap();
+    if (gap_percent == 0)
+      return;
+    if ($urandom_range(99) < gap_percent)
+      drive_idle($urandom_range(1, 3));
+    if ($urandom_range(999) < gap_percent)
+      drive_idle($urandom_range(12, 30));
+  endtask
+
+  // Let each input run ahead of the slowest by at most skew samples. Keep skew at 4 or less
+  // for continuous traffic, because the FIFO writer sees the reader's pointer a few sclk
+  // cycles late and would count a larger lead as a full FIFO.
+  task automatic send_skewed(input int first, input int last);
+    int next [6];
+    foreach (next[s])
+      next[s] = first;
+    forever begin
+      int lowest = last;
+      logic [5:0] mask = '0;
+      foreach (next[s])
+        if (next[s] < lowest)
+          lowest = next[s];
+      if (lowest >= last)
+        break;
+      foreach (next[s])
+        if (next[s] < last && next[s] - lowest < skew && $urandom_range(99) < 80)
+          mask[s] = 1'b1;
+      drive(mask, next, 6'h00);
+      foreach (next[s])
+        if (mask[s])
+          next[s]++;
+    end
+    drive_idle();
+  endtask
+
+  // samples first to last - 1, the first one at once when urgent
+  task automatic send_range(input int first, input int last, input bit urgent);
+    int m = first;
+    if (m >= last)
+      return;
+    if (urgent) begin
+      drive_all(m, 1'b0);
+      m++;
+    end
+    if (skew > 1) begin
+      send_skewed(m, last);
+      return;
+    end
+    for (; m < last; m++) begin
+      random_gap();
+      drive_all(m, 1'b0);
+    end
+    drive_idle();
+  endtask
+
+  task automatic drain(input int limit = 400);
+    if (in_valid != '0)
+      drive_idle(2);
+    for (int k = 0; !queues_empty(); k++) begin
+      if (k == limit) begin
+        for (int i = 0; i < 4; i++)
+          if (expect_queue[i].size() != 0)
+            report_error($sformatf("stream %0d: sample %0d and %0d more never came out",
+                                   i, expect_queue[i][0], expect_queue[i].size() - 1));
+        fail_now("drain timed out");
+      end
+      @(posedge sclk_probe);
+    end
+  endtask
+
+  // AXI accesses
+  localparam int AXI_TIMEOUT = 2000;
+
+  // One write, one read or both, each channel opened after its own wait in cycles. BREADY
+  // and RREADY rise b_wait and r_wait cycles after their valid, or at once for 0.
+  task automatic axi_access(input bit do_write, input logic [15:0] write_addr,
+                            input logic [31:0] write_data, input logic [3:0] write_strb,
+                            input int aw_wait, input int w_wait, input int b_wait,
+                            input bit do_read, input logic [15:0] read_addr,
+                            input int ar_wait, input int r_wait,
+                            output logic [1:0] write_resp, output logic [31:0] read_data,
+                            output logic [1:0] read_resp);
+    bit aw_done = !do_write;
+    bit w_done = !do_write;
+    bit b_done = !do_write;
+    bit ar_done = !do_read;
+    bit r_done = !do_read;
+    int b_seen = 0;
+    int r_seen = 0;
+    write_resp = 2'bxx;
+    read_data = 'x;
+    read_resp = 2'bxx;
+    for (int cycle = 0; ; cycle++) begin
+      @(negedge aclk_probe);
+      awvalid = !aw_done && cycle >= aw_wait;
+      awaddr = awvalid ? write_addr : 16'($urandom);
+      wvalid = !w_done && cycle >= w_wait;
+      wdata = wvalid ? write_data : $urandom;
+      wstrb = wvalid ? write_strb : 4'($urandom);
+      bready = !b_done && aw_done && w_done && b_seen >= b_wait;
+      arvalid = !ar_done && cycle >= ar_wait;
+      araddr = arvalid ? read_addr : 16'($urandom);
+      rready = !r_done && ar_done && r_seen >= r_wait;
+      if (aw_done && w_done && b_done && ar_done && r_done)
+        break;
+      @(posedge aclk_probe);
+      if (awvalid && awready)
+        aw_done = 1'b1;
+      if (wvalid && wready)
+        w_done = 1'b1;
+      if (bvalid && bready) begin
+        write_resp = bresp;
+        b_done = 1'b1;
+      end else if (bvalid) begin
+        b_seen++;
+      end
+      if (arvalid && arready)
+        ar_done = 1'b1;
+      if (rvalid && rready) begin
+        read_data = rdata;
+        read_resp = rresp;
+        r_done = 1'b1;
+      end else if (rvalid) begin
+        r_seen++;
+      end
+      if (cycle == AXI_TIMEOUT)
+        fail_now($sformatf("AXI access stuck: write %0d %04h (aw %0d w %0d b %0d), read %0d %04h (ar %0d r %0d)",
+                           do_write, write_addr, aw_done, w_done, b_done, do_read, read_addr,
+                           ar_done, r_done));
+    end
+  endtask
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, input int aw_wait = 0, input int w_wait = 0,
+                           input int b_wait = -1);
+    logic [31:0] unused_data;
+    logic [1:0] unused_resp;
+    axi_access(1'b1, addr, data, strb, aw_wait, w_wait, (b_wait < 0) ? $urandom_range(0, 2) : b_wait,
+               1'b0, '0, 0, 0, resp, unused_data, unused_resp);
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          input int r_wait = -1);
+    logic [1:0] unused_resp;
+    axi_access(1'b0, '0, '0, '0, 0, 0, 0, 1'b1, addr, 0, (r_wait < 0) ? $urandom_range(0, 2) : r_wait,
+               unused_resp, data, resp);
+  endtask
+
+  task automatic check_write(input logic [15:0] addr, input logic [31:0] data,
+                             input logic [1:0] want_resp = OKAY, input logic [3:0] strb = 4'hf);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp);
+    if (resp !== want_resp)
+      report_error($sformatf("write %08h to %04h: response %0d, expected %0d",
+                             data, addr, resp, want_resp));
+  endtask
+
+  task automatic check_read(input logic [15:0] addr, input logic [31:0] want,
+                            input logic [1:0] want_resp = OKAY);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== want_resp || data !== want)
+      report_error($sformatf("read %04h: got %08h response %0d, expected %08h response %0d",
+                             addr, data, resp, want, want_resp));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic [1:0] resp;
+    axi_read(STATUS_ADDR, status, resp);
+    if (resp !== OKAY)
+      report_error($sformatf("STATUS read: response %0d", resp));
+  endtask
+
+  // Poll STATUS after a release of rst_n. READY must read 0 at first and must not come
+  // before the 256 cycles of the initialization pass have run.
+  task automatic wait_ready(input int released_at);
+    logic [31:0] status;
+    read_status(status);
+    if (status[READY_BIT])
+      report_error("STATUS.READY reads 1 right after rst_n was released");
+    for (int k = 0; !status[READY_BIT]; k++) begin
+      if (k == 500)
+        fail_now("STATUS.READY never came");
+      read_status(status);
+    end
+    if (clk_cycles - released_at < 256)
+      report_error($sformatf("STATUS.READY came %0d core cycles after the release of rst_n",
+                             clk_cycles - released_at));
+  endtask
+
+  // resets
+
+  task automatic start_up();
+    drive_idle(4);
+    armed = 1'b1;
+    @(negedge aclk_probe) #(period_ns * 1ns) aresetn = 1'b1;
+    @(negedge sclk) srst_n = 1'b1;
+    @(negedge clk) rst_n = 1'b1;
+    wait_ready(clk_cycles);
+  endtask
+
+  // rst_n in mid-traffic, with count samples sent during the reset
+  task automatic core_reset(input int first, input int count, input bit probe = 1'b0);
+    logic [31:0] status;
+    @(posedge sclk);
+    #1.3ns rst_n = 1'b0;
+    fork
+      for (int k = 0; k < count || k <= CORE_RESET_GRACE; k++) begin
+        if (k < count)
+          drive_all(first + k, 1'b1);
+        else
+          drive_idle();
+        if (k == CORE_RESET_GRACE) begin
+          flush_count++;
+          core_quiet = 1'b1;
+        end
+      end
+      if (probe) begin
+        read_status(status);
+        if (status[READY_BIT])
+          report_error("STATUS.READY reads 1 while rst_n is asserted");
+        check_read(SNAPSHOT_ADDR + 16'h10, 32'h0, SLVERR);
+        check_write(SNAP_CTRL_ADDR, 32'h1);
+      end
+    join
+    drive_idle();
+    @(negedge clk) rst_n = 1'b1;
+    wait_ready(clk_cycles);
+  endtask
+
+  // srst_n with count samples dropped, the next sample due in the first cycle after release
+  task automatic sample_reset(input int first, input int count);
+    @(posedge sclk);
+    #2.1ns srst_n = 1'b0;
+    for (int k = 0; k < count || k < 3; k++) begin
+      if (k < count)
+        drive_all(first + k, 1'b1);
+      else
+        drive_idle();
+    end
+    drive_idle();
+    @(negedge sclk) srst_n = 1'b1;
+  endtask
+
+  // aresetn with count samples processed during it, then ID read in the first cycle after
+  task automatic axi_reset(input int first, input int count);
+    logic [31:0] data;
+    logic [1:0] resp;
+    @(posedge aclk);
+    #0.6ns aresetn = 1'b0;
+    drive_idle();
+    for (int k = 0; k < count; k++)
+      drive_all(first + k, 1'b0);
+    drive_idle();
+    @(negedge aclk_probe) #(period_ns * 1ns) aresetn = 1'b1;
+    axi_read(ID_ADDR, data, resp);
+    if (resp !== OKAY || data !== ID_VALUE)
+      report_error($sformatf("ID read after aresetn: got %08h response %0d", data, resp));
+  endtask
+
+  // case player
+
+  function automatic string trimmed(string line);
+    int last = line.len() - 1;
+    while (last >= 0 && (line[last] == "\n" || line[last] == "\r" || line[last] == " "))
+      last--;
+    return line.substr(0, last);
+  endfunction
+
+  function automatic bit is_hex(string text);
+    for (int k = 0; k < text.len(); k++)
+      if (!((text[k] >= "0" && text[k] <= "9") || (text[k] >= "a" && text[k] <= "f")
+            || (text[k] >= "A" && text[k] <= "F")))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit is_blank(string text);
+    for (int k = 0; k < text.len(); k++)
+      if (text[k] != "x" && text[k] != "X")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Read a hex file line by line, so that a line of the wrong width or with stray
+  // characters stops the run instead of loading as zero.
+  function automatic int load_lines(string path, int digits, int limit, bit allow_blank,
+                                    ref logic [143:0] values [$], ref bit blanks [$]);
+    int fd = $fopen(path, "r");
+    string line;
+    int count = 0;
+    if (fd == 0)
+      fail_now($sformatf("cannot open %s", path));
+    while ($fgets(line, fd) != 0) begin
+      string text = trimmed(line);
+      logic [143:0] value = '0;
+      count++;
+      if (text.len() == 0)
+        continue;
+      if (text.len() != digits)
+        fail_now($sformatf("%s line %0d: %0d digits, expected %0d", path, count, text.len(), digits));
+      if (allow_blank && is_blank(text)) begin
+        values.push_back('0);
+        blanks.push_back(1'b1);
+      end else if (is_hex(text)) begin
+        void'($sscanf(text, "%h", value));
+        values.push_back(value);
+        blanks.push_back(1'b0);
+      end else begin
+        fail_now($sformatf("%s line %0d is not hex: %s", path, count, text));
+      end
+      if (values.size() > limit)
+        fail_now($sformatf("%s holds more than %0d lines", path, limit));
+    end
+    $fclose(fd);
+    return values.size();
+  endfunction
+
+  task automatic load_case();
+    logic [143:0] values [$];
+    bit blanks [$];
+    int inputs;
+    int outputs;
+    void'(load_lines({case_dir, "/input.hex"}, 36, MAX_SAMPLES, 1'b0, values, blanks));
+    inputs = values.size();
+    foreach (values[m])
+      stim[m] = values[m];
+    values.delete();
+    blanks.delete();
+    void'(load_lines({case_dir, "/expected.hex"}, 24, MAX_SAMPLES, 1'b1, values, blanks));
+    outputs = values.size();
+    foreach (values[m]) begin
+      expect_mem[m] = values[m][95:0];
+      expect_blank[m] = blanks[m];
+    end
+    values.delete();
+    blanks.delete();
+    void'(load_lines({case_dir, "/events.hex"}, 24, MAX_EVENTS, 1'b0, values, blanks));
+    event_count = values.size();
+    foreach (values[k])
+      events[k] = values[k][95:0];
+    if (event_count == 0 || events[event_count - 1][71:64] != EVENT_END)
+      fail_now("events.hex does not end with an END event");
+    sample_count = int'(events[event_count - 1][95:72]);
+    if (inputs != sample_count || outputs != sample_count)
+      fail_now($sformatf("case holds %0d inputs and %0d outputs, END is at sample %0d",
+                         inputs, outputs, sample_count));
+    for (int k = 1; k < event_count; k++)
+      if (events[k][95:72] < events[k - 1][95:72])
+        fail_now($sformatf("event %0d is out of order", k));
+    $display("case %s: %0d samples, %0d events", case_dir, sample_count, event_count);
+  endtask
+
+  task automatic load_snapshot(input int number);
+    logic [143:0] values [$];
+    bit blanks [$];
+    string path = $sformatf("%s/snapshot%0d.hex", case_dir, number);
+    if (load_lines(path, 8, SNAP_WORDS, 1'b0, values, blanks) != SNAP_WORDS)
+      fail_now($sformatf("%s does not hold %0d words", path, SNAP_WORDS));
+    foreach (values[k])
+      snap_expect[k] = values[k][31:0];
+  endtask
+
+  // Read the whole SNAPSHOT array with up to two reads in flight
+  task automatic read_snapshot();
+    int issued = 0;
+    int received = 0;
+    bit address_open = 1'b0;
+    for (int cycle = 0; ; cycle++) begin
+      @(negedge aclk_probe);
+      if (!address_open && issued - received < 2 && issued < SNAP_WORDS) begin
+        address_open = 1'b1;
+        araddr = SNAPSHOT_ADDR + 16'(4 * issued);
+      end
+      arvalid = address_open;
+      rready = issued > received;
+      if (received == SNAP_WORDS)
+        break;
+      @(posedge aclk_probe);
+      if (arvalid && arready) begin
+        issued++;
+        address_open = 1'b0;
+      end
+      if (rvalid && rready) begin
+        snap_data[received] = rdata;
+        snap_resp[received] = rresp;
+        received++;
+      end
+      if (cycle == 8 * SNAP_WORDS)
+        fail_now($sformatf("SNAPSHOT read stuck after %0d words", received));
+    end
+    rready = 1'b0;
+  endtask
+
+  task automatic snapshot_check(input int number);
+    logic [31:0] status;
+    int wrong = 0;
+    load_snapshot(number);
+    read_status(status);
+    if (status[SNAP_BUSY_BIT])
+      report_error($sformatf("snapshot %0d: SNAP_BUSY still set at the check", number));
+    read_snapshot();
+    for (int k = 0; k < SNAP_WORDS; k++) begin
+      if (snap_resp[k] !== OKAY || snap_data[k] !== snap_expect[k]) begin
+        wrong++;
+        if (wrong <= 8)
+          report_error($sformatf("snapshot %0d leg %0d lag %0d: got %08h response %0d, expected %08h",
+                                 number, k / 1024, k % 1024, snap_data[k], snap_resp[k],
+                                 snap_expect[k]));
+      end
+    end
+    if (wrong > 8)
+      report_error($sformatf("snapshot %0d: %0d words wrong in all", number, wrong));
+  endtask
+
+  task automatic play_case();
+    int m = 0;
+    int next_event = 0;
+    bit urgent = 1'b0;
+    passthrough = 1'b0;
+    forever begin
+      int stop;
+      while (next_event < event_count && int'(events[next_event][95:72]) == m) begin
+        logic [95:0] entry = events[next_event];
+        logic [7:0] code = entry[71:64];
+        logic [31:0] arg0 = entry[63:32];
+        logic [31:0] arg1 = entry[31:0];
+        next_event++;
+        if (verbose)
+          $display("[%0.1f ns] event %02h at sample %0d", $realtime / 1ns, code, m);
+        case (code)
+          EVENT_WRITE: begin
+            drain();
+            check_write(arg0[15:0], arg1);
+          end
+          EVENT_READ: begin
+            drain();
+            check_read(arg0[15:0], arg1);
+          end
+          EVENT_SNAP_START: begin
+            drain();
+            check_write(SNAP_CTRL_ADDR, 32'h1);
+          end
+          EVENT_SNAP_CHECK: begin
+            drain();
+            snapshot_check(int'(arg0));
+          end
+          EVENT_CORE_RESET: begin
+            core_reset(m, int'(arg0));
+            m += int'(arg0);
+            urgent = 1'b1;
+          end
+          EVENT_SAMPLE_RESET: begin
+            drain();
+            sample_reset(m, int'(arg0));
+            m += int'(arg0);
+            urgent = 1'b1;
+          end
+          EVENT_AXI_RESET: begin
+            drain();
+            axi_reset(m, int'(arg0));
+            m += int'(arg0);
+          end
+          EVENT_PAUSE: begin
+            drain();
+            drive_idle(int'(arg0));
+          end
+          EVENT_END: begin
+            drain();
+            return;
+          end
+          default: fail_now($sformatf("event %0d has the unknown code %02h", next_event - 1, code));
+        endcase
+      end
+      if (next_event >= event_count)
+        fail_now("case ran past its END event");
+      stop = int'(events[next_event][95:72]);
+      if (stop < m)
+        fail_now($sformatf("event %0d at sample %0d falls inside an earlier reset", next_event, stop));
+      send_range(m, stop, urgent);
+      urgent = 1'b0;
+      m = stop;
+    end
+  endtask
+
+  // throughput over the longest window of steady traffic
+
+  function automatic void report_figures();
+    int best = -1;
+    int first;
+    int last;
+    real lowest_rate = SCLK_MSPS;
+    close_burst();
+    foreach (bursts_first[b]) begin
+      bit complete = 1'b1;
+      for (int m = bursts_first[b]; m < bursts_first[b] + bursts_length[b]; m++)
+        for (int i = 0; i < 4; i++)
+          complete &= out_seen[i][m];
+      if (complete && bursts_length[b] >= WINDOW_MIN
+          && (best < 0 || bursts_length[b] > bursts_length[best]))
+        best = b;
+    end
+    if (best < 0) begin
+      report_error($sformatf("no window of at least %0d samples of steady traffic", WINDOW_MIN));
+      return;
+    end
+    first = bursts_first[best] + 8;
+    last = bursts_first[best] + bursts_length[best] - 1;
+    $display("steady window: samples %0d to %0d", first, last);
+    for (int i = 0; i < 4; i++) begin
+      int cycles = out_edge[i][last] - out_edge[i][first];
+      real rate = SCLK_MSPS * (real'(last - first) / real'(cycles));
+      if (cycles > last - first) begin
+        report_error($sformatf("stream %0d took %0d sclk cycles for %0d samples of steady traffic, below the specification's %0.1f MS/s",
+                               i, cycles, last - first, SCLK_MSPS));
+        if (rate < lowest_rate)
+          lowest_rate = rate;
+      end
+    end
+    if (worst_latency < 0)
+      report_error("no latency was measured");
+    $display("FIGURE stream_msps %0.3f", lowest_rate);
+    $display("FIGURE latency_sclk %0d", worst_latency);
+  endfunction
+
+  // directed test: registers and the AXI slave
+
+  localparam int RW_REGISTERS = 5;
+  localparam logic [15:0] RW_ADDR [RW_REGISTERS] = '{CTRL_ADDR, STEP_ADDR, MOVE_THRESHOLD_ADDR,
+                                                    HOLD_LEVEL_ADDR, DWELL_ADDR};
+  localparam logic [31:0] RW_RESET [RW_REGISTERS] = '{CTRL_RESET, STEP_RESET, MOVE_THRESHOLD_RESET,
+                                                     HOLD_LEVEL_RESET, DWELL_RESET};
+  localparam logic [31:0] RW_MASK [RW_REGISTERS] = '{32'h0000_003f, 32'h001f_0f0f, 32'h000f_ffff,
+                                                    32'h000f_ffff, 32'h0000_000f};
+
+  function automatic logic [31:0] strobed(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] result = old;
+    for (int b = 0; b < 4; b++)
+      if (strb[b])
+        result[8 * b +: 8] = data[8 * b +: 8];
+    return result;
+  endfunction
+
+  task automatic check_reset_values();
+    check_read(ID_ADDR, ID_VALUE);
+    for (int r = 0; r < RW_REGISTERS; r++)
+      check_read(RW_ADDR[r], RW_RESET[r]);
+    check_read(STATUS_ADDR, 32'h1 << READY_BIT);
+    check_read(SNAP_CTRL_ADDR, 32'h0);
+    check_read(SNAP_COUNT_ADDR, 32'h0);
+    for (int leg = 0; leg < 4; leg++)
+      for (int lane = 0; lane < 3; lane++)
+        check_read(WINDOW_ADDR + 16'(4 * (3 * leg + lane)), 32'(8 * lane));
+  endtask
+
+  task automatic check_read_write(input int r);
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [3:0] strb;
+    logic [1:0] resp;
+    check_write(RW_ADDR[r], 32'hffff_ffff);
+    check_read(RW_ADDR[r], RW_MASK[r]);
+    check_write(RW_ADDR[r], 32'h0);
+    check_read(RW_ADDR[r], 32'h0);
+    value = 32'h0;
+    repeat (6) begin
+      pattern = $urandom;
+      strb = 4'($urandom);
+      axi_write(RW_ADDR[r], pattern, strb, resp, $urandom_range(0, 1), $urandom_range(0, 1));
+      if (resp !== OKAY)
+        report_error($sformatf("write to %04h with WSTRB %b: response %0d", RW_ADDR[r], strb, resp));
+      value = strobed(value, pattern, strb) & RW_MASK[r];
+      check_read(RW_ADDR[r], value);
+    end
+    for (int b = 0; b < 4; b++) begin
+      axi_write(RW_ADDR[r], 32'hffff_ffff, 4'b0001 << b, resp);
+      value = strobed(value, 32'hffff_ffff, 4'b0001 << b) & RW_MASK[r];
+      check_read(RW_ADDR[r], value);
+    end
+    axi_write(RW_ADDR[r], 32'h0, 4'b0000, resp);
+    check_read(RW_ADDR[r], value);
+    check_write(RW_ADDR[r], RW_RESET[r]);
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] resp;
+    logic [1:0] write_resp;
+    logic [15:0] unlisted [10] = '{16'h0024, 16'h0028, 16'h003c, 16'h0070, 16'h0080,
+                                  16'h0100, 16'h3ffc, 16'h8000, 16'hc000, 16'hfffc};
+    int first;
+    int started;
+    bit traffic_done;
+
+    $display("register reset values");
+    check_reset_values();
+
+    $display("read and write of every register");
+    for (int r = 0; r < RW_REGISTERS; r++)
+      check_read_write(r);
+
+    $display("read-only registers and unlisted addresses");
+    check_write(ID_ADDR, 32'h1234_5678);
+    check_write(STATUS_ADDR, 32'hffff_fe00);
+    check_write(SNAP_COUNT_ADDR, 32'hffff_ffff);
+    check_write(WINDOW_ADDR, 32'hffff_ffff);
+    check_write(WINDOW_ADDR + 16'd44, 32'hffff_ffff);
+    check_write(SNAPSHOT_ADDR, 32'hffff_ffff);
+    check_write(SNAPSHOT_ADDR + 16'h3ffc, 32'hffff_ffff);
+    check_write(SNAP_CTRL_ADDR, 32'hffff_fffe);
+    foreach (unlisted[k]) begin
+      check_read(unlisted[k], 32'h0, SLVERR);
+      check_write(unlisted[k], 32'hffff_ffff, SLVERR);
+    end
+    check_reset_values();
+
+    $display("address and data on different cycles");
+    axi_write(CTRL_ADDR, 32'h0000_0010, 4'hf, resp, 0, 4, 3);
+    if (resp !== OKAY)
+      report_error("CTRL write with data after address: bad response");
+    check_read(CTRL_ADDR, 32'h0000_0010);
+    axi_write(CTRL_ADDR, 32'h0000_0020, 4'hf, resp, 5, 0, 0);
+    if (resp !== OKAY)
+      report_error("CTRL write with address after data: bad response");
+    check_read(CTRL_ADDR, 32'h0000_0020);
+    axi_write(DWELL_ADDR, 32'h0000_0007, 4'hf, resp, 1, 0, 6);
+    if (resp !== OKAY)
+      report_error("DWELL write with a late BREADY: bad response");
+    axi_read(DWELL_ADDR, data, resp, 5);
+    if (resp !== OKAY || data !== 32'h7)
+      report_error($sformatf("DWELL read with a late RREADY: got %08h response %0d", data, resp));
+
+    $display("read and write of one register in the same cycle");
+    for (int r = 0; r < RW_REGISTERS; r++) begin
+      logic [31:0] old_value = (32'h0000_0005 + 32'(r)) & RW_MASK[r];
+      logic [31:0] new_value = 32'hffff_fff3 & RW_MASK[r];
+      check_write(RW_ADDR[r], old_value);
+      axi_access(1'b1, RW_ADDR[r], new_value, 4'hf, 0, 0, 0, 1'b1, RW_ADDR[r], 0, 0,
+                 write_resp, data, resp);
+      if (resp !== OKAY || data !== old_value)
+        report_error($sformatf("read of %04h beside a write: got %08h, expected the old %08h",
+                               RW_ADDR[r], data, old_value));
+      if (write_resp !== OKAY)
+        report_error($sformatf("write of %04h beside a read: response %0d", RW_ADDR[r], write_resp));
+      check_read(RW_ADDR[r], new_value);
+      check_write(RW_ADDR[r], RW_RESET[r]);
+    end
+
+    $display("snapshot control with traffic");
+    traffic_done = 1'b0;
+    first = new_samples(1200);
+    fork
+      begin
+        gap_percent = 0;
+        send_range(first, first + 1200, 1'b0);
+        traffic_done = 1'b1;
+      end
+    join_none
+    repeat (20) @(posedge sclk);
+    check_write(SNAP_CTRL_ADDR, 32'h1);
+    read_status(status);
+    for (int k = 0; !status[SNAP_BUSY_BIT]; k++) begin
+      if (k == 20)
+        fail_now("SNAP_BUSY never rose after SNAP_CTRL.START");
+      read_status(status);
+    end
+    check_read(SNAPSHOT_ADDR, 32'h0, SLVERR);
+    check_read(SNAPSHOT_ADDR + 16'h3ffc, 32'h0, SLVERR);
+    check_read(SNAPSHOT_ADDR + 16'h1234, 32'h0, SLVERR);
+    check_write(SNAP_CTRL_ADDR, 32'h1);
+    check_read(SNAP_COUNT_ADDR, 32'h0);
+    started = sclk_cycle;
+    while (status[SNAP_BUSY_BIT]) begin
+      if (sclk_cycle - started > 300)
+        fail_now("capture still busy after 300 sample periods");
+      repeat (10) @(posedge sclk);
+      read_status(status);
+    end
+    check_read(SNAP_COUNT_ADDR, 32'h1);
+    started = sclk_cycle;
+    while (sclk_cycle - started < 300) begin
+      repeat (20) @(posedge sclk);
+      read_status(status);
+      if (status[SNAP_BUSY_BIT])
+        fail_now("SNAP_CTRL.START written while busy started a second capture");
+    end
+    check_read(SNAP_COUNT_ADDR, 32'h1);
+    for (int k = 0; k < SNAP_WORDS; k += 61)
+      check_read(SNAPSHOT_ADDR + 16'(4 * k), 32'h0);
+    check_read(SNAPSHOT_ADDR + 16'h3ffc, 32'h0);
+    check_write(SNAP_CTRL_ADDR, 32'h1);
+    wait (traffic_done);
+    drain();
+    read_status(status);
+    if (status[SNAP_BUSY_BIT])
+      report_error("second capture did not finish");
+    check_read(SNAP_COUNT_ADDR, 32'h2);
+
+    $display("core reset clears the capture count and keeps the registers");
+    check_write(DWELL_ADDR, 32'h9);
+    check_write(STEP_ADDR, 32'h0003_0205);
+    first = new_samples(40);
+    send_range(first, first + 20, 1'b0);
+    core_reset(first + 20, 3);
+    send_range(first + 23, first + 40, 1'b1);
+    drain();
+    check_read(SNAP_COUNT_ADDR, 32'h0);
+    check_read(DWELL_ADDR, 32'h9);
+    check_read(STEP_ADDR, 32'h0003_0205);
+    check_read(STATUS_ADDR, 32'h1 << READY_BIT);
+  endtask
+
+  // directed test: input and output streams
+
+  task automatic check_overflow(input logic [5:0] want, input string when);
+    logic [31:0] status;
+    read_status(status);
+    if (status[5:0] !== want)
+      report_error($sformatf("%s: STATUS.OVERFLOW %b, expected %b", when, status[5:0], want));
+  endtask
+
+  // stream s runs lead samples ahead while the others stay silent, then the others catch up
+  task automatic run_ahead(input int stream, input int lead, input int after, input bit clear = 1'b1);
+    int first = new_samples(lead + after);
+    int each [6] = '{default: 0};
+    for (int k = 0; k < lead; k++) begin
+      each[stream] = first + k;
+      drive(6'(1) << stream, each, (k >= 8) ? 6'(1) << stream : 6'h00);
+    end
+    drive_idle(6);
+    if (lead > 8 && clear) begin
+      check_overflow(6'(1) << stream, $sformatf("input %0d ran %0d ahead", stream, lead));
+      check_write(STATUS_ADDR, 32'h0);
+      check_overflow(6'(1) << stream, "after writing 0 to STATUS");
+      check_write(STATUS_ADDR, 32'h3f & ~(32'h1 << stream));
+      check_overflow(6'(1) << stream, "after clearing the other bits");
+      check_write(STATUS_ADDR, 32'h1 << stream);
+      check_overflow(6'h00, "after clearing the bit");
+    end else if (lead > 8) begin
+      check_overflow(6'(1) << stream, $sformatf("input %0d ran %0d ahead", stream, lead));
+    end else begin
+      check_overflow(6'h00, $sformatf("input %0d ran %0d ahead", stream, lead));
+    end
+    for (int k = 0; k < 8 && k < lead; k++) begin
+      foreach (each[s])
+        each[s] = first + k;
+      drive(6'h3f & ~(6'(1) << stream), each, 6'h00);
+    end
+    drive_idle(2);
+    send_range(first + lead, first + lead + after, 1'b0);
+    drain();
+  endtask
+
+  task automatic test_streams();
+    int first;
+    int each [6] = '{default: 0};
+
+    $display("in-step traffic with gaps");
+    gap_percent = 30;
+    first = new_samples(300);
+    send_range(first, first + 300, 1'b0);
+    drain();
+
+    $display("isolated samples");
+    first = new_samples(8);
+    for (int k = 0; k < 8; k++) begin
+      drive_all(first + k, 1'b0);
+      drive_idle(20 + k);
+    end
+    drain();
+
+    $display("inputs out of step");
+    skew = 4;
+    first = new_samples(400);
+    send_range(first, first + 400, 1'b0);
+    drain();
+    skew = 0;
+    check_overflow(6'h00, "after traffic out of step");
+
+    $display("one input a whole FIFO ahead");
+    gap_percent = 0;
+    for (int s = 0; s < 6; s++)
+      run_ahead(s, 8, 6);
+
+    $display("one input overflowing");
+    for (int s = 0; s < 6; s++)
+      run_ahead(s, 9, 6);
+
+    $display("overflow repeated across a clear");
+    first = new_samples(40);
+    fork
+      for (int k = 0; k < 40; k++) begin
+        each[2] = first + k;
+        drive(6'b000100, each, (k >= 8) ? 6'b000100 : 6'h00);
+      end
+      begin
+        repeat (16) @(posedge sclk);
+        check_write(STATUS_ADDR, 32'h1 << 2);
+      end
+    join
+    drive_idle(6);
+    check_overflow(6'b000100, "overflow after the clear");
+    for (int k = 0; k < 8; k++) begin
+      foreach (each[s])
+        each[s] = first + k;
+      drive(6'b111011, each, 6'h00);
+    end
+    drain();
+    check_write(STATUS_ADDR, 32'h3f);
+    check_overflow(6'h00, "after the final clear");
+
+    $display("steady traffic");
+    first = new_samples(200);
+    send_range(first, first + 200, 1'b0);
+    drain();
+    check_overflow(6'h00, "after steady traffic");
+  endtask
+
+  // directed test: each reset alone in mid-traffic
+
+  task automatic test_port_resets();
+    int first;
+    int released;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] resp;
+    bit traffic_done;
+
+    gap_percent = 10;
+    first = new_samples(60);
+    send_range(first, first + 60, 1'b0);
+
+    $display("rst_n in mid-traffic");
+    check_write(DWELL_ADDR, 32'h9);
+    check_write(MOVE_THRESHOLD_ADDR, 32'h0001_2345);
+    first = new_samples(60);
+    send_range(first, first + 30, 1'b0);
+    core_reset(first + 30, 6, 1'b1);
+    send_range(first + 36, first + 60, 1'b1);
+    drain();
+    read_status(status);
+    if (status[SNAP_BUSY_BIT])
+      report_error("SNAP_CTRL.START written in the core reset started a capture");
+    check_read(DWELL_ADDR, 32'h9);
+    check_read(MOVE_THRESHOLD_ADDR, 32'h0001_2345);
+    for (int leg = 0; leg < 4; leg++)
+      for (int lane = 0; lane < 3; lane++)
+        check_read(WINDOW_ADDR + 16'(4 * (3 * leg + lane)), 32'(8 * lane));
+
+    $display("samples and accesses in the initialization pass");
+    first = new_samples(40);
+    send_range(first, first + 10, 1'b0);
+    @(posedge sclk);
+    #1.3ns rst_n = 1'b0;
+    drive_idle(CORE_RESET_GRACE);
+    flush_count++;
+    core_quiet = 1'b1;
+    drive_idle();
+    @(negedge clk) rst_n = 1'b1;
+    released = clk_cycles;
+    fork
+      begin
+        drive_idle();
+        for (int k = 10; k < 20; k++)
+          drive_all(first + k, 1'b1);
+        drive_idle();
+      end
+      begin
+        read_status(status);
+        if (status[READY_BIT])
+          report_error("STATUS.READY reads 1 in the initialization pass");
+        check_read(SNAPSHOT_ADDR + 16'h2000, 32'h0, SLVERR);
+        check_write(SNAP_CTRL_ADDR, 32'h1);
+      end
+    join
+    wait_ready(released);
+    send_range(first + 20, first + 40, 1'b1);
+    drain();
+    check_read(STATUS_ADDR, 32'h1 << READY_BIT);
+    check_read(SNAP_COUNT_ADDR, 32'h0);
+
+    $display("aresetn in mid-traffic with accesses in flight");
+    check_write(CTRL_ADDR, 32'h0000_0000);
+    check_write(STEP_ADDR, 32'h000a_0b0c);
+    check_write(HOLD_LEVEL_ADDR, 32'h0000_0777);
+    traffic_done = 1'b0;
+    gap_percent = 0;
+    first = new_samples(120);
+    fork
+      begin
+        send_range(first, first + 120, 1'b0);
+        traffic_done = 1'b1;
+      end
+    join_none
+    repeat (30) @(posedge sclk);
+    @(negedge aclk_probe);
+    araddr = CTRL_ADDR;
+    arvalid = 1'b1;
+    for (int k = 0; ; k++) begin
+      @(posedge aclk_probe);
+      if (arready)
+        break;
+      if (k == AXI_TIMEOUT)
+        fail_now("ARREADY never came for the read left open");
+    end
+    @(negedge aclk_probe);
+    arvalid = 1'b0;
+    awaddr = DWELL_ADDR;
+    awvalid = 1'b1;
+    repeat (3) @(negedge aclk_probe);
+    #(period_ns * 0.6ns) aresetn = 1'b0;
+    @(negedge aclk_probe);
+    awvalid = 1'b0;
+    repeat (20) @(negedge aclk_probe);
+    #(period_ns * 1ns) aresetn = 1'b1;
+    axi_read(ID_ADDR, data, resp);
+    if (resp !== OKAY || data !== ID_VALUE)
+      report_error($sformatf("ID read after aresetn: got %08h response %0d", data, resp));
+    wait (traffic_done);
+    drain();
+    check_reset_values();
+
+    $display("aresetn between samples");
+    run_ahead(4, 9, 0, 1'b0);
+    first = new_samples(20);
+    check_write(DWELL_ADDR, 32'h3);
+    axi_reset(first, 5);
+    send_range(first + 5, first + 20, 1'b0);
+    drain();
+    check_reset_values();
+
+    $display("srst_n between samples");
+    first = new_samples(30);
+    send_range(first, first + 10, 1'b0);
+    drain();
+    sample_reset(first + 10, 4);
+    send_range(first + 14, first + 30, 1'b1);
+    drain();
+    first = new_samples(10);
+    sample_reset(first, 0);
+    send_range(first, first + 10, 1'b1);
+    drain();
+
+    $display("srst_n at an arbitrary time in mid-traffic");
+    gap_percent = 0;
+    for (int trial = 0; trial < 3; trial++) begin
+      int m;
+      first = new_samples(80);
+      m = first;
+      repeat (20 + 7 * trial) begin
+        drive_all(m, 1'b0);
+        m++;
+      end
+      #($urandom_range(1, 9700) * 1ps) srst_n = 1'b0;
+      resync_from = m + 4;
+      resync_count++;
+      repeat (4) begin
+        drive_all(m, 1'b1);
+        m++;
+      end
+      drive_idle();
+      #($urandom_range(1, 9700) * 1ps) srst_n = 1'b1;
+      drive_idle(2);
+      send_range(m, first + 80, 1'b0);
+      drain();
+    end
+
+    check_overflow(6'h00, "after the resets");
+  endtask
+
+  // run
+
+  initial begin
+    string root;
+    int fd;
+    real watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", root))
+      root = "tests/cases";
+    void'($value$plusargs("gaps=%d", gap_percent));
+    void'($value$plusargs("skew=%d", skew));
+    verbose = $test$plusargs("verbose");
+    figures = (test_name == "workload") || $test$plusargs("figures");
+    case_dir = {root, "/", test_name};
+
+    fd = $fopen({case_dir, "/events.hex"}, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      load_case();
+      if (figures) begin
+        gap_percent = 0;
+        skew = 0;
+      end
+      watchdog_ns = 20000.0 + 40.0 * sample_count;
+      for (int k = 0; k < event_count; k++)
+        if (events[k][71:64] == EVENT_SNAP_CHECK)
+          watchdog_ns += 100000.0;
+    end else if (test_name == "axi" || test_name == "streams" || test_name == "port_resets") begin
+      watchdog_ns = 100000.0;
+    end else begin
+      fail_now($sformatf("no case %s and no directed test of that name", case_dir));
+    end
+
+    fork
+      begin
+        #(watchdog_ns * 1ns);
+        fail_now($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+      end
+    join_none
+
+    start_up();
+    case (test_name)
+      "axi": test_axi();
+      "streams": test_streams();
+      "port_resets": test_port_resets();
+      default: play_case();
+    endcase
+    drain();
+    if (figures)
+      report_figures();
+    finish_run();
+  end
+
+endmodule
