@@ -1,0 +1,154 @@
+# Powellite-EC implementation flow: kit, synthesis, floorplan, placement
+
+THREADS ?= 4
+ABC_SCRIPT ?= flow/abc_balanced.script
+NOTES ?=
+
+BUILD := build
+KIT := $(BUILD)/kit
+LEG := $(BUILD)/pec_leg
+TOP := $(BUILD)/pec_top
+STAMPS := $(BUILD)/stamps
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_splash -exit
+
+include flow/files.mk
+include ci.mk
+
+export THREADS
+export KIT_DIR := $(KIT)
+export LEG_DIR := $(LEG)
+
+KIT_LISTS := $(addprefix $(KIT)/,libs_ss.txt libs_tt.txt libs_ff.txt dff_lib.txt lefs.txt \
+  macros.txt macro_lefs.txt macro_libs_ss.txt macro_libs_tt.txt macro_libs_ff.txt \
+  dont_use.txt clock_buffers.txt tap_cell.txt fill_cells.txt set_rc.tcl make_tracks.tcl)
+SESSION := flow/util.tcl flow/open.tcl $(KIT_LISTS)
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+LEG_SDC := constraints/pec_leg_func.sdc
+TOP_SDC := constraints/pec_top_func.sdc
+LEG_VIEWS := $(LEG)/pec_leg.lef $(LEG)/pec_leg_slow.lib $(LEG)/pec_leg_typical.lib $(LEG)/pec_leg_fast.lib
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all kit synth-leg floorplan-leg place-leg abstract-leg leg \
+  synth-top floorplan-top place-top top ci-flow images record-leg record-top FORCE
+FORCE:
+
+all: leg top
+
+# Each stage has a stamp holding the hashes of its inputs and settings. The
+# stamp is rewritten only when they change, so a stage reruns on a change of
+# content and never on a date alone.
+
+# Kit
+$(STAMPS)/kit: FORCE
+	@flow/stamp.sh $@ "$(FLOW_HOME)" flow/setup_kit.sh
+
+$(KIT_LISTS) &: $(STAMPS)/kit
+	@flow/run.sh $(BUILD)/logs/kit.log flow/setup_kit.sh $(KIT)
+
+kit: $(KIT_LISTS)
+
+# Leg
+LEG_SYNTH_INPUTS := $(LEG_SYNTH_FILES) flow/synth.tcl flow/util.tcl $(ABC_SCRIPT) $(KIT_LISTS)
+$(STAMPS)/pec_leg/synth: $(LEG_SYNTH_INPUTS) FORCE
+	@flow/stamp.sh $@ "" $(LEG_SYNTH_INPUTS)
+
+$(LEG)/1_synth.v: $(STAMPS)/pec_leg/synth
+	@DESIGN_TOP=pec_leg SYNTH_FILES="$(LEG_SYNTH_FILES)" LEVEL_DIR=$(LEG) ABC_SCRIPT=$(ABC_SCRIPT) \
+	  flow/run.sh $(LEG)/logs/1_synth.log $(YOSYS) -c flow/synth.tcl
+
+LEG_FLOORPLAN_INPUTS := $(LEG)/1_synth.v flow/pec_leg/setup.tcl flow/pec_leg/floorplan.tcl \
+  flow/pec_leg/pdn.tcl $(SESSION)
+$(STAMPS)/pec_leg/floorplan: $(LEG_FLOORPLAN_INPUTS) FORCE
+	@flow/stamp.sh $@ "" $(LEG_FLOORPLAN_INPUTS)
+
+$(LEG)/2_floorplan.odb: $(STAMPS)/pec_leg/floorplan
+	@LEVEL=pec_leg LEVEL_DIR=$(LEG) flow/run.sh $(LEG)/logs/2_floorplan.log $(OPENROAD) flow/pec_leg/floorplan.tcl
+
+LEG_PLACE_INPUTS := $(LEG)/2_floorplan.odb flow/place.tcl flow/pec_leg/setup.tcl $(LEG_SDC) $(SIGNOFF_SDC) $(SESSION)
+$(STAMPS)/pec_leg/place: $(LEG_PLACE_INPUTS) FORCE
+	@flow/stamp.sh $@ "" $(LEG_PLACE_INPUTS)
+
+$(LEG)/3_place.odb: $(STAMPS)/pec_leg/place
+	@LEVEL=pec_leg LEVEL_DIR=$(LEG) SDC_FUNC=$(LEG_SDC) \
+	  flow/run.sh $(LEG)/logs/3_place.log $(OPENROAD) flow/place.tcl
+
+# Abstract for the top, one session for each corner
+LEG_ABSTRACT_INPUTS := $(LEG)/3_place.odb flow/abstract.tcl flow/pec_leg/setup.tcl $(LEG_SDC) $(SIGNOFF_SDC) $(SESSION)
+$(STAMPS)/pec_leg/abstract: $(LEG_ABSTRACT_INPUTS) FORCE
+	@flow/stamp.sh $@ "" $(LEG_ABSTRACT_INPUTS)
+
+$(LEG_VIEWS) &: $(STAMPS)/pec_leg/abstract
+	@for corner in ss tt ff; do \
+	  LEVEL=pec_leg LEVEL_DIR=$(LEG) SDC_FUNC=$(LEG_SDC) CORNER=$$corner \
+	    flow/run.sh $(LEG)/logs/4_abstract_$$corner.log $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
+
+synth-leg: $(LEG)/1_synth.v
+floorplan-leg: $(LEG)/2_floorplan.odb
+place-leg: $(LEG)/3_place.odb
+abstract-leg: $(LEG_VIEWS)
+leg: place-leg
+
+# Top, with the legs as hardened macros
+TOP_SYNTH_INPUTS := $(TOP_SYNTH_FILES) flow/synth.tcl flow/util.tcl $(ABC_SCRIPT) $(KIT_LISTS)
+$(STAMPS)/pec_top/synth: $(TOP_SYNTH_INPUTS) FORCE
+	@flow/stamp.sh $@ "" $(TOP_SYNTH_INPUTS)
+
+$(TOP)/1_synth.v: $(STAMPS)/pec_top/synth
+	@DESIGN_TOP=pec_top BLACKBOXES=pec_leg SYNTH_FILES="$(TOP_SYNTH_FILES)" LEVEL_DIR=$(TOP) \
+	  ABC_SCRIPT=$(ABC_SCRIPT) flow/run.sh $(TOP)/logs/1_synth.log $(YOSYS) -c flow/synth.tcl
+
+TOP_FLOORPLAN_INPUTS := $(TOP)/1_synth.v $(LEG_VIEWS) flow/pec_top/setup.tcl flow/pec_top/floorplan.tcl \
+  flow/pec_top/pdn.tcl flow/pec_top/bumps.tcl $(SESSION)
+$(STAMPS)/pec_top/floorplan: $(TOP_FLOORPLAN_INPUTS) FORCE
+	@flow/stamp.sh $@ "" $(TOP_FLOORPLAN_INPUTS)
+
+$(TOP)/2_floorplan.odb: $(STAMPS)/pec_top/floorplan
+	@LEVEL=pec_top LEVEL_DIR=$(TOP) flow/run.sh $(TOP)/logs/2_floorplan.log $(OPENROAD) flow/pec_top/floorplan.tcl
+
+TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb $(LEG_VIEWS) flow/place.tcl flow/pec_top/setup.tcl $(TOP_SDC) \
+  $(SIGNOFF_SDC) $(SESSION)
+$(STAMPS)/pec_top/place: $(TOP_PLACE_INPUTS) FORCE
+	@flow/stamp.sh $@ "" $(TOP_PLACE_INPUTS)
+
+$(TOP)/3_place.odb: $(STAMPS)/pec_top/place
+	@LEVEL=pec_top LEVEL_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) \
+	  flow/run.sh $(TOP)/logs/3_place.log $(OPENROAD) flow/place.tcl
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+top: place-top
+
+# Continuous integration: the leg through global placement, with the checks
+# that stop a landing
+ci-flow: $(LEG)/2_floorplan.odb
+	@LEVEL=pec_leg LEVEL_DIR=$(LEG) SDC_FUNC=$(LEG_SDC) \
+	  flow/run.sh $(LEG)/logs/ci_flow.log $(OPENROAD) flow/ci_flow.tcl
+	@cat $(LEG)/reports/ci_flow.rpt
+
+# Layout pictures and the run table
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+runs/pec_leg_place.png: $(LEG)/3_place.odb flow/image.tcl flow/image.py
+	@LEVEL=pec_leg LEVEL_DIR=$(LEG) BOXES=$(LEG)/reports/place_boxes.txt \
+	  flow/run.sh $(LEG)/logs/image.log $(OPENROAD) flow/image.tcl
+	@$(KLAYOUT_PYTHON) flow/image.py $(LEG)/reports/place_boxes.txt $@ 900
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB" >&2; rm -f $@; exit 1; }
+
+runs/pec_top_place.png: $(TOP)/3_place.odb flow/image.tcl flow/image.py
+	@LEVEL=pec_top LEVEL_DIR=$(TOP) BOXES=$(TOP)/reports/place_boxes.txt \
+	  flow/run.sh $(TOP)/logs/image.log $(OPENROAD) flow/image.tcl
+	@$(KLAYOUT_PYTHON) flow/image.py $(TOP)/reports/place_boxes.txt $@ 900
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB" >&2; rm -f $@; exit 1; }
+
+images: runs/pec_leg_place.png runs/pec_top_place.png
+
+record-leg: $(LEG)/3_place.odb
+	@flow/record_run.sh pec_leg place $(LEG)/reports/place_metrics.txt "$(NOTES)"
+
+record-top: $(TOP)/3_place.odb
+	@flow/record_run.sh pec_top place $(TOP)/reports/place_metrics.txt "$(NOTES)"

@@ -1,0 +1,30 @@
+# pec_leg settings by stage
+
+set design pec_leg
+
+# Floorplan
+# The outline is derived in the floorplan script. Width is a multiple of
+# 0.432 um (eight sites and nine M5 tracks) and height of the 0.27 um row, so
+# the hardened leg sits on the top's tracks in both orientations.
+set die_width 182.736
+set die_height 110.97
+# The core keeps off the die edge so that the outer rails keep their vias.
+set core_margin_x 0.864
+set core_margin_y 1.08
+set macro_halo 2.0
+set tap_distance 25
+set pin_layer M5
+set pin_groups_west {cfg_* in_*}
+set pin_groups_east {rst_n out_* snap_* stat_* scan_*}
+
+# Power grid
+set supply_pin_layer M6
+
+# Placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set place_options {}
+
+proc level_lefs {} { return {} }
+proc level_libs {corner} { return {} }

@@ -1,0 +1,38 @@
+# pec_top settings by stage
+
+set design pec_top
+
+# Floorplan
+# The die stays twice as wide as tall, on the site and row grid. Its width
+# holds the monitor keep-out (which ends at 19.7% of the width), a gap of
+# 10 um and two legs with their channel: with legs 182.736 um wide that is
+# (2 x 182.736 + 12 + 10 + 2.16) / (1 - 0.197) = 485 um, so the die is
+# 486 x 243 um.
+set die_width 486.0
+set die_height 243.0
+set core_margin 2.16
+set macro_halo 2.0
+set tap_distance 25
+set leg_channel 12.0
+# Process and temperature monitor of the chip: W/6 x H/3 from (3% W, 6% H)
+set monitor_box [list [expr {0.03 * $die_width}] [expr {0.06 * $die_height}] \
+  [expr {0.03 * $die_width + $die_width / 6.0}] [expr {0.06 * $die_height + $die_height / 3.0}]]
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# Power grid
+set leg_supply_layer M6
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set place_options {}
+
+proc level_lefs {} {
+  return [list $::env(LEG_DIR)/pec_leg.lef]
+}
+
+proc level_libs {corner} {
+  return [list $::env(LEG_DIR)/pec_leg_[dict get {ss slow tt typical ff fast} $corner].lib]
+}

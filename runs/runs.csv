@@ -1,0 +1,12 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
+1,d63b676,pec_leg,place,-19.6,-252.1,,,,,,"first leg RTL (59410 cells after synthesis), outline 199.584 x 120.15 um; no setup repair in the stage; the stage failed on the overflow report and its database was deleted, so overflow and cell count were not kept; uncommitted work in rtl flow Makefile"
+2,d63b676,pec_leg,place,-99.2,-7685.4,-3.5,0,,6043.7,44564,"leg RTL of 43916 cells, outline 182.736 x 110.97 um; no setup repair in the stage; frame counter into tracker window paths; uncommitted work in rtl flow Makefile"
+3,0e8f3a3,pec_leg,place,-6.5,-32.8,-7.6,0,,6133.6,45674,"setup repair added to the placement stage, scan_en left free for repair; slack taken over both corners after global route (SS report -6.54); uncommitted work in rtl flow Makefile"
+4,0e8f3a3,pec_leg,place,-21.4,-81.5,-7.1,0,,6161.1,46095,"leg RTL with pec_lane_step (43933 cells); uncommitted work in rtl flow Makefile"
+5,0e8f3a3,pec_top,place,70.8,0.0,-14.9,0,,2899.6,19689,"trial in a scratch folder on the leg views of run 3; SS setup and FF hold taken again from its database (its own figure, -19.8, came after global route over both corners); uncommitted work in rtl flow Makefile"
+6,53dde24,pec_leg,place,-21.4,-81.5,-7.1,0,,6161.1,46095,"leg RTL as committed in 53dde24, rerun for the flow's metric changes, with the cell count and figures of run 4; uncommitted work in Makefile flow rtl"
+7,53dde24,pec_top,place,56.0,0.0,-14.9,0,,3024.6,20601,"legs from run 6; uncommitted work in rtl flow Makefile"
+8,53dde24,pec_top,place,54.7,0.0,-14.7,0,,3017.5,20475,"rerun after a change to pec_top.sv; legs from run 6; uncommitted work in Makefile flow rtl"
+9,1832978,pec_leg,place,-21.4,-81.5,-7.1,0,,6161.1,46095,"flow as handed over (M8 and M9 resistance only, no ABC delay target); figures as in run 6; uncommitted work in Makefile flow rtl"
+10,1832978,pec_top,place,54.7,0.0,-14.7,0,,3017.5,20475,"M8 and M9 resistance only, legs from run 9; figures as in run 8; uncommitted work in Makefile flow rtl"
+11,1832978,pec_top,place,54.7,0.0,-14.7,0,,3017.5,20475,"M9 straps moved under the bump columns (they were 0.8 um off and VSS first); legs from run 9; uncommitted work in Makefile flow rtl"
