@@ -514,28 +514,40 @@ exempt. rst_n is synchronous, from the top's reset pipeline.
 Floorplan
 ---------
 
-The die is 460 x 230 um, twice as wide as it is tall. The four legs sit in a
+The die is 486 x 243 um, twice as wide as it is tall. The four legs sit in a
 2 x 2 cluster against the east edge, and the top's own logic and SRAMs take
 the west region. The sketch is not to scale::
 
-    y = 230 +------------------------------------------------------+
+    y = 243 +------------------------------------------------------+
             | snapshot SRAMs  +-----------------+ +----------------+
             | register file   | north-west leg  | | north-east leg |
             |                 | R0              | | R0             |
             |                 |===== pins ======| |===== pins =====|
-      121   |                 +-----------------+ +----------------+
+    127.5   |                 +-----------------+ +----------------+
             | ingress, frame   spine (frame and cancelled east,    |
             | sequencer,       snapshot west)               egress | east pins
-      109   | power SRAM      +-----------------+ +----------------+
+    115.5   | power SRAM      +-----------------+ +----------------+
             |                 |===== pins ======| |===== pins =====|
             | +-----------+   | MX              | | MX             |
             | |  keep-out |   | south-west leg  | | south-east leg |
             | +-----------+   +-----------------+ +----------------+
           0 +------------------------------------------------------+
-            0 13.8    90.5   100              274 286            460
+            0 14.6    95.6  106.4           289.1 301.1          486
 
 Outline
 ~~~~~~~
+
+The outline was first estimated at 174 x 100 um a leg and 460 x 230 um for
+the die, for 27,000 cells a leg. It is derived from the measured cell area
+instead. The leg synthesizes to 5,928 um2 of standard cells beside 4,254 um2
+of macros and 68 um2 of taps (commit 53dde24), so at 52% utilization, counted
+as cells, taps and macros over the core, the core needs (5,928 + 68 + 4,254)
+/ 0.52 = 19,711 um2. The top sets its shape. The die must hold, across its
+width, the keep-out (which ends at 0.03 + 1/6 = 19.7% of the width), a gap of
+about 10 um, and two legs with their 12 um channel, while staying twice as wide
+as tall. A leg of 182.736 x 110.97 um (core 181.008 x 108.81 um) meets both,
+and the die becomes (2 x 182.736 + 12 + 10 + 2.16) / (1 - 0.197) = 485, so
+486 x 243 um.
 
 .. list-table::
    :header-rows: 1
@@ -544,44 +556,36 @@ Outline
      - x (um)
      - y (um)
    * - die
-     - 0 to 460
-     - 0 to 230
+     - 0 to 486
+     - 0 to 243
    * - south-west leg (MX)
-     - 100 to 274
-     - 9 to 109
+     - 106.4 to 289.1
+     - 4.5 to 115.5
    * - south-east leg (MX)
-     - 286 to 460
-     - 9 to 109
+     - 301.1 to 483.8
+     - 4.5 to 115.5
    * - north-west leg (R0)
-     - 100 to 274
-     - 121 to 221
+     - 106.4 to 289.1
+     - 127.5 to 238.5
    * - north-east leg (R0)
-     - 286 to 460
-     - 121 to 221
+     - 301.1 to 483.8
+     - 127.5 to 238.5
    * - spine (horizontal channel)
-     - 100 to 460
-     - 109 to 121
+     - 106.4 to 483.8
+     - 115.5 to 127.5
    * - vertical channel
-     - 274 to 286
-     - 9 to 221
+     - 289.1 to 301.1
+     - 4.5 to 238.5
    * - west region
-     - 0 to 100
-     - 0 to 230
+     - 0 to 106.4
+     - 0 to 243
    * - keep-out
-     - 13.8 to 90.5
-     - 13.8 to 90.5
+     - 14.6 to 95.6
+     - 14.6 to 95.6
 
-The cluster is 2 x 174 + 12 = 360 um wide and 2 x 100 + 12 = 212 um tall.
-Against the east edge and centred in height, it leaves a west region of
-460 - 360 = 100 um and margins of (230 - 212) / 2 = 9 um above and below.
-Channels are at most 12 um wide, and both are planned at that width.
-
-The leg outline of 174 x 100 um is a first estimate. Utilization here is the
-area of the standard cells and macros over the outline, and the leg is
-planned at 52%. That gives 0.52 x 17,400 = 9,048 um2, of which the macros take
-4,254 um2, so about 4,790 um2 remains for 27,000 cells (0.18 um2 a cell). The
-outline, and the die with it, is fixed at RTL freeze from the measured cell
-area.
+Both channels are 12 um wide. The legs stand on the core's east edge, 2.16 um
+inside the die, and the keep-out ends 106.4 - 95.6 = 10.8 um west of the
+south-west leg.
 
 Spine and pin edges
 ~~~~~~~~~~~~~~~~~~~
@@ -603,28 +607,28 @@ east-west wiring stays in the spine and the margins.
    * - die edge
      - pins placed
    * - west
-     - above the keep-out (y above 90.5 um), the stream pins around mid-height
+     - above the keep-out (y above 95.6 um), the stream pins around mid-height
        beside the ingress
    * - north
      - over the west region, above the register file
    * - east
-     - in the mouth of the spine (y 109 to 121 um), since the legs reach the
+     - in the mouth of the spine (y 115.5 to 127.5 um), since the legs reach the
        east edge
    * - south
-     - in the mouth of the vertical channel (x 274 to 286 um), from where the
+     - in the mouth of the vertical channel (x 289.1 to 301.1 um), from where the
        chains run north to the spine
 
 Keep-out
 ~~~~~~~~
 
 The chip places its process and temperature monitor in a keep-out of W/6 x
-H/3, which is 460 / 6 = 76.7 um by 230 / 3 = 76.7 um. Its lower-left corner
-lies at 3% of the width and 6% of the height, 0.03 x 460 = 13.8 um and
-0.06 x 230 = 13.8 um, so it covers x and y from 13.8 to 90.5 um. Its centre
-(52.1, 52.1) is off the centre of the south-west quadrant (115, 57.5).
+H/3, which is 486 / 6 = 81 um by 243 / 3 = 81 um. Its lower-left corner
+lies at 3% of the width and 6% of the height, 0.03 x 486 = 14.58 um and
+0.06 x 243 = 14.58 um, so it covers x and y from 14.58 to 95.58 um. Its centre
+(55.1, 55.1) is off the centre of the south-west quadrant (121.5, 60.75).
 
 The keep-out is a hard placement blockage with routing blockages on M1 to M7.
-It ends 100 - 90.5 = 9.5 um west of the south-west leg. The west pins lie north
+It ends 10.8 um west of the south-west leg. The west pins lie north
 of it, so the reference path from the ingress to the spine runs straight east
 and does not go round it. M8 and M9 are not blocked, and the top's grid and the
 bumps of the two south rows pass over it.
@@ -641,9 +645,9 @@ West region
 
 The egress is at the east end of the spine, beside the east pins.
 
-Less the keep-out, the west region has 100 x 230 - 76.7 x 76.7 = 17,120 um2.
-The top's macros take 5,937 um2 and its 14,000 cells about 2,500 um2 at the
-leg's 0.18 um2 a cell, so the region is about half full (an estimate).
+Less the keep-out, the west region has 106.4 x 243 - 81 x 81 = 19,290 um2.
+The top's macros take 5,937 um2 and its own cells 2,949 um2 (floorplan of
+run 11), so the region is less than half full.
 
 Leg interior
 ~~~~~~~~~~~~
@@ -656,9 +660,9 @@ stack is placed MY and the eastern one R0. A fakeram has all its pins on one
 side edge (M4), so both pin edges face the common channel between them, which
 opens south to the logic.
 
-The six macro columns take 6 x 16.72 = 100.3 um of the 174 um width, which
-leaves 73.7 um for the three pin channels and the gaps between pairs. The
-macro row is at most 43.2 um deep, so the logic has about 57 um below it.
+The six macro columns take 6 x 16.72 = 100.3 um of the 182.7 um width, which
+leaves 82.4 um for the three pin channels and the gaps between pairs. The
+macro row is at most 43.2 um deep, so the logic has about 67 um below it.
 
 The lanes stand in columns below the macros, and the tracker sits beside the
 coefficient banks. The error unit is at the centre of the pin edge next to the
@@ -739,10 +743,10 @@ Bumps
 ~~~~~
 
 The bumps stand in rows 50 um apart, the first 15 um above the south edge, so
-the five rows lie at y = 15, 65, 115, 165 and 215 um, the last 15 um below the
+the five rows lie at y = 15, 65, 115, 165 and 215 um, the last 28 um below the
 north edge. Along each row VDD and VSS alternate every 25 um, so each rail has
-a bump every 50 um in every row, a 50 x 50 um grid. At 25 um a 460 um row
-holds about 18 bumps, nine of each rail, which gives about 45 bumps a rail.
+a bump every 50 um in every row, a 50 x 50 um grid. At 25 um a 486 um row
+holds about 19 bumps, nine or ten of each rail, which gives about 47 bumps a rail.
 
 Because both rails share every row, each leg has two rows of both rails over
 it, and the macro rows along the legs' outer edges lie under the rows at
