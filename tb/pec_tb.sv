@@ -1296,6 +1296,111 @@ module pec_tb;
     check_overflow(6'h00, "after steady traffic");
   endtask
 
+  // directed test: rst_n while a SNAPSHOT read waits for the core
+
+  localparam int READ_RESET_OFFSETS [5] = '{0, 1, 2, 3, 5};
+  localparam int READ_RESPONSE_LIMIT = 200;
+  localparam logic [15:0] READ_RESET_ADDR = SNAPSHOT_ADDR + 16'h2134;
+
+  // One SNAPSHOT read with rst_n asserted offset aclk cycles after its address handshake.
+  // latency counts aclk cycles from the address handshake to the data handshake.
+  task automatic snapshot_read_core_reset(input int offset, output logic [31:0] data,
+                                          output logic [1:0] resp, output int latency);
+    @(negedge aclk_probe);
+    araddr = READ_RESET_ADDR;
+    arvalid = 1'b1;
+    rready = 1'b1;
+    for (int k = 0; ; k++) begin
+      @(posedge aclk_probe);
+      if (arready)
+        break;
+      if (k == AXI_TIMEOUT)
+        fail_now("ARREADY never came for the SNAPSHOT read");
+    end
+    latency = -1;
+    fork
+      begin
+        for (int cycle = 1; latency < 0; cycle++) begin
+          @(posedge aclk_probe);
+          if (rvalid) begin
+            data = rdata;
+            resp = rresp;
+            latency = cycle;
+          end else if (cycle == READ_RESPONSE_LIMIT) begin
+            fail_now($sformatf("no RVALID within %0d aclk cycles of a SNAPSHOT read with rst_n asserted %0d cycles after its address",
+                               READ_RESPONSE_LIMIT, offset));
+          end
+        end
+      end
+      begin
+        @(negedge aclk_probe);
+        arvalid = 1'b0;
+        araddr = 16'($urandom);
+        repeat (offset) @(negedge aclk_probe);
+        rst_n = 1'b0;
+      end
+    join
+    @(negedge aclk_probe);
+    rready = 1'b0;
+  endtask
+
+  // Every accepted read must be answered, because aresetn stays high. The answer is SLVERR
+  // with data 0, or OKAY with the stored word when the word was read before the reset.
+  task automatic test_snapshot_read_core_reset();
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int latency;
+    int refused = 0;
+    int refused_late = 0;
+
+    read_status(status);
+    if (!status[READY_BIT] || status[SNAP_BUSY_BIT])
+      report_error($sformatf("STATUS %08h before the SNAPSHOT reads across rst_n", status));
+    axi_read(READ_RESET_ADDR, word, resp);
+    if (resp !== OKAY)
+      report_error($sformatf("SNAPSHOT read before the core resets: response %0d", resp));
+
+    foreach (READ_RESET_OFFSETS[k]) begin
+      int offset = READ_RESET_OFFSETS[k];
+      snapshot_read_core_reset(offset, data, resp, latency);
+      $display("rst_n %0d aclk cycles after the address: %s after %0d cycles", offset,
+               (resp === OKAY) ? "OKAY" : (resp === SLVERR) ? "SLVERR" : $sformatf("response %b", resp),
+               latency);
+      if (resp === SLVERR) begin
+        refused++;
+        if (offset > 0)
+          refused_late++;
+        if (data !== 32'h0)
+          report_error($sformatf("SLVERR with data %08h for rst_n at offset %0d", data, offset));
+      end else if (resp === OKAY) begin
+        if (data !== word)
+          report_error($sformatf("OKAY with data %08h for rst_n at offset %0d, the word is %08h",
+                                 data, offset, word));
+      end else begin
+        report_error($sformatf("response %b for rst_n at offset %0d", resp, offset));
+      end
+      if (offset + 1 >= latency && resp !== OKAY)
+        report_error($sformatf("rst_n at offset %0d came after RVALID rose at %0d, but the response is %0d",
+                               offset, latency - 1, resp));
+
+      // the AXI side still serves plain registers while the core is held
+      repeat (2) @(negedge aclk_probe);
+      axi_read(ID_ADDR, data, resp);
+      if (resp !== OKAY || data !== ID_VALUE)
+        report_error($sformatf("ID read in the core reset after offset %0d: got %08h response %0d",
+                               offset, data, resp));
+      @(negedge clk) rst_n = 1'b1;
+      wait_ready(clk_cycles);
+      check_read(READ_RESET_ADDR, word);
+    end
+
+    $display("%0d of %0d offsets gave SLVERR", refused, $size(READ_RESET_OFFSETS));
+    if (refused_late == 0)
+      report_error("no rst_n after the address handshake gave SLVERR, so none fell inside the wait");
+  endtask
+
   // directed test: each reset alone in mid-traffic
 
   task automatic test_port_resets();
@@ -1446,6 +1551,9 @@ module pec_tb;
     end
 
     check_overflow(6'h00, "after the resets");
+
+    $display("rst_n while a SNAPSHOT read waits for the core");
+    test_snapshot_read_core_reset();
   endtask
 
   // run
