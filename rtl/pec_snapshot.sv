@@ -40,7 +40,7 @@ module pec_snapshot (
   logic [7:0]   ram_address [2];
   logic [255:0] ram_write_data [2];
   logic [255:0] ram_read_data [2];
-  logic         read_issue;
+  logic         read_start;
   logic         read_capture;
   logic         read_bank;
   logic [2:0]   read_lane;
@@ -138,12 +138,12 @@ module pec_snapshot (
   end
 
   // Snapshot RAMs: legs 0 and 1 in RAM 0, legs 2 and 3 in RAM 1, word (leg mod 2) * 128 + lag / 8
-  assign read_issue = read_request && !read_capture && !read_valid && !(|pending);
+  assign read_start = read_request && !read_capture && !read_valid && !(|pending);
   assign read_bank = read_index[11];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     assign ram_write[bank] = pending[2*bank] || pending[2*bank + 1];
-    assign ram_enable[bank] = ram_write[bank] || (read_issue && read_bank == 1'(bank));
+    assign ram_enable[bank] = ram_write[bank] || (read_start && read_bank == 1'(bank));
     assign ram_write_data[bank] = pending[2*bank + 1] ? word[2*bank + 1] : word[2*bank];
 
     always_comb begin
@@ -182,8 +182,8 @@ module pec_snapshot (
       read_lane <= '0;
       read_data <= '0;
     end else begin
-      read_capture <= read_issue;
-      if (read_issue)
+      read_capture <= read_start;
+      if (read_start)
         read_lane <= read_index[2:0];
       if (read_capture) begin
         read_valid <= 1'b1;

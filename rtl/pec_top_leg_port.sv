@@ -1,6 +1,4 @@
-// Registers beside one leg, on both sides of its pins.
-// The four legs' copies hold the same values, so every register here is
-// marked keep; otherwise synthesis merges them into one set far from the legs.
+// Registers beside one leg, on both sides of its pins
 module pec_top_leg_port (
   input  logic         clk,
   input  logic         reset_n,
@@ -55,6 +53,9 @@ module pec_top_leg_port (
   output logic         stat_ready,
   output logic [29:0]  stat_windows
 );
+
+  // Every register here is marked keep, because the four legs' copies hold the
+  // same values and synthesis would otherwise merge them far from the legs
 
   // Reset pipeline, synchronous at the leg
   (* keep *) always_ff @(posedge clk) begin
