@@ -46,6 +46,10 @@ may be asserted at any time and is released through a two-flop synchronizer
 in its own domain. Every flop apart from the synchronizers resets
 synchronously, so each clock must be running while its reset is asserted.
 
+srst_n must be released in step with sclk, like a west data input and within
+its budget. The west port registers take srst_n itself as a synchronous reset,
+so a sample presented in the first sclk cycle after the release is kept.
+
 Each reset can be used alone, and the rest of the block keeps working. In
 short, rst_n restarts the core and reruns its initialization pass while the
 registers keep their values, aresetn returns the registers to their reset

@@ -148,19 +148,19 @@ bytes written to a read-write register.
    * - 0x0008
      - STEP
      - RW
-     - STEP[3:0] (4), QSCALE[11:8] (6), PFLOOR[20:16] (8)
+     - STEP[3:0] (4), QSCALE[11:8] (4), PFLOOR[20:16] (8)
    * - 0x000C
      - MOVE_THRESHOLD
      - RW
-     - [19:0] (0x04000)
+     - [19:0] (0x00800)
    * - 0x0010
      - HOLD_LEVEL
      - RW
-     - [19:0] (0x01000)
+     - [19:0] (0x01800)
    * - 0x0014
      - DWELL
      - RW
-     - [3:0] (2)
+     - [3:0] (1)
    * - 0x0018
      - STATUS
      - RO, W1C
@@ -208,6 +208,8 @@ Responses
      - SLVERR, read data 0
    * - SNAP_CTRL.START while SNAP_BUSY is 1 or READY is 0
      - OKAY, the request is ignored
+   * - SNAPSHOT read before the first capture since power-up
+     - OKAY, data undefined (the snapshot SRAMs are not cleared)
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -340,7 +340,9 @@ through a two-flop ``pec_reset_sync`` in its domain. Every other flop resets
 synchronously. Each reset is also synchronized once into each other domain
 that needs it, and that single registered copy serves every FIFO side and
 port in that domain, so all six input FIFOs start writing, and all start
-reading, in the same cycle.
+reading, in the same cycle. The west port registers are the exception. They
+take srst_n itself as a synchronous reset, which the chip releases in step
+with sclk, so a sample in the first sclk cycle after the release is kept.
 
 .. list-table::
    :header-rows: 1
@@ -432,16 +434,16 @@ name are:
      - 0, 1, 1
    * - STEP
      - STEP[3:0], QSCALE[11:8], PFLOOR[20:16]
-     - 4, 6, 8
+     - 4, 4, 8
    * - MOVE_THRESHOLD
      - [19:0]
-     - 0x04000
+     - 0x00800
    * - HOLD_LEVEL
      - [19:0]
-     - 0x01000
+     - 0x01800
    * - DWELL
      - [3:0]
-     - 2
+     - 1
 
 A register write reaches the legs at a frame boundary, and software changes
 these fields while the streams are paused when an exact frame matters.
@@ -504,8 +506,9 @@ exempt. rst_n is synchronous, from the top's reset pipeline.
      - the leg's initialization pass has ended
    * - stat_windows
      - out
-     - 30
-     - start lag of reflection lane l in bits 10l+9 to 10l
+     - 27
+     - half the start lag of reflection lane l in bits 9l+8 to 9l (a window
+       starts on an even lag, so bit 0 is not sent)
    * - scan_en, scan_in, scan_out
      - in, in, out
      - 1, 8, 8
@@ -974,7 +977,12 @@ gain at lag L+1, with gains of 0.3 to 0.5. Every leg has a plant of its own.
        through the run the one at lag 12 jumps to a lag from 95 to 700.
 
 Each plant ran for 32,768 samples, once with the register reset values and
-once with the values that the test cases write.
+once with the values that the test cases write. The two differ only in DWELL
+(1 at reset, 0 in the cases). A first study with the earlier reset values
+(QSCALE 6, MOVE_THRESHOLD 0x04000, HOLD_LEVEL 0x01000, DWELL 2) moved no window
+on any plant, because no sweep's best candidate came above 8,256, and held the
+depth near 25 dB, because QSCALE 6 sets q to zero below an error of 64 LSB.
+The reset values were changed to those below for that reason.
 
 .. list-table::
    :header-rows: 1
@@ -986,29 +994,28 @@ once with the values that the test cases write.
      - 4
      - 4
    * - QSCALE
-     - 6
+     - 4
      - 4
    * - PFLOOR
      - 8
      - 8
    * - MOVE_THRESHOLD
-     - 0x04000
+     - 0x00800
      - 0x00800
    * - HOLD_LEVEL
-     - 0x01000
+     - 0x01800
      - 0x01800
    * - DWELL
-     - 2
+     - 1
      - 0
 
 Results
 ~~~~~~~
 
-The depth is 10 log10 of the receive power over the cancelled power in the
-last 2,048 samples of a run. A leg has converged at the end of the first
-256-sample block after which every block stays within 3 dB of that depth.
-For the jump plant the samples are counted from the jump. The four figures in
-a cell belong to legs 0 to 3.
+Samples to converge is the end of the first 256-sample block after which
+every block stays within 3 dB of the depth over the last 2,048 samples,
+counted from the plant change for the jump plant. The four figures in a cell
+are legs 0 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -1019,24 +1026,24 @@ a cell belong to legs 0 to 3.
      - depth (dB)
    * - inside
      - reset
-     - 2,816, 5,120, 2,816, 2,816
-     - 25.7, 25.2, 25.0, 24.9
+     - 3,072, 16,384, 9,728, 7,168
+     - 36.0, 35.6, 34.6, 35.1
    * - inside
      - cases
      - 3,072, 16,384, 9,728, 7,168
      - 36.0, 35.6, 34.6, 35.1
    * - three
      - reset
-     - not reached
-     - 0.0, 0.0, -0.1, 0.0
+     - 16,640, 7,936, 9,984, 7,936
+     - 15.9, 13.3, 36.8, 37.4
    * - three
      - cases
      - 16,384, 5,632, 7,424, 9,984
      - 37.2, 11.2, 37.1, 36.8
    * - jump
      - reset
-     - not reached
-     - 2.5, 2.5, 2.5, 2.5
+     - 3,584, 7,680, 5,376, 3,584
+     - 37.2, 36.5, 36.9, 37.1
    * - jump
      - cases
      - 3,584, 3,072, not reached, 3,072
@@ -1049,16 +1056,6 @@ The table comes from::
 which takes about two minutes on four cores. It also prints each leg's final
 windows, its number of moves and the largest activity A of any sweep's best
 candidate.
-
-With the reset values no window moved on any plant, so only the inside plant
-is cancelled. QSCALE 6 sets q to zero for every error below 64 LSB, and at
-these levels that holds the depth near 25 dB even with every reflection inside
-a window, where QSCALE 4 reaches 35 to 36 dB. The best candidate of a sweep
-reached an activity of at most 8,256, half of the MOVE_THRESHOLD reset value,
-so no move was ever decided. The cases therefore write the values above.
-MOVE_THRESHOLD 0x00800 lets a window move while a large error remains.
-HOLD_LEVEL 0x01800 lets a lane that sits on noise be chosen as the victim
-while the error is still large, and DWELL 0 lets it move at every sweep end.
 
 Window search
 ~~~~~~~~~~~~~
@@ -1075,4 +1072,7 @@ A window that catches only one tap of a two-tap reflection stays as well, and
 with every lane holding energy no lane is left to take the other tap. Leg 1 of
 the three plant (windows at 88 and 838 for the reflections at lags 95 and 845)
 and leg 2 of the jump plant (windows at 334 and 604 for lags 333 and 611)
-ended that way, at 11.2 and 5.4 dB.
+ended that way, at 11.2 and 5.4 dB, and so did legs 0 and 1 of the three
+plant at the reset values, at 15.9 and 13.3 dB. Widening the search (a longer
+activity memory, or a victim rule that looks at the error the window leaves)
+is open.

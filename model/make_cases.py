@@ -16,9 +16,9 @@ ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
 WRITE, READ, SNAP_START, SNAP_CHECK = 0x01, 0x02, 0x03, 0x04
 CORE_RESET, SAMPLE_RESET, AXI_RESET, PAUSE, END = 0x05, 0x06, 0x07, 0x08, 0xFF
 
-# Every case writes these first, because with the reset values of QSCALE,
-# MOVE_THRESHOLD, HOLD_LEVEL and DWELL no window moves on these plants and
-# the depth stays near 25 dB.
+# Every case writes its settings first, so that no case rests on the reset
+# values. They equal the reset values but for DWELL, which most cases lower
+# to 0 so that windows move within a short case.
 STEP_VALUE = 4 | (4 << 8) | (8 << 16)
 MOVE_THRESHOLD = 0x00800
 HOLD_LEVEL = 0x01800

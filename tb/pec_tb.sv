@@ -25,10 +25,10 @@ module pec_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5045_4301;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0030;
-  localparam logic [31:0] STEP_RESET = 32'h0008_0604;
-  localparam logic [31:0] MOVE_THRESHOLD_RESET = 32'h0000_4000;
-  localparam logic [31:0] HOLD_LEVEL_RESET = 32'h0000_1000;
-  localparam logic [31:0] DWELL_RESET = 32'h0000_0002;
+  localparam logic [31:0] STEP_RESET = 32'h0008_0404;
+  localparam logic [31:0] MOVE_THRESHOLD_RESET = 32'h0000_0800;
+  localparam logic [31:0] HOLD_LEVEL_RESET = 32'h0000_1800;
+  localparam logic [31:0] DWELL_RESET = 32'h0000_0001;
   localparam int READY_BIT = 8;
   localparam int SNAP_BUSY_BIT = 9;
 
