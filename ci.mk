@@ -1,42 +1,63 @@
 # Landing checks, run as 'make ci' (the Makefile includes this file)
 
 CI_OUT := build/ci
-CI_STEPS := function-leg function-top flow early-leg early-top floorplan-leg floorplan-bad
+CI_WAVE1 := function-leg function-top flow xcheck xcheck-bad
+CI_WAVE2 := early-leg early-top floorplan-leg floorplan-bad
+CI_STEPS := $(CI_WAVE1) $(CI_WAVE2)
 CI_SIGNOFF := signoff run -j 4
 CI_CHECK_FLOORPLAN := openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 CI_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
-# Every step runs, each into its own log, and the tally decides.
+# The steps of a wave run side by side, each into its own log, and the tally
+# decides. The second wave reads the placed leg that the first one builds.
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)/logs
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  log=$(CI_OUT)/logs/$$step.log; \
-	  start=$$(date +%s); \
-	  if $(CI_MAKE) ci-step-$$step > $$log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; \
-	  fi; \
-	  echo "$$verdict $$step in $$(( $$(date +%s) - start )) s ($$log)"; \
-	  if [ $$verdict = FAIL ]; then tail -n 25 $$log | sed 's/^/    /'; fi; \
+	for wave in "$(CI_WAVE1)" "$(CI_WAVE2)"; do \
+	  for step in $$wave; do \
+	    ( start=$$(date +%s); \
+	      if $(CI_MAKE) ci-step-$$step > $(CI_OUT)/logs/$$step.log 2>&1; then v=PASS; else v=FAIL; fi; \
+	      echo "$$v $$(( $$(date +%s) - start ))" > $(CI_OUT)/logs/$$step.verdict ) & \
+	  done; \
+	  wait; \
+	  for step in $$wave; do \
+	    log=$(CI_OUT)/logs/$$step.log; \
+	    read verdict seconds < $(CI_OUT)/logs/$$step.verdict || verdict=FAIL; \
+	    echo "$$verdict $$step in $$seconds s ($$log)"; \
+	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); tail -n 25 $$log | sed 's/^/    /'; fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Bench and design files of both levels
 ci-step-function-leg:
-	$(CI_SIGNOFF) signoff/pec_leg.toml --only lock,design,bench --out $(CI_OUT)/leg
+	$(CI_SIGNOFF) signoff/pec_leg.toml --only lock,design,bench,mutants --out $(CI_OUT)/leg
 
 ci-step-function-top:
-	$(CI_SIGNOFF) signoff/pec_top.toml --only lock,design,bench --out $(CI_OUT)/top
+	$(CI_SIGNOFF) signoff/pec_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
 
-# The leg through global placement, with the flow's own landing checks
+# No control output is unknown after the resets, and the check sees a flop
+# whose reset was removed.
+ci-step-xcheck:
+	scripts/xcheck_reset.sh
+
+ci-step-xcheck-bad:
+	@if scripts/xcheck_reset.sh tests/xcheck/unreset_valid.patch > $(CI_OUT)/xcheck_bad.txt 2>&1; then \
+	  cat $(CI_OUT)/xcheck_bad.txt; echo "expected a failure, and the check passed"; exit 1; fi; \
+	cat $(CI_OUT)/xcheck_bad.txt; \
+	grep -q "XCHECK FAIL: cancel_valid" $(CI_OUT)/xcheck_bad.txt \
+	  || { echo "expected XCHECK FAIL naming cancel_valid"; exit 1; }
+
+# The leg through global placement, with the flow's own landing checks, then
+# the databases that the second wave reads
 ci-step-flow:
 	$(CI_MAKE) ci-flow
+	$(CI_MAKE) build/pec_leg/3_place.odb build/pec_top/1_synth.v
 
 # Constraints and taps before routing
 ci-step-early-leg: build/pec_leg/3_place.odb
