@@ -5,8 +5,8 @@ This record lists the cases in which Powellite-EC, as first planned, would
 have failed, and what the design does about each. Rows R1 to R11 were found by
 reading the plan, before any RTL or layout existed, so none of them rests on a
 run. Their figures, in R9 and R10 in particular, are the plan's own estimates.
-Rows R12 to R16 were found later, and their fixes are already in the
-specification.
+Rows R12 to R16 were found later, by reading the plan, and their fixes were
+in the specification before the RTL was written.
 
 A high row breaks the function or sign-off in normal use. A medium row breaks
 it in a narrower case or costs margin. The runs named in the last column are
@@ -138,7 +138,9 @@ Later cases
      - The step follows the largest 256-sample power over at least the last
        1,280 samples (P(n) and five saved values). The floor test uses P(n)
        alone.
-     - fixed in the specification; test: mute run with a 30 dB drop
+     - fixed in the specification, model and RTL; the mute case drops the
+       reference 30 dB after 1,100 loud samples and matches the model bit for
+       bit, at 24 to 26 dB of depth
    * - R13
      - Input FIFOs that leave reset separately start one sample apart. With
        rst_n alone pulsed and a sample in every sclk cycle, one synchronizer
@@ -146,27 +148,31 @@ Later cases
      - The core reset is synchronized once into sclk, and that one copy
        enables all six FIFO writes. The read sides take one copy in clk
        likewise.
-     - fixed in the specification; test: resets run, and the reset
-       structure check that one synchronizer feeds all six
+     - fixed in the specification and RTL; the resets and port_resets runs
+       pulse rst_n in mid-traffic and require the four cancelled streams to
+       stay in step and match the model. The structure (one synchronizer for
+       all six) is for sign-off's crossings check, not run yet
    * - R14
      - The top's IR analysis has no load for the legs, which hold 112 of the
        130 mW of macro power and 108,000 of the 122,000 cells.
      - The top's IR analysis loads each leg's M6 supply pins with the leg's
        whole power.
-     - fixed in the specification; test: not built yet, since the IR
-       analysis comes with routing
+     - in the specification; not built yet, since the IR analysis comes with
+       routing
    * - R15
      - A core reset alone hangs a snapshot read that the AXI slave has
        accepted, and RVALID never rises.
      - The AXI slave completes every accepted access that needs the core
        with SLVERR while the core is in reset, and discards late responses.
-     - fixed in the specification; test: port_resets run with a snapshot
-       read across rst_n
+     - fixed in the specification and RTL; the port_resets run asserts rst_n
+       0 to 5 aclk cycles after a snapshot read's address and requires a
+       response every time (SLVERR at 4 of the 5 offsets)
    * - R16
      - An egress start-up fill counted in samples holds a lone sample
        indefinitely. One sample followed by 100 idle cycles takes over
        100 sclk cycles to come out.
      - The egress starts a stream a fixed number of sclk cycles
        (START_DELAY) after the first sample reaches an empty FIFO.
-     - fixed in the specification; test: streams run with lone samples,
-       measuring latency
+     - fixed in the specification and RTL (START_DELAY is 1); the streams run
+       sends lone samples and every run checks the latency of every sample
+       against 10 sclk cycles (8 to 9 measured)
