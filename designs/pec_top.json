@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=converge",
-      "+test=moves +skew=4",
+      "+test=moves +skew=4 +burst=6",
       "+test=resets",
       "+test=mute",
       "+test=saturation",

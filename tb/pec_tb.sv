@@ -10,6 +10,9 @@ module pec_tb;
   localparam int CORE_RESET_GRACE = 3;
   localparam int WINDOW_MIN = 64;
   localparam int ERRORS_SHOWN = 25;
+  localparam real FAST_SCLK_NS = 4.0;
+  localparam int FAST_INTERVAL = 200;
+  localparam int FIFO_DEPTH = 8;
 
   localparam logic [15:0] ID_ADDR = 16'h0000;
   localparam logic [15:0] CTRL_ADDR = 16'h0004;
@@ -168,10 +171,13 @@ module pec_tb;
     end
   end
 
-  // sclk with an odd phase against clk
+  // sclk with an odd phase against clk. Its period may change between tests, but only at a
+  // probe, never at an edge, so the generator and the probes always read the same value.
+  real sclk_ns = SCLK_NS;
+
   initial begin
     #3.217ns;
-    forever #(SCLK_NS * 0.5ns) sclk = ~sclk;
+    forever #(sclk_ns * 0.5ns) sclk = ~sclk;
   end
 
   // Keep all bench activity off the clock edges, because under Verilator a nonblocking write
@@ -186,10 +192,10 @@ module pec_tb;
     #(period_ns * 1.5ns) aclk_probe = 1'b1;
   end
 
-  always @(posedge sclk) begin
-    #(SCLK_NS * 0.25ns) sclk_probe = 1'b0;
-    #(SCLK_NS * 0.5ns) sclk_probe = 1'b1;
-  end
+  // Each sclk probe is placed half way through its own phase of the clock, so that the
+  // order of edges and probes holds across a change of period.
+  always @(posedge sclk) #(sclk_ns * 0.25ns) sclk_probe = 1'b0;
+  always @(negedge sclk) #(sclk_ns * 0.25ns) sclk_probe = 1'b1;
 
   int clk_cycles = 0;
   always @(posedge clk) clk_cycles++;
@@ -211,6 +217,7 @@ module pec_tb;
   // run settings
   int gap_percent = 5;
   int skew = 0;
+  int fast_burst = 0;
   bit figures = 1'b0;
   bit verbose = 1'b0;
 
@@ -252,6 +259,7 @@ module pec_tb;
   logic [5:0] sent_mask [MAX_SAMPLES];
   int         sent_edge [MAX_SAMPLES];
   bit         in_step [MAX_SAMPLES];
+  bit         fast_sent [MAX_SAMPLES];
   int         rx_edge [4][MAX_SAMPLES];
   int         out_edge [4][MAX_SAMPLES];
   bit         out_seen [4][MAX_SAMPLES];
@@ -282,6 +290,7 @@ module pec_tb;
     for (int m = 0; m < MAX_SAMPLES; m++) begin
       sent_mask[m] = '0;
       in_step[m] = 1'b0;
+      fast_sent[m] = 1'b0;
       expect_blank[m] = 1'b0;
       for (int i = 0; i < 4; i++)
         out_seen[i][m] = 1'b0;
@@ -377,7 +386,9 @@ module pec_tb;
                                  i, index, want, got));
         out_edge[i][index] = sclk_cycle;
         out_seen[i][index] = 1'b1;
-        if (in_step[index]) begin
+        // A sample of a fast burst waits behind the others of its burst, counted in short
+        // sclk cycles, so its latency is not held to the limit. Its value is still checked.
+        if (in_step[index] && !fast_sent[index]) begin
           latency = sclk_cycle - rx_edge[i][index];
           if (latency > worst_latency)
             worst_latency = latency;
@@ -892,6 +903,36 @@ module pec_tb;
       report_error($sformatf("snapshot %0d: %0d words wrong in all", number, wrong));
   endtask
 
+  // A fast burst sends samples first to last - 1 at FAST_SCLK_NS into empty input FIFOs. They
+  // fill faster than frames drain them, so frames must start back to back at the minimum
+  // spacing of eight core cycles. The burst stays within the FIFO depth, so none overflows.
+  task automatic send_fast(input int first, input int last);
+    drain();
+    sclk_ns = FAST_SCLK_NS;
+    for (int m = first; m < last; m++) begin
+      fast_sent[m] = 1'b1;
+      drive_all(m, 1'b0);
+    end
+    drive_idle();
+    sclk_ns = SCLK_NS;
+    drain();
+  endtask
+
+  // case samples first to last - 1, with a fast burst at every multiple of FAST_INTERVAL
+  task automatic send_case_range(input int first, input int last, input bit urgent);
+    int m = first;
+    while (fast_burst > 0) begin
+      int start = (m / FAST_INTERVAL + 1) * FAST_INTERVAL;
+      if (start + fast_burst > last)
+        break;
+      send_range(m, start, urgent);
+      urgent = 1'b0;
+      send_fast(start, start + fast_burst);
+      m = start + fast_burst;
+    end
+    send_range(m, last, urgent);
+  endtask
+
   task automatic play_case();
     int m = 0;
     int next_event = 0;
@@ -956,7 +997,7 @@ module pec_tb;
       stop = int'(events[next_event][95:72]);
       if (stop < m)
         fail_now($sformatf("event %0d at sample %0d falls inside an earlier reset", next_event, stop));
-      send_range(m, stop, urgent);
+      send_case_range(m, stop, urgent);
       urgent = 1'b0;
       m = stop;
     end
@@ -1401,6 +1442,171 @@ module pec_tb;
       report_error("no rst_n after the address handshake gave SLVERR, so none fell inside the wait");
   endtask
 
+  // directed test: test_mode takes every reset port past its synchronizer
+
+  localparam int OPENING_SAMPLES = 80;
+  localparam int OPENING_OFFSETS = 6;
+
+  // Samples with a word of their own in every stream, so that the monitor can tell exactly
+  // which of them the ingress dropped
+  function automatic int numbered_samples(int count);
+    int first = next_sample;
+    if (next_sample + count > MAX_SAMPLES)
+      fail_now("directed test ran out of sample store");
+    for (int m = first; m < first + count; m++)
+      for (int s = 0; s < 6; s++)
+        stim[m][24 * s +: 24] = {12'(m), 12'(m + 683 * s)};
+    next_sample += count;
+    return first;
+  endfunction
+
+  // Release aresetn and count the aclk edges from the release to the data of an ID read
+  // whose address is presented in the first cycle after it
+  task automatic axi_release_read(output int edges);
+    bit address_taken;
+    @(negedge aclk_probe) aresetn = 1'b0;
+    repeat (4) @(negedge aclk_probe);
+    #(period_ns * 1ns) aresetn = 1'b1;
+    @(negedge aclk_probe);
+    araddr = ID_ADDR;
+    arvalid = 1'b1;
+    rready = 1'b1;
+    edges = 1;
+    forever begin
+      @(posedge aclk_probe);
+      edges++;
+      if (rvalid)
+        break;
+      if (edges == AXI_TIMEOUT)
+        fail_now("no read data after the release of aresetn");
+      address_taken = arvalid && arready;
+      @(negedge aclk_probe);
+      if (address_taken) begin
+        arvalid = 1'b0;
+        araddr = 16'($urandom);
+      end
+    end
+    if (rresp !== OKAY || rdata !== ID_VALUE)
+      report_error($sformatf("ID read after aresetn with test_mode %0b: got %08h response %0d",
+                             test_mode, rdata, rresp));
+    @(negedge aclk_probe);
+    rready = 1'b0;
+  endtask
+
+  // Release rst_n offset core cycles after an sclk edge, with a sample in every sclk cycle from
+  // the release on. opening counts the sclk edges from that edge to the one that takes the
+  // first sample the ingress keeps.
+  task automatic core_opening(input int offset, output int opening);
+    int first = numbered_samples(OPENING_SAMPLES);
+    int m = first;
+    int reference;
+    int released;
+    int after_ready = 0;
+    bit ready_seen = 1'b0;
+
+    @(negedge clk) rst_n = 1'b0;
+    drive_idle(CORE_RESET_GRACE + 1);
+    flush_count++;
+    core_quiet = 1'b1;
+    drive_idle();
+
+    // any sample of the trial may be dropped until READY is seen
+    resync_from = first + OPENING_SAMPLES;
+    resync_count++;
+    @(posedge sclk);
+    reference = sclk_cycle;
+    repeat (offset + 1) @(negedge clk);
+    rst_n = 1'b1;
+    released = clk_cycles;
+    fork
+      while (after_ready < 4) begin
+        if (m == first + OPENING_SAMPLES)
+          fail_now("STATUS.READY did not come within the samples of an opening trial");
+        drive_all(m, 1'b0);
+        m++;
+        after_ready += int'(ready_seen);
+      end
+      begin
+        wait_ready(released);
+        ready_seen = 1'b1;
+        resync_from = m + 1;
+      end
+    join
+    drive_idle();
+    drain();
+
+    opening = -1;
+    for (int k = first; k < m && opening < 0; k++)
+      if (out_seen[0][k])
+        opening = sent_edge[k] - reference;
+    if (opening < 0)
+      report_error($sformatf("no sample was kept after rst_n released at offset %0d", offset));
+  endtask
+
+  task automatic test_reset_bypass();
+    int read_edges [2];
+    int opening [OPENING_OFFSETS];
+    int step = 0;
+    int bypass_opening;
+    int first;
+
+    // The master may raise ARVALID only after the first edge that follows the release, so
+    // with the bypass the read ends one or two cycles sooner, depending on the slave.
+    $display("aresetn with test_mode 0 and 1");
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      axi_release_read(read_edges[mode]);
+      $display("test_mode %0d: ID read data %0d aclk edges after the release", mode, read_edges[mode]);
+    end
+    test_mode = 1'b0;
+    if (read_edges[1] >= read_edges[0])
+      report_error($sformatf("with test_mode 1 the ID read took %0d aclk edges after aresetn, not fewer than the %0d of test_mode 0",
+                             read_edges[1], read_edges[0]));
+
+    // srst_n has no check, because its synchronizer makes no difference at the ports. The
+    // ingress holds every sample for the two sclk edges that the synchronized reset needs, so
+    // a sample sent in the release cycle or after it reaches its FIFO on the same edge with
+    // test_mode 0 or 1, and the core and east sides have opened before it arrives.
+
+    // sclk runs at exactly ten core cycles here, so the release offset against sclk alone
+    // decides on which sclk edge the ingress opens. Offsets 0 to 10 span one sclk period, so
+    // the opening moves one cycle later at exactly one step. test_mode 1 takes the core out of
+    // reset two core cycles sooner, so a release at that step must open the ingress one sclk
+    // cycle sooner, as the offset before it did.
+    $display("rst_n released at offsets against sclk with test_mode 0");
+    @(negedge sclk_probe) sclk_ns = 10.0 * period_ns;
+    for (int k = 0; k < OPENING_OFFSETS; k++) begin
+      core_opening(2 * k, opening[k]);
+      $display("offset %0d core cycles: first sample kept at sclk edge %0d", 2 * k, opening[k]);
+      if (k > 0 && opening[k] > opening[k - 1]) begin
+        if (step != 0 || opening[k] != opening[k - 1] + 1)
+          report_error("the ingress opening moved by more than one sclk cycle over one sclk period");
+        step = k;
+      end else if (k > 0 && opening[k] != opening[k - 1]) begin
+        report_error("the ingress opened earlier after a later release of rst_n");
+      end
+    end
+    if (step == 0)
+      fail_now("the ingress opening did not move over one sclk period of release offsets");
+
+    $display("rst_n released at offset %0d with test_mode 1", 2 * step);
+    test_mode = 1'b1;
+    core_opening(2 * step, bypass_opening);
+    $display("test_mode 1: first sample kept at sclk edge %0d", bypass_opening);
+    if (bypass_opening >= opening[step])
+      report_error($sformatf("with test_mode 1 the ingress opened at sclk edge %0d, not before the %0d of test_mode 0",
+                             bypass_opening, opening[step]));
+    @(negedge sclk_probe) sclk_ns = SCLK_NS;
+    test_mode = 1'b0;
+
+    $display("core reset in functional mode after the test_mode checks");
+    first = new_samples(40);
+    send_range(first, first + 20, 1'b0);
+    core_reset(first + 20, 3);
+    send_range(first + 23, first + 40, 1'b1);
+    drain();
+  endtask
+
   // directed test: each reset alone in mid-traffic
 
   task automatic test_port_resets();
@@ -1554,6 +1760,9 @@ module pec_tb;
 
     $display("rst_n while a SNAPSHOT read waits for the core");
     test_snapshot_read_core_reset();
+
+    $display("test_mode and the reset synchronizers");
+    test_reset_bypass();
   endtask
 
   // run
@@ -1568,6 +1777,9 @@ module pec_tb;
       root = "tests/cases";
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("skew=%d", skew));
+    void'($value$plusargs("burst=%d", fast_burst));
+    if (fast_burst < 0 || fast_burst > FIFO_DEPTH)
+      fail_now($sformatf("+burst=%0d is outside 0 to the FIFO depth of %0d", fast_burst, FIFO_DEPTH));
     verbose = $test$plusargs("verbose");
     figures = (test_name == "workload") || $test$plusargs("figures");
     case_dir = {root, "/", test_name};
@@ -1579,6 +1791,7 @@ module pec_tb;
       if (figures) begin
         gap_percent = 0;
         skew = 0;
+        fast_burst = 0;
       end
       watchdog_ns = 20000.0 + 40.0 * sample_count;
       for (int k = 0; k < event_count; k++)
@@ -1602,7 +1815,11 @@ module pec_tb;
       "axi": test_axi();
       "streams": test_streams();
       "port_resets": test_port_resets();
-      default: play_case();
+      default: begin
+        play_case();
+        if (fast_burst > 0)
+          check_overflow(6'h00, "after the fast bursts");
+      end
     endcase
     drain();
     if (figures)
