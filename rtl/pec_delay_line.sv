@@ -9,7 +9,7 @@ module pec_delay_line
   input  logic                                       init,
   input  logic [6:0]                                 init_address,
   input  logic                                       boundary,
-  input  logic [15:0]                                frame_cycle,
+  input  logic [15:0]                                frame_cycle_next,
   input  logic [LAG_WIDTH-1:0]                       frame,
   input  logic [SAMPLE_WIDTH-1:0]                    ref_pin,
   input  logic [REFLECTION_LANES-1:0][LAG_WIDTH-1:0] lane_start,
@@ -24,6 +24,13 @@ module pec_delay_line
 );
 
   typedef logic [SAMPLE_WIDTH-1:0] sample_t;
+
+  // frame strobes, a copy of this unit's own
+  logic [6:0] frame_cycle;
+
+  (* keep *) always_ff @(posedge clk) begin
+    frame_cycle <= frame_cycle_next[6:0];
+  end
 
   // staging and pair writes
   sample_t staging;

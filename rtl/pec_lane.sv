@@ -13,7 +13,7 @@ module pec_lane
   input  logic                              scan_en,
   input  logic                              init,
   input  logic                              boundary,
-  input  logic [15:0]                       frame_cycle,
+  input  logic [15:0]                       frame_cycle_next,
   input  logic                              frame_parity,
   input  logic                              sample_from_pin,
   input  logic [SAMPLE_WIDTH-1:0]           sample_pin,
@@ -45,6 +45,30 @@ module pec_lane
 
   typedef logic [SAMPLE_WIDTH-1:0] sample_t;
   typedef logic [2*COEFF_WIDTH-1:0] word_t;
+
+  // frame strobes
+  // Each tap read and the tap writes have their own copy of the strobes, so that none
+  // drives more than a few dozen loads. Synthesis must not merge the copies.
+  logic [TAPS-1:0] write_select;
+  logic [TAPS-1:0] coeff_select;
+  logic [TAPS-1:0] sample_select;
+  logic [TAPS-1:0] late_select;
+
+  (* keep *) always_ff @(posedge clk) begin
+    write_select <= frame_cycle_next[TAPS+2:3];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    coeff_select <= frame_cycle_next[TAPS-1:0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    sample_select <= frame_cycle_next[TAPS-1:0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    late_select <= frame_cycle_next[TAPS-1:0];
+  end
 
   // next tap sample
   sample_t prefetch;
@@ -90,7 +114,7 @@ module pec_lane
 
     pec_clock_gate u_tap_gate (
       .clk         (clk),
-      .enable      (init | (primary_write & frame_cycle[t+3])),
+      .enable      (init | (primary_write & write_select[t])),
       .test_enable (scan_en),
       .gated_clk   (tap_clk)
     );
@@ -108,9 +132,9 @@ module pec_lane
     line_tap = '0;
     line_late_tap = '0;
     for (int t = 0; t < TAPS; t++) begin
-      primary_word = primary_word | (set_q[t] & {2*COEFF_WIDTH{frame_cycle[t]}});
-      line_tap = line_tap | (line_q[t] & {SAMPLE_WIDTH{frame_cycle[t]}});
-      line_late_tap = line_late_tap | (line_q[t+2] & {SAMPLE_WIDTH{frame_cycle[t]}});
+      primary_word = primary_word | (set_q[t] & {2*COEFF_WIDTH{coeff_select[t]}});
+      line_tap = line_tap | (line_q[t] & {SAMPLE_WIDTH{sample_select[t]}});
+      line_late_tap = line_late_tap | (line_q[t+2] & {SAMPLE_WIDTH{late_select[t]}});
     end
   end
 
@@ -118,35 +142,35 @@ module pec_lane
   assign active_word = on_spare ? spare_word : primary_word;
 
   pec_lane_mac u_mac (
-    .clk          (clk),
-    .frame_cycle  (frame_cycle),
-    .coeff        (active_word),
-    .sample       (on_spare ? spare_sample : line_tap),
-    .energy_frame (energy_frame),
-    .acc_re       (acc_re),
-    .acc_im       (acc_im),
-    .energy       (energy)
+    .clk              (clk),
+    .frame_cycle_next (frame_cycle_next),
+    .coeff            (active_word),
+    .sample           (on_spare ? spare_sample : line_tap),
+    .energy_frame     (energy_frame),
+    .acc_re           (acc_re),
+    .acc_im           (acc_im),
+    .energy           (energy)
   );
 
   // update
   pec_lane_update u_update (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .init          (init),
-    .frame_cycle   (frame_cycle),
-    .frame_parity  (frame_parity),
-    .coeff         (spare_update ? spare_word : primary_word),
-    .sample        (spare_update ? spare_late_sample : line_late_tap),
-    .update_enable (update_enable),
-    .update_shift  (update_shift),
-    .mirror        (spare_update),
-    .handover      (handover),
-    .q_broadcast   (q_broadcast),
-    .q_tag         (q_tag),
-    .write_word    (write_word),
-    .primary_write (primary_write),
-    .spare_write   (spare_write),
-    .retire_valid  (retire_valid)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .init             (init),
+    .frame_cycle_next (frame_cycle_next),
+    .frame_parity     (frame_parity),
+    .coeff            (spare_update ? spare_word : primary_word),
+    .sample           (spare_update ? spare_late_sample : line_late_tap),
+    .update_enable    (update_enable),
+    .update_shift     (update_shift),
+    .mirror           (spare_update),
+    .handover         (handover),
+    .q_broadcast      (q_broadcast),
+    .q_tag            (q_tag),
+    .write_word       (write_word),
+    .primary_write    (primary_write),
+    .spare_write      (spare_write),
+    .retire_valid     (retire_valid)
   );
 
 endmodule

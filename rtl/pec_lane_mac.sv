@@ -6,7 +6,7 @@ module pec_lane_mac
   import pec_pkg::*;
 (
   input  logic                       clk,
-  input  logic [15:0]                frame_cycle,
+  input  logic [15:0]                frame_cycle_next,
   input  logic [2*COEFF_WIDTH-1:0]   coeff,
   input  logic [SAMPLE_WIDTH-1:0]    sample,
   input  logic                       energy_frame,
@@ -16,6 +16,30 @@ module pec_lane_mac
 );
 
   typedef logic [19:0] sum_t;
+
+  // frame strobes
+  // Each sum has its own copy of the cycle-3 strobe that restarts it, to keep the fanout
+  // off the accumulator path. Synthesis must not merge the copies.
+  logic tap_cycle;
+  logic energy_restart;
+  logic restart_re;
+  logic restart_im;
+
+  (* keep *) always_ff @(posedge clk) begin
+    tap_cycle <= |frame_cycle_next[TAPS-1:0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    energy_restart <= frame_cycle_next[1];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    restart_re <= frame_cycle_next[3];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    restart_im <= frame_cycle_next[3];
+  end
 
   function automatic logic [14:0] coeff_magnitude(input logic [15:0] value);
     return value[15] ? 15'(-value) : value[14:0];
@@ -91,14 +115,14 @@ module pec_lane_mac
   logic energy_tap;
 
   always_ff @(posedge clk) begin
-    energy_tap <= energy_frame & (|frame_cycle[7:0]);
+    energy_tap <= energy_frame & tap_cycle;
   end
 
   logic [ENERGY_WIDTH-1:0] energy_base;
   logic [ENERGY_WIDTH-1:0] energy_sum;
   logic [ENERGY_WIDTH-1:0] energy_carry;
 
-  assign energy_base = frame_cycle[1] ? '0 : energy;
+  assign energy_base = energy_restart ? '0 : energy;
   assign energy_sum = energy_base ^ ENERGY_WIDTH'(wr_magnitude) ^ ENERGY_WIDTH'(wi_magnitude);
   assign energy_carry = ((energy_base & ENERGY_WIDTH'(wr_magnitude)) | (energy_base & ENERGY_WIDTH'(wi_magnitude))
                        | (ENERGY_WIDTH'(wr_magnitude) & ENERGY_WIDTH'(wi_magnitude))) << 1;
@@ -129,8 +153,8 @@ module pec_lane_mac
   sum_t inject_re;
   sum_t inject_im;
 
-  assign base_re = frame_cycle[3] ? '0 : sum_t'(acc_re);
-  assign base_im = frame_cycle[3] ? '0 : sum_t'(acc_im);
+  assign base_re = restart_re ? '0 : sum_t'(acc_re);
+  assign base_im = restart_im ? '0 : sum_t'(acc_im);
   assign term_rr = sum_t'(product_rr) ^ {20{negative_stage2[0]}};
   assign term_ii = sum_t'(product_ii) ^ {20{~negative_stage2[1]}};
   assign term_ri = sum_t'(product_ri) ^ {20{negative_stage2[2]}};

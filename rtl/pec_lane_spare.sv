@@ -6,12 +6,12 @@ module pec_lane_spare
   input  logic                              scan_en,
   input  logic                              init,
   input  logic                              boundary,
-  input  logic [15:0]                       frame_cycle,
+  input  logic [15:0]                       frame_cycle_next,
   input  logic                              line_shift,
   input  logic [SAMPLE_WIDTH-1:0]           new_sample,
   input  logic                              preload_line,
   input  logic [TAPS-1:0][SAMPLE_WIDTH-1:0] delay_bus,
-  input  logic [1:0]                        preload_set,
+  input  logic                              preload,
   input  logic [3:0][2*COEFF_WIDTH-1:0]     coeff_bus,
   input  logic [2*COEFF_WIDTH-1:0]          write_word,
   input  logic                              write_valid,
@@ -24,6 +24,35 @@ module pec_lane_spare
 
   typedef logic [SAMPLE_WIDTH-1:0] sample_t;
   typedef logic [2*COEFF_WIDTH-1:0] word_t;
+
+  // frame strobes
+  // Own copies as in the lanes. The preload strobes of cycles 3 and 4 are registered
+  // with the move state of cycles 2 and 3, which never changes in those cycles.
+  logic [TAPS-1:0] write_select;
+  logic [TAPS-1:0] coeff_select;
+  logic [TAPS-1:0] sample_select;
+  logic [TAPS-1:0] late_select;
+  logic [1:0]      preload_set;
+
+  (* keep *) always_ff @(posedge clk) begin
+    write_select <= frame_cycle_next[TAPS+2:3];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    coeff_select <= frame_cycle_next[TAPS-1:0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    sample_select <= frame_cycle_next[TAPS-1:0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    late_select <= frame_cycle_next[TAPS-1:0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    preload_set <= frame_cycle_next[4:3] & {2{preload}};
+  end
 
   // tap line
   logic               line_clk;
@@ -64,7 +93,7 @@ module pec_lane_spare
 
     pec_clock_gate u_tap_gate (
       .clk         (clk),
-      .enable      (init | (write_valid & frame_cycle[t+3]) | preload_set[t/4]),
+      .enable      (init | (write_valid & write_select[t]) | preload_set[t/4]),
       .test_enable (scan_en),
       .gated_clk   (tap_clk)
     );
@@ -82,9 +111,9 @@ module pec_lane_spare
     spare_sample = '0;
     spare_late_sample = '0;
     for (int t = 0; t < TAPS; t++) begin
-      spare_word = spare_word | (set_q[t] & {2*COEFF_WIDTH{frame_cycle[t]}});
-      spare_sample = spare_sample | (line_q[t] & {SAMPLE_WIDTH{frame_cycle[t]}});
-      spare_late_sample = spare_late_sample | (line_q[t+2] & {SAMPLE_WIDTH{frame_cycle[t]}});
+      spare_word = spare_word | (set_q[t] & {2*COEFF_WIDTH{coeff_select[t]}});
+      spare_sample = spare_sample | (line_q[t] & {SAMPLE_WIDTH{sample_select[t]}});
+      spare_late_sample = spare_late_sample | (line_q[t+2] & {SAMPLE_WIDTH{late_select[t]}});
     end
   end
 

@@ -8,7 +8,7 @@ module pec_lane_update
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       init,
-  input  logic [15:0]                frame_cycle,
+  input  logic [15:0]                frame_cycle_next,
   input  logic                       frame_parity,
   input  logic [2*COEFF_WIDTH-1:0]   coeff,
   input  logic [SAMPLE_WIDTH-1:0]    sample,
@@ -35,38 +35,52 @@ module pec_lane_update
     return value[15:0];
   endfunction
 
+  // frame strobes, copies of the lane's own
+  logic error_load;
+  logic tap_strobe;
+
+  (* keep *) always_ff @(posedge clk) begin
+    error_load <= frame_cycle_next[15];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    tap_strobe <= |frame_cycle_next[10:3];
+  end
+
   // error copies
   logic [1:0][7:0] q_copy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_copy <= '0;
-    end else if (frame_cycle[15]) begin
+    end else if (error_load) begin
       q_copy[q_tag] <= q_broadcast;
     end
   end
 
   // stage 0, tap operands
+  // The error is picked here rather than in stage 1. The copy of the running frame is
+  // written before its cycle 0 and not again before cycle 15, so in the tap cycles it
+  // reads the same in both stages.
   logic [31:0]            coeff0;
   logic [23:0]            sample0;
+  logic [7:0]             q0;
   logic                   enable0;
   logic [SHIFT_WIDTH-1:0] shift0;
-  logic                   parity0;
   logic                   mirror0;
   logic                   handover0;
 
   always_ff @(posedge clk) begin
     coeff0 <= coeff;
     sample0 <= sample;
+    q0 <= q_copy[frame_parity];
     enable0 <= update_enable;
     shift0 <= update_shift;
-    parity0 <= frame_parity;
     mirror0 <= mirror;
     handover0 <= handover;
   end
 
   // stage 1, D = q * conj(x)
-  logic [7:0]             q;
   logic [15:0]            d_re;
   logic [15:0]            d_im;
   logic signed [15:0]     d_re1;
@@ -77,10 +91,8 @@ module pec_lane_update
   logic                   mirror1;
   logic                   handover1;
 
-  assign q = q_copy[parity0];
-
   pec_lane_step u_step (
-    .q      (q),
+    .q      (q0),
     .sample (sample0),
     .d_re   (d_re),
     .d_im   (d_im)
@@ -116,11 +128,9 @@ module pec_lane_update
   // stage 3, saturated sum
   logic signed [15:0] wr2;
   logic signed [15:0] wi2;
-  logic               tap_strobe;
 
   assign wr2 = coeff2[15:0];
   assign wi2 = coeff2[31:16];
-  assign tap_strobe = |frame_cycle[10:3];
 
   always_comb begin
     write_word[15:0] = saturate(17'(wr2) + 17'(delta_re2));

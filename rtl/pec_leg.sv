@@ -28,7 +28,7 @@ module pec_leg
   output logic                   snap_valid,
   output logic [31:0]            snap_data,
   output logic                   stat_ready,
-  output logic [29:0]            stat_windows,
+  output logic [26:0]            stat_windows,
   input  logic                   scan_en,
   input  logic [LEG_SCAN_CHAINS-1:0] scan_in,
   output logic [LEG_SCAN_CHAINS-1:0] scan_out
@@ -90,6 +90,7 @@ module pec_leg
   logic [7:0]             init_address;
   logic                   boundary;
   logic [15:0]            frame_cycle;
+  logic [15:0]            frame_cycle_next;
   logic [LAG_WIDTH-1:0]   frame;
   logic [SHIFT_WIDTH-1:0] shift_x;
   logic [SHIFT_WIDTH-1:0] shift_a;
@@ -123,6 +124,7 @@ module pec_leg
     .init_address       (init_address),
     .boundary           (boundary),
     .frame_cycle        (frame_cycle),
+    .frame_cycle_next   (frame_cycle_next),
     .frame              (frame),
     .shift_x            (shift_x),
     .shift_a            (shift_a),
@@ -202,7 +204,7 @@ module pec_leg
     .init               (init),
     .init_address       (init_address[6:0]),
     .boundary           (boundary),
-    .frame_cycle        (frame_cycle),
+    .frame_cycle_next   (frame_cycle_next),
     .frame              (frame),
     .ref_pin            (ref_pin),
     .lane_start         (start),
@@ -244,7 +246,7 @@ module pec_leg
       .scan_en           (scan_en),
       .init              (init),
       .boundary          (boundary),
-      .frame_cycle       (frame_cycle),
+      .frame_cycle_next  (frame_cycle_next),
       .frame_parity      (frame[0]),
       .sample_from_pin   (sample_from_pin[l]),
       .sample_pin        (ref_pin),
@@ -281,7 +283,7 @@ module pec_leg
     .scan_en           (scan_en),
     .init              (init),
     .boundary          (boundary),
-    .frame_cycle       (frame_cycle),
+    .frame_cycle_next  (frame_cycle_next),
     .frame_parity      (frame[0]),
     .sample_from_pin   (~init),
     .sample_pin        (adj_pin),
@@ -315,12 +317,12 @@ module pec_leg
     .scan_en           (scan_en),
     .init              (init),
     .boundary          (boundary),
-    .frame_cycle       (frame_cycle),
+    .frame_cycle_next  (frame_cycle_next),
     .line_shift        (spare_shift),
     .new_sample        (new_sample[move_lane]),
     .preload_line      (delay_preload_valid),
     .delay_bus         (delay_bus),
-    .preload_set       ({frame_cycle[4], frame_cycle[3]} & {2{preload_frame}}),
+    .preload           (preload_frame),
     .coeff_bus         (preload_bus),
     .write_word        (write_word[move_lane]),
     .write_valid       (spare_write[move_lane]),
@@ -361,7 +363,7 @@ module pec_leg
     .scan_en          (scan_en),
     .init             (init),
     .init_address     (init_address),
-    .frame_cycle      (frame_cycle),
+    .frame_cycle_next (frame_cycle_next),
     .frame            (frame),
     .refresh_enable   (enable & track & ok_x),
     .decision_enable  (enable & track),
@@ -392,22 +394,22 @@ module pec_leg
   word_t beat_word;
 
   pec_leg_snapshot u_snapshot (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .boundary      (boundary),
-    .frame_cycle   (frame_cycle),
-    .frame         (frame),
-    .request       (snap_request_pin),
-    .window_hit    (window_hit),
-    .window_offset (window_offset),
-    .active_word   (active_word),
-    .old_word      (primary_word[move_lane]),
-    .group_coeff   (group_coeff),
-    .capture       (snap_capture),
-    .capture_word  (snap_word),
-    .beat_valid    (beat_valid),
-    .beat_word     (beat_word)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .boundary         (boundary),
+    .frame_cycle_next (frame_cycle_next),
+    .frame            (frame),
+    .request          (snap_request_pin),
+    .window_hit       (window_hit),
+    .window_offset    (window_offset),
+    .active_word      (active_word),
+    .old_word         (primary_word[move_lane]),
+    .group_coeff      (group_coeff),
+    .capture          (snap_capture),
+    .capture_word     (snap_word),
+    .beat_valid       (beat_valid),
+    .beat_word        (beat_word)
   );
 
   // output registers
@@ -429,7 +431,7 @@ module pec_leg
         snap_data <= beat_word;
       end
       stat_ready <= ~init;
-      stat_windows <= {start[2], start[1], start[0]};
+      stat_windows <= {start[2][LAG_WIDTH-1:1], start[1][LAG_WIDTH-1:1], start[0][LAG_WIDTH-1:1]};
     end
   end
 

@@ -21,6 +21,7 @@ module pec_leg_seq
   output logic [7:0]             init_address,
   output logic                   boundary,
   output logic [15:0]            frame_cycle,
+  output logic [15:0]            frame_cycle_next,
   output logic [LAG_WIDTH-1:0]   frame,
   output logic [SHIFT_WIDTH-1:0] shift_x,
   output logic [SHIFT_WIDTH-1:0] shift_a,
@@ -50,15 +51,20 @@ module pec_leg_seq
   assign boundary = frame_pin & ~init;
 
   // frame strobes and number
+  // The units with many loads on the strobes register their own copies from
+  // frame_cycle_next, so every copy equals frame_cycle in every cycle. Each copy is
+  // marked keep, this one too, or synthesis would merge them all into one.
+  assign frame_cycle_next = rst_n ? {frame_cycle[14:0], boundary} : '0;
+
+  (* keep *) always_ff @(posedge clk) begin
+    frame_cycle <= frame_cycle_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_cycle <= '0;
       frame <= '1;
-    end else begin
-      frame_cycle <= {frame_cycle[14:0], boundary};
-      if (boundary) begin
-        frame <= frame + 1'b1;
-      end
+    end else if (boundary) begin
+      frame <= frame + 1'b1;
     end
   end
 

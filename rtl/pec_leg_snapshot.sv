@@ -9,7 +9,7 @@ module pec_leg_snapshot
   input  logic                                   rst_n,
   input  logic                                   scan_en,
   input  logic                                   boundary,
-  input  logic [15:0]                            frame_cycle,
+  input  logic [15:0]                            frame_cycle_next,
   input  logic [LAG_WIDTH-1:0]                   frame,
   input  logic                                   request,
   input  logic [REFLECTION_LANES:0]              window_hit,
@@ -22,6 +22,13 @@ module pec_leg_snapshot
   output logic                                   beat_valid,
   output logic [31:0]                            beat_word
 );
+
+  // frame strobes, a copy of this unit's own
+  logic [8:0] frame_cycle;
+
+  (* keep *) always_ff @(posedge clk) begin
+    frame_cycle <= frame_cycle_next[8:0];
+  end
 
   // capture control
   logic armed;

@@ -195,8 +195,24 @@ module pec_leg_windows
                      | ((move_state == MOVE_MIRROR) & (mirror_count != 3'd6));
 
   // ownership
+  // A window reaches into this group when it starts in it, or starts past the first lag
+  // of the group before. We compare groups rather than subtract lags, for speed, and
+  // previous_group steps with the frame so it always equals group - 1.
+  // The tracker reads the owned lags in cycles 1 to 7 only, so they are registered at the
+  // end of cycle 0, once the frame's group and windows are settled. The snapshot needs
+  // its hits from cycle 0 and takes them directly.
+  logic [6:0]                               previous_group;
   logic [REFLECTION_LANES:0][LAG_WIDTH-1:0] window_start;
   logic [REFLECTION_LANES:0]                window_live;
+  logic [TAPS-1:0]                          owned_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_group <= 7'd126;
+    end else if (boundary) begin
+      previous_group <= group;
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < REFLECTION_LANES; l++) begin
@@ -205,17 +221,29 @@ module pec_leg_windows
     end
     window_start[REFLECTION_LANES] = old_start;
     window_live[REFLECTION_LANES] = old_live;
-    owned = '0;
+    owned_now = '0;
     for (int w = 0; w <= REFLECTION_LANES; w++) begin
-      logic signed [LAG_WIDTH:0] offset;
-      offset = signed'({1'b0, window_start[w]}) - signed'({1'b0, group, 3'b000});
-      window_hit[w] = window_live[w] & (offset > -11'sd8) & (offset < 11'sd8);
-      window_offset[w] = offset[3:0];
+      logic [LAG_WIDTH-1:0] lag;
+      logic [2:0]           position;
+      logic                 here;
+      logic                 earlier;
+      lag = window_start[w];
+      position = lag[2:0];
+      here = lag[LAG_WIDTH-1:3] == group;
+      earlier = (lag[LAG_WIDTH-1:3] == previous_group) && group != '0 && position != '0;
+      window_hit[w] = window_live[w] & (here | earlier);
+      window_offset[w] = {~here, position};
       for (int i = 0; i < TAPS; i++) begin
-        if (window_hit[w] && 11'(i) >= offset && 11'(i) < offset + 11'sd8) begin
-          owned[i] = 1'b1;
+        if (window_hit[w] && (here ? 3'(i) >= position : 3'(i) < position)) begin
+          owned_now[i] = 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_cycle[0]) begin
+      owned <= owned_now;
     end
   end
 

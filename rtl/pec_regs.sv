@@ -31,7 +31,7 @@ module pec_regs (
   input  logic         ready,
   input  logic         snap_busy,
   input  logic [15:0]  snap_count,
-  input  logic [119:0] windows,
+  input  logic [107:0] windows,
 
   output logic         snap_start,
   output logic         snap_read_request,
@@ -80,7 +80,8 @@ module pec_regs (
   always_comb begin
     plain_rdata = '0;
     if (is_window) begin
-      plain_rdata[9:0] = windows[10*window +: 10];
+      // A window starts on an even lag, so the legs send only start / 2.
+      plain_rdata[9:0] = {windows[9*window +: 9], 1'b0};
     end else begin
       case (word)
         ID: plain_rdata = ID_VALUE;
@@ -147,11 +148,11 @@ module pec_regs (
       ctrl_adapt <= 1'b1;
       ctrl_track <= 1'b1;
       step <= 4'd4;
-      qscale <= 4'd6;
+      qscale <= 4'd4;
       pfloor <= 5'd8;
-      move_threshold <= 20'h04000;
-      hold_level <= 20'h01000;
-      dwell <= 4'd2;
+      move_threshold <= 20'h00800;
+      hold_level <= 20'h01800;
+      dwell <= 4'd1;
     end else if (write_enable) begin
       case (word)
         CTRL: begin

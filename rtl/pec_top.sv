@@ -146,7 +146,7 @@ module pec_top (
   logic [3:0]   leg_snap_valid;
   logic [127:0] leg_snap_data;
   logic [3:0]   leg_stat_ready;
-  logic [119:0] leg_stat_windows;
+  logic [107:0] leg_stat_windows;
 
   // Leg outputs as registered beside the legs
   logic [3:0]   out_valid;
@@ -154,7 +154,7 @@ module pec_top (
   logic [3:0]   snap_valid;
   logic [127:0] snap_data;
   logic [3:0]   stat_ready;
-  logic [119:0] stat_windows;
+  logic [107:0] stat_windows;
 
   // Reset synchronizers
   pec_reset_sync u_clk_rst_sync (
@@ -384,13 +384,13 @@ module pec_top (
       .leg_snap_valid         (leg_snap_valid[leg]),
       .leg_snap_data          (leg_snap_data[32*leg +: 32]),
       .leg_stat_ready         (leg_stat_ready[leg]),
-      .leg_stat_windows       (leg_stat_windows[30*leg +: 30]),
+      .leg_stat_windows       (leg_stat_windows[27*leg +: 27]),
       .out_valid              (out_valid[leg]),
       .out_data               (out_data[24*leg +: 24]),
       .snap_valid             (snap_valid[leg]),
       .snap_data              (snap_data[32*leg +: 32]),
       .stat_ready             (stat_ready[leg]),
-      .stat_windows           (stat_windows[30*leg +: 30])
+      .stat_windows           (stat_windows[27*leg +: 27])
     );
   end
 
@@ -419,7 +419,7 @@ module pec_top (
     .snap_valid         (leg_snap_valid[0]),
     .snap_data          (leg_snap_data[32*0 +: 32]),
     .stat_ready         (leg_stat_ready[0]),
-    .stat_windows       (leg_stat_windows[30*0 +: 30]),
+    .stat_windows       (leg_stat_windows[27*0 +: 27]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[8*0 +: 8]),
     .scan_out           (scan_out[8*0 +: 8])
@@ -449,7 +449,7 @@ module pec_top (
     .snap_valid         (leg_snap_valid[1]),
     .snap_data          (leg_snap_data[32*1 +: 32]),
     .stat_ready         (leg_stat_ready[1]),
-    .stat_windows       (leg_stat_windows[30*1 +: 30]),
+    .stat_windows       (leg_stat_windows[27*1 +: 27]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[8*1 +: 8]),
     .scan_out           (scan_out[8*1 +: 8])
@@ -479,7 +479,7 @@ module pec_top (
     .snap_valid         (leg_snap_valid[2]),
     .snap_data          (leg_snap_data[32*2 +: 32]),
     .stat_ready         (leg_stat_ready[2]),
-    .stat_windows       (leg_stat_windows[30*2 +: 30]),
+    .stat_windows       (leg_stat_windows[27*2 +: 27]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[8*2 +: 8]),
     .scan_out           (scan_out[8*2 +: 8])
@@ -509,7 +509,7 @@ module pec_top (
     .snap_valid         (leg_snap_valid[3]),
     .snap_data          (leg_snap_data[32*3 +: 32]),
     .stat_ready         (leg_stat_ready[3]),
-    .stat_windows       (leg_stat_windows[30*3 +: 30]),
+    .stat_windows       (leg_stat_windows[27*3 +: 27]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[8*3 +: 8]),
     .scan_out           (scan_out[8*3 +: 8])

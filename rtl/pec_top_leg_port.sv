@@ -44,14 +44,14 @@ module pec_top_leg_port (
   input  logic         leg_snap_valid,
   input  logic [31:0]  leg_snap_data,
   input  logic         leg_stat_ready,
-  input  logic [29:0]  leg_stat_windows,
+  input  logic [26:0]  leg_stat_windows,
 
   output logic         out_valid,
   output logic [23:0]  out_data,
   output logic         snap_valid,
   output logic [31:0]  snap_data,
   output logic         stat_ready,
-  output logic [29:0]  stat_windows
+  output logic [26:0]  stat_windows
 );
 
   // Every register here is marked keep, because the four legs' copies hold the

@@ -11,7 +11,7 @@ module pec_tracker
   input  logic                                   scan_en,
   input  logic                                   init,
   input  logic [7:0]                             init_address,
-  input  logic [15:0]                            frame_cycle,
+  input  logic [15:0]                            frame_cycle_next,
   input  logic [LAG_WIDTH-1:0]                   frame,
   input  logic                                   refresh_enable,
   input  logic                                   decision_enable,
@@ -39,6 +39,18 @@ module pec_tracker
 
   typedef logic [SAMPLE_WIDTH-1:0] sample_t;
 
+  // frame strobes, copies of this unit's own
+  logic [10:0] frame_cycle;
+  logic        error_load;
+
+  (* keep *) always_ff @(posedge clk) begin
+    frame_cycle <= frame_cycle_next[10:0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    error_load <= frame_cycle_next[15];
+  end
+
   logic [6:0] group;
 
   assign group = frame[6:0];
@@ -50,7 +62,7 @@ module pec_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_copy <= '0;
-    end else if (frame_cycle[15]) begin
+    end else if (error_load) begin
       q_copy[q_tag] <= q_broadcast;
     end
   end
@@ -93,10 +105,17 @@ module pec_tracker
     held[TAPS-1] = held_high;
   end
 
-  // refresh steps, two lags a cycle in cycles 0 to 3
+  // refresh steps, two lags a cycle in cycles 1 to 4
+  // The error and each pair's samples are registered in cycles 0 to 3 first, so the
+  // products start from flops. A step is still written the cycle before its refresh
+  // reads it, and the error of the running frame does not change before cycle 15.
   logic [11:0] step_re [4];
   logic [11:0] step_im [4];
   logic [1:0]  pair;
+  logic [1:0]  step_pair;
+  logic        step_cycle;
+  logic [7:0]  step_q;
+  sample_t     step_sample [2];
 
   always_comb begin
     pair = '0;
@@ -107,21 +126,32 @@ module pec_tracker
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (frame_cycle[0]) begin
+      step_q <= q;
+    end
+    step_pair <= pair;
+    step_cycle <= |frame_cycle[3:0];
+    for (int u = 0; u < 2; u++) begin
+      step_sample[u] <= held[{pair, 1'(u)}];
+    end
+  end
+
   for (genvar u = 0; u < 2; u++) begin : g_step
     logic [15:0] d_re;
     logic [15:0] d_im;
 
     pec_lane_step u_step (
-      .q      (q),
-      .sample (held[{pair, 1'(u)}]),
+      .q      (step_q),
+      .sample (step_sample[u]),
       .d_re   (d_re),
       .d_im   (d_im)
     );
 
     always_ff @(posedge clk) begin
-      if (|frame_cycle[3:0]) begin
-        step_re[{pair[0], 1'(u)}] <= d_re[15:4];
-        step_im[{pair[0], 1'(u)}] <= d_im[15:4];
+      if (step_cycle) begin
+        step_re[{step_pair[0], 1'(u)}] <= d_re[15:4];
+        step_im[{step_pair[0], 1'(u)}] <= d_im[15:4];
       end
     end
   end
@@ -262,21 +292,32 @@ module pec_tracker
     return sum[15:0];
   endfunction
 
-  logic [1:0]       refresh_pair;
+  // Each half of the pair picks its word with its own copy of the cycle 2 to 5 strobes,
+  // to keep them off the tracker's busy strobes. Synthesis must not merge the copies.
+  logic [1:0][3:0]  refresh_select;
   logic [1:0][31:0] refresh_result;
 
+  (* keep *) always_ff @(posedge clk) begin
+    refresh_select[0] <= frame_cycle_next[5:2];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    refresh_select[1] <= frame_cycle_next[5:2];
+  end
+
   always_comb begin
-    refresh_pair = '0;
-    for (int c = 2; c < 6; c++) begin
-      if (frame_cycle[c]) begin
-        refresh_pair = 2'(c - 2);
-      end
-    end
     for (int u = 0; u < 2; u++) begin
+      logic [3:0]  select;
       logic [31:0] current;
-      current = activity[{refresh_pair, 1'(u)}];
-      refresh_result[u] = {refreshed(current[31:16], step_im[{refresh_pair[0], 1'(u)}]),
-                           refreshed(current[15:0], step_re[{refresh_pair[0], 1'(u)}])};
+      logic        odd;
+      select = refresh_select[u];
+      current = '0;
+      for (int p = 0; p < 4; p++) begin
+        current = current | (activity[2*p+u] & {32{select[p]}});
+      end
+      odd = select[1] | select[3];
+      refresh_result[u] = {refreshed(current[31:16], step_im[{odd, 1'(u)}]),
+                           refreshed(current[15:0], step_re[{odd, 1'(u)}])};
     end
   end
 
