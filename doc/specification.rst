@@ -552,6 +552,10 @@ as tall. A leg of 182.736 x 110.97 um (core 181.008 x 108.81 um) meets both,
 and the die becomes (2 x 182.736 + 12 + 10 + 2.16) / (1 - 0.197) = 485, so
 486 x 243 um.
 
+The timing work of commit 877a789 added registers, and its leg synthesizes to
+45,892 cells and 6,241 um2, which fills this outline to 53.6%. The outline is
+derived again from the area at RTL freeze.
+
 .. list-table::
    :header-rows: 1
 
@@ -922,7 +926,7 @@ run through its own scan ports.
    * - 8i to 8i+7
      - leg i
      - clk
-     - about 830
+     - about 880
    * - 32 to 35
      - top
      - clk
@@ -936,16 +940,15 @@ run through its own scan ports.
      - aclk
      - about 350
 
-The lengths come from counting the registers that this specification
-describes, before synthesis. A leg has about 6,600 flops, most of them in the
-tap lines and coefficient sets of its lanes (about 3,500) and in the tracker's
-held samples and words (about 1,100). The top has about 2,500 flops in clk,
+The leg's length comes from its synthesized netlist at commit 877a789, which
+has 7,022 flops, and the top's from counting the registers that this
+specification describes. The top has about 2,500 flops in clk,
 1,600 in sclk (mostly the input FIFOs) and 350 in aclk, so its eight chains
 are split four, three and one, each under about 700 flops. The split is
 fixed when the top is stitched, from its real counts.
 
 At the shift period of 10 ns, loading the longest chain takes about
-830 x 10 ns = 8.3 us.
+880 x 10 ns = 8.8 us.
 
 Convergence on the test plants
 ------------------------------
