@@ -11,8 +11,10 @@ cover what sign-off does not judge, which is the scan chains, X after reset,
 timing across the hierarchy, the floorplan, the Vt mix, the IR drop of both
 levels added together and the correlation of the flow with sign-off.
 
-The bench and most of the checks below are still being written, so this
-document is the plan for them. It records no result.
+The bench, the model and its cases, the four-state reset check and the
+floorplan check exist. Scan shift simulation, flat timing, the SLVT share,
+the added IR drop and the correlation record do not exist yet, since they
+need the routed layouts. The last section gives what has been run.
 
 Reference model and cases
 -------------------------
@@ -59,15 +61,18 @@ times.
      - bit-exact output, ``FIGURE stream_msps`` and ``FIGURE latency_sclk``
      -
    * - converge
-     - Reflections at lag 0, at lags 1018 to 1023 and between two windows,
-       held until the windows have moved onto them
+     - Three reflections and leakage on every leg, and a reflection that
+       jumps to another lag in mid-run
      - bit-exact output, WINDOW registers, snapshots
-     - R3, R4
+     -
    * - moves
-     - Repeated moves with a small DWELL, a retire in the frame in which the
-       tracker refreshes the same lags, and a capture started across a move
-     - bit-exact output, snapshots
-     - R1, R2
+     - Reflections at lag 0, at lags 1018 to 1023 and across two windows,
+       repeated moves with a small DWELL, retires in the frame in which the
+       tracker refreshes the same lags, a capture across a move, inputs out
+       of step by up to 4 samples, and bursts at a 4 ns sclk period so that
+       frames start exactly 8 cycles apart
+     - bit-exact output, snapshots, no overflow
+     - R1, R2, R3, R4
    * - resets
      - rst_n alone in mid-traffic with a sample in every sclk cycle and the
        windows away from their initial lags, srst_n alone and aresetn alone
@@ -81,6 +86,11 @@ times.
      - Full-scale inputs including -2048, coefficients and activities driven
        to their limits, e at both clamps
      - bit-exact output
+     -
+   * - registers
+     - Reset values, writes with unlisted bits set, a write to ID, STATUS
+       during and after a capture, two captures
+     - register reads and SNAPSHOT words against the model
      -
    * - axi
      - Every register's reset value, WSTRB, unlisted addresses, writes to
@@ -96,7 +106,8 @@ times.
      - R16
    * - port_resets
      - Each reset at the ports while traffic and AXI accesses are in flight,
-       and a snapshot read across rst_n
+       a snapshot read across rst_n at five offsets, and the reset bypass of
+       test_mode for aresetn and rst_n
      - SLVERR, AWREADY, WREADY and ARREADY held low, no hang
      - R15
 
@@ -189,3 +200,30 @@ demonstration in which a known fault makes it fail.
        block's own sign-off extraction.
      - a record whose margin is below the measured gap, or one with a stage
        missing
+
+What has been run
+-----------------
+
+All ten bench runs pass on the RTL of commit 877a789, bit for bit against the
+model. Sign-off's function checks on the top at commit 6681ba6 gave 99.7% of
+lines, 99.4% of branches and 28 of 30 mutants plus 20 of 20 control mutants
+caught. The two survivors got the bursts of the moves run and the test_mode
+checks of port_resets, and each new test fails on its mutant applied by hand
+(``runs/pec_top_function.rst``). ``scripts/xcheck_reset.sh`` passes and fails
+on its deliberate-bug patch. The floorplan check passes on both placed levels
+and fails on ``tests/cases/floorplan_bad``.
+
+Known weaknesses
+----------------
+
+* The test_mode bypass of the srst_n synchronizer has no effect at the ports,
+  because the ingress holds each sample for the two sclk edges that the
+  synchronized reset needs. No bench run can see it, and a mutant there
+  survives.
+* Mutants that survive in a CI run are listed in its log. Those of the runs
+  made so far are in ``runs/pec_top_function.rst``. Each needs a better test.
+* The tracker's window search is slow and partly random on the test plants
+  (specification, section Window search), and the bench cases are short, so
+  they show moves and their rules rather than full convergence.
+* SNAPSHOT words before the first capture since power-up are undefined, and
+  no run reads them.
