@@ -56,3 +56,45 @@ a comment in the bench says so.
 
 Both new tests are in commit 7c5c8bd. The mutation run has not been repeated on
 that commit.
+
+Survivors in the CI run at commit c35708c
+-----------------------------------------
+
+``make ci`` in a clean clone of c35708c ran the mutants at both levels. Both
+passed their bars: the top caught 28 of 30 and 19 of 20 control mutants, the
+leg 26 of 30 and 18 of 20. These survived, and each still needs a better
+test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - place
+     - change
+   * - top
+     - rtl/pec_lane_mac.sv:28
+     - u_leg1 lane 0 tap_cycle stuck at 0
+   * - top
+     - rtl/pec_reset_sync.sv:20
+     - test_mode stuck at 0 in the srst_n synchronizer, which no port shows
+   * - top
+     - rtl/pec_snapshot.sv:146
+     - read bank select inverted in ram_enable
+   * - leg
+     - rtl/pec_leg_seq.sv:46
+     - bit 5 of the initialization pass's last address inverted
+   * - leg
+     - rtl/pec_delay_line.sv:236
+     - bit 14 of the edge sample stuck at 0
+   * - leg
+     - rtl/pec_fw_multiplier.sv:15
+     - bit 8 of a partial-product row stuck at 0
+   * - leg
+     - rtl/pec_leg_windows.sv:269
+     - bit 1 of the window distance inverted in the overlap test
+   * - leg
+     - rtl/pec_leg_windows.sv:93
+     - frame_cycle[9] inverted in the ownership decode
+   * - leg
+     - rtl/pec_leg_windows.sv:171
+     - bit 0 of the dwell increment inverted

@@ -10,3 +10,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 9,1832978,pec_leg,place,-21.4,-81.5,-7.1,0,,6161.1,46095,"flow as handed over (M8 and M9 resistance only, no ABC delay target); figures as in run 6; uncommitted work in Makefile flow rtl"
 10,1832978,pec_top,place,54.7,0.0,-14.7,0,,3017.5,20475,"M8 and M9 resistance only, legs from run 9; figures as in run 8; uncommitted work in Makefile flow rtl"
 11,1832978,pec_top,place,54.7,0.0,-14.7,0,,3017.5,20475,"M9 straps moved under the bump columns (they were 0.8 um off and VSS first); legs from run 9; uncommitted work in Makefile flow rtl"
+12,3d24f46,pec_leg,place,-74.4,-2316.7,-3.7,0,,6719.2,46794,"mux-D scan in the placement stage: 6633 SDFHx1 flops in 8 chains of 829 to 830; SDFH kept from the resizer; setup margin 20 ps; netlist of 18:30 from the leg RTL of 3d24f46 (the same in a53d52d), not the later rtl edits; uncommitted work in Makefile flow rtl"
+13,3d24f46,pec_leg,place,-68.4,-1750.2,-4.8,0,,6687.7,46465,"as the row before, with the LVT SDFH cells free for the resizer; place stage 1655 s; netlist of 18:30 from the leg RTL of 3d24f46 (the same in a53d52d), not the later rtl edits; uncommitted work in Makefile flow rtl"
+14,3d24f46,pec_leg,cts,-59.8,-343.6,2.7,,,7357.7,53011,"clock tree on the placement of the row before: LVT BUFx4 and up, clock RC of M5, SRAM clock pins on the ungated leaves; setup margin 10 ps, hold margin 10 ps, 3116 hold buffers; stage 1520 s; netlist of 18:30 from the leg RTL of 3d24f46; uncommitted work in Makefile flow rtl"
+15,c35708c,pec_leg,place,60.7,0.0,-5.0,0,,6157.0,44496,"leg RTL of 877a789 (strobe decodes registered a cycle ahead, 45892 cells after synthesis), placed by make ci in a clean clone with the committed flow; no scan flops; utilization 53.2%"
