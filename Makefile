@@ -1,6 +1,7 @@
-# Powellite-EC implementation flow: kit, synthesis, floorplan, placement
+# Powellite-EC implementation flow: kit, synthesis, floorplan, placement, and the leg to GDS
 
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 ABC_SCRIPT ?= flow/abc_balanced.script
 NOTES ?=
 
@@ -32,7 +33,8 @@ LEG_VIEWS := $(LEG)/pec_leg.lef $(LEG)/pec_leg_slow.lib $(LEG)/pec_leg_typical.l
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all kit synth-leg floorplan-leg place-leg abstract-leg leg \
-  synth-top floorplan-top place-top top ci-flow images record-leg record-top FORCE
+  cts-leg groute-leg route-leg final-leg gds-leg cts-top groute-top route-top final-top gds-top \
+  synth-top floorplan-top place-top top ci-flow images record-leg record-top record-leg-route FORCE
 FORCE:
 
 all: leg top
@@ -67,7 +69,7 @@ $(STAMPS)/pec_leg/floorplan: $(LEG_FLOORPLAN_INPUTS) FORCE
 $(LEG)/2_floorplan.odb: $(STAMPS)/pec_leg/floorplan
 	@LEVEL=pec_leg LEVEL_DIR=$(LEG) flow/run.sh $(LEG)/logs/2_floorplan.log $(OPENROAD) flow/pec_leg/floorplan.tcl
 
-LEG_PLACE_INPUTS := $(LEG)/2_floorplan.odb flow/place.tcl flow/pec_leg/setup.tcl $(LEG_SDC) $(SIGNOFF_SDC) $(SESSION)
+LEG_PLACE_INPUTS := $(LEG)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/pec_leg/setup.tcl $(LEG_SDC) $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/pec_leg/place: $(LEG_PLACE_INPUTS) FORCE
 	@flow/stamp.sh $@ "" $(LEG_PLACE_INPUTS)
 
@@ -76,13 +78,18 @@ $(LEG)/3_place.odb: $(STAMPS)/pec_leg/place
 	  flow/run.sh $(LEG)/logs/3_place.log $(OPENROAD) flow/place.tcl
 
 # Abstract for the top, one session for each corner
-LEG_ABSTRACT_INPUTS := $(LEG)/3_place.odb flow/abstract.tcl flow/pec_leg/setup.tcl $(LEG_SDC) $(SIGNOFF_SDC) $(SESSION)
+# The views come from the final database by default. ABSTRACT_STAGE=3_place
+# gives early views from the placement, with ideal clocks, so that the top
+# can be placed before the leg is routed.
+ABSTRACT_STAGE ?= 6_final
+LEG_ABSTRACT_SOURCE := $(LEG)/$(ABSTRACT_STAGE).odb $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(LEG)/6_final.spef)
+LEG_ABSTRACT_INPUTS := $(LEG_ABSTRACT_SOURCE) flow/abstract.tcl flow/pec_leg/setup.tcl flow/pec_leg/route_setup.tcl $(LEG_SDC) $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/pec_leg/abstract: $(LEG_ABSTRACT_INPUTS) FORCE
-	@flow/stamp.sh $@ "" $(LEG_ABSTRACT_INPUTS)
+	@flow/stamp.sh $@ "$(ABSTRACT_STAGE)" $(LEG_ABSTRACT_INPUTS)
 
 $(LEG_VIEWS) &: $(STAMPS)/pec_leg/abstract
 	@for corner in ss tt ff; do \
-	  LEVEL=pec_leg LEVEL_DIR=$(LEG) SDC_FUNC=$(LEG_SDC) CORNER=$$corner \
+	  LEVEL=pec_leg LEVEL_DIR=$(LEG) SDC_FUNC=$(LEG_SDC) CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	    flow/run.sh $(LEG)/logs/4_abstract_$$corner.log $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
 
@@ -91,6 +98,73 @@ floorplan-leg: $(LEG)/2_floorplan.odb
 place-leg: $(LEG)/3_place.odb
 abstract-leg: $(LEG_VIEWS)
 leg: place-leg
+
+# From placement to GDS, the same stages at both levels
+# $(1) level, $(2) its build folder, $(3) its functional SDC
+define route_stages
+$(1)_ROUTE_SETUP := flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl $(if $(filter pec_top,$(1)),$(LEG_VIEWS))
+
+$(1)_CTS_INPUTS := $(2)/3_place.odb flow/cts.tcl $$($(1)_ROUTE_SETUP) $(3) $(SIGNOFF_SDC) $(SESSION)
+$(STAMPS)/$(1)/cts: $$($(1)_CTS_INPUTS) FORCE
+	@flow/stamp.sh $$@ "" $$($(1)_CTS_INPUTS)
+
+$(2)/5_cts.odb: $(STAMPS)/$(1)/cts
+	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) \
+	  flow/run.sh $(2)/logs/5_cts.log $(OPENROAD) flow/cts.tcl
+
+$(1)_GROUTE_INPUTS := $(2)/5_cts.odb flow/groute.tcl $$($(1)_ROUTE_SETUP) $(3) $(SIGNOFF_SDC) $(SESSION)
+$(STAMPS)/$(1)/groute: $$($(1)_GROUTE_INPUTS) FORCE
+	@flow/stamp.sh $$@ "" $$($(1)_GROUTE_INPUTS)
+
+$(2)/6_groute.odb: $(STAMPS)/$(1)/groute
+	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) \
+	  flow/run.sh $(2)/logs/6_groute.log $(OPENROAD) flow/groute.tcl
+
+# The router's result depends on its thread count, which is part of the stamp.
+$(1)_ROUTE_INPUTS := $(2)/6_groute.odb flow/route.tcl $$($(1)_ROUTE_SETUP) $(SESSION)
+$(STAMPS)/$(1)/route: $$($(1)_ROUTE_INPUTS) FORCE
+	@flow/stamp.sh $$@ "threads $(ROUTE_THREADS)" $$($(1)_ROUTE_INPUTS)
+
+$(2)/7_route.odb: $(STAMPS)/$(1)/route
+	@LEVEL=$(1) LEVEL_DIR=$(2) THREADS=$(ROUTE_THREADS) \
+	  flow/run.sh $(2)/logs/7_route.log $(OPENROAD) flow/route.tcl
+
+# Final database and extracted timing, one session for each corner
+$(1)_FINAL := $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef
+$(1)_FINAL_INPUTS := $(2)/7_route.odb flow/final.tcl flow/$(1)/setup.tcl $(3) $(SIGNOFF_SDC) $(SESSION) \
+  $(if $(filter pec_top,$(1)),$(LEG_VIEWS))
+$(STAMPS)/$(1)/final: $$($(1)_FINAL_INPUTS) FORCE
+	@flow/stamp.sh $$@ "" $$($(1)_FINAL_INPUTS)
+
+$$($(1)_FINAL) &: $(STAMPS)/$(1)/final
+	@for corner in ss ff; do \
+	  LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) CORNER=$$$$corner \
+	    flow/run.sh $(2)/logs/8_final_$$$$corner.log $(OPENROAD) flow/final.tcl || exit 1; \
+	done
+
+$(1)_GDS_INPUTS := $(2)/6_final.def flow/gds.sh $(KIT)/lefs.txt $(KIT)/macro_lefs.txt \
+  $(if $(filter pec_top,$(1)),$(LEG)/pec_leg.lef $(LEG)/6_final.gds)
+$(STAMPS)/$(1)/gds: $$($(1)_GDS_INPUTS) FORCE
+	@flow/stamp.sh $$@ "$(FLOW_HOME)" $$($(1)_GDS_INPUTS)
+
+$(2)/6_final.gds: $(STAMPS)/$(1)/gds
+	@BLOCK_LEFS="$(if $(filter pec_top,$(1)),$(LEG)/pec_leg.lef)" \
+	  flow/run.sh $(2)/logs/9_gds.log flow/gds.sh $(2) $(1) $(if $(filter pec_top,$(1)),$(LEG)/6_final.gds)
+endef
+
+$(eval $(call route_stages,pec_leg,$(LEG),$(LEG_SDC)))
+$(eval $(call route_stages,pec_top,$(TOP),$(TOP_SDC)))
+
+cts-leg: $(LEG)/5_cts.odb
+groute-leg: $(LEG)/6_groute.odb
+route-leg: $(LEG)/7_route.odb
+final-leg: $(pec_leg_FINAL)
+gds-leg: $(LEG)/6_final.gds
+cts-top: $(TOP)/5_cts.odb
+groute-top: $(TOP)/6_groute.odb
+route-top: $(TOP)/7_route.odb
+final-top: $(pec_top_FINAL)
+gds-top: $(TOP)/6_final.gds
 
 # Top, with the legs as hardened macros
 TOP_SYNTH_INPUTS := $(TOP_SYNTH_FILES) flow/synth.tcl flow/util.tcl $(ABC_SCRIPT) $(KIT_LISTS)
@@ -109,7 +183,7 @@ $(STAMPS)/pec_top/floorplan: $(TOP_FLOORPLAN_INPUTS) FORCE
 $(TOP)/2_floorplan.odb: $(STAMPS)/pec_top/floorplan
 	@LEVEL=pec_top LEVEL_DIR=$(TOP) flow/run.sh $(TOP)/logs/2_floorplan.log $(OPENROAD) flow/pec_top/floorplan.tcl
 
-TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb $(LEG_VIEWS) flow/place.tcl flow/pec_top/setup.tcl $(TOP_SDC) \
+TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb $(LEG_VIEWS) flow/place.tcl flow/scan.tcl $(wildcard flow/pec_top/scan.tcl) flow/pec_top/setup.tcl $(TOP_SDC) \
   $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/pec_top/place: $(TOP_PLACE_INPUTS) FORCE
 	@flow/stamp.sh $@ "" $(TOP_PLACE_INPUTS)
@@ -145,10 +219,26 @@ runs/pec_top_place.png: $(TOP)/3_place.odb flow/image.tcl flow/image.py
 	@$(KLAYOUT_PYTHON) flow/image.py $(TOP)/reports/place_boxes.txt $@ 900
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB" >&2; rm -f $@; exit 1; }
 
-images: runs/pec_leg_place.png runs/pec_top_place.png
+runs/pec_leg_route.png: $(LEG)/6_final.odb flow/image.tcl flow/image.py
+	@LEVEL=pec_leg LEVEL_DIR=$(LEG) DATABASE=$(LEG)/6_final.odb BOXES=$(LEG)/reports/route_boxes.txt \
+	  flow/run.sh $(LEG)/logs/image_route.log $(OPENROAD) flow/image.tcl
+	@$(KLAYOUT_PYTHON) flow/image.py $(LEG)/reports/route_boxes.txt $@ 900
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB" >&2; rm -f $@; exit 1; }
+
+images: runs/pec_leg_place.png runs/pec_top_place.png runs/pec_leg_route.png
 
 record-leg: $(LEG)/3_place.odb
 	@flow/record_run.sh pec_leg place $(LEG)/reports/place_metrics.txt "$(NOTES)"
 
 record-top: $(TOP)/3_place.odb
 	@flow/record_run.sh pec_top place $(TOP)/reports/place_metrics.txt "$(NOTES)"
+
+# Rows for the clock tree, the global route and the final database
+record-leg-route: $(pec_leg_FINAL)
+	@flow/record_run.sh pec_leg cts $(LEG)/reports/cts_metrics.txt "$(NOTES)"
+	@flow/record_run.sh pec_leg groute $(LEG)/reports/groute_metrics.txt "$(NOTES)"
+	@cat $(LEG)/reports/final_ss_metrics.txt $(LEG)/reports/final_ff_metrics.txt $(LEG)/reports/route_metrics.txt \
+	  > $(LEG)/reports/final_metrics.txt
+	@flow/record_run.sh pec_leg final $(LEG)/reports/final_metrics.txt "$(NOTES)"
+
+include signoff.mk

@@ -2,10 +2,11 @@
 
 CI_OUT := build/ci
 CI_WAVE1 := function-leg function-top flow xcheck xcheck-bad
-CI_WAVE2 := early-leg early-top floorplan-leg floorplan-bad
+CI_WAVE2 := early-leg early-top floorplan-leg floorplan-bad vt-leg vt-bad ir-bad
 CI_STEPS := $(CI_WAVE1) $(CI_WAVE2)
 CI_SIGNOFF := signoff run -j 4
 CI_CHECK_FLOORPLAN := openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+CI_CHECK_VT := openroad -no_splash -no_init -exit scripts/check_vt.tcl
 CI_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
@@ -36,10 +37,10 @@ ci:
 
 # Bench and design files of both levels
 ci-step-function-leg:
-	$(CI_SIGNOFF) signoff/pec_leg.toml --only lock,design,bench,mutants --out $(CI_OUT)/leg
+	$(CI_SIGNOFF) signoff/pec_leg.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/leg
 
 ci-step-function-top:
-	$(CI_SIGNOFF) signoff/pec_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
+	$(CI_SIGNOFF) signoff/pec_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
 
 # No control output is unknown after the resets, and the check sees a flop
 # whose reset was removed.
@@ -78,3 +79,22 @@ ci-step-floorplan-bad:
 	if [ $$status -eq 0 ]; then echo "expected a failure, and the check passed"; exit 1; fi; \
 	grep -q "^FAIL macro_orientation .*u_coefficient_bank3 is R180" $(CI_OUT)/floorplan_bad.txt \
 	  || { echo "expected FAIL macro_orientation naming u_coefficient_bank3"; exit 1; }
+
+# SLVT share of the placed leg, and a leg of mostly SLVT cells that must fail
+ci-step-vt-leg: build/pec_leg/3_place.odb
+	LEVEL=pec_leg DATABASE=build/pec_leg/3_place.odb $(CI_CHECK_VT)
+
+ci-step-vt-bad:
+	@LEVEL=pec_leg DATABASE=tests/cases/vt_bad/pec_leg_slvt.def $(CI_CHECK_VT) \
+	  > $(CI_OUT)/vt_bad.txt 2>&1; status=$$?; \
+	cat $(CI_OUT)/vt_bad.txt; \
+	if [ $$status -eq 0 ]; then echo "expected a failure, and the check passed"; exit 1; fi; \
+	grep -q "^FAIL slvt_share" $(CI_OUT)/vt_bad.txt || { echo "expected FAIL slvt_share"; exit 1; }
+
+# Added IR drop of two hand-written reports whose VDD sum is over the budget
+ci-step-ir-bad:
+	@python3 scripts/check_ir.py tests/cases/ir_bad/leg/report.json tests/cases/ir_bad/top/report.json \
+	  > $(CI_OUT)/ir_bad.txt 2>&1; status=$$?; \
+	cat $(CI_OUT)/ir_bad.txt; \
+	if [ $$status -eq 0 ]; then echo "expected a failure, and the check passed"; exit 1; fi; \
+	grep -q "^FAIL sum_VDD" $(CI_OUT)/ir_bad.txt || { echo "expected FAIL sum_VDD"; exit 1; }

@@ -59,9 +59,9 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan chains
 # No chain mixes clock domains. Chains 0 to 31 run through the legs and 32 to
-# 35 through the top on clk, 36 on aclk and 37 to 39 on sclk. Their pins carry
+# 36 through the top on clk, 37 and 38 on sclk and 39 on aclk. Their pins carry
 # 20% of each clock's period, as in shift mode.
-foreach {arrival first last budget} [list $core 0 35 200 $axi 36 36 400 $sample 37 39 1953] {
+foreach {arrival first last budget} [list $core 0 36 200 $sample 37 38 1953 $axi 39 39 400] {
   for {set chain $first} {$chain <= $last} {incr chain} {
     set_input_delay {*}$arrival -max $budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$arrival -min 0 [get_ports "scan_in\[$chain\]"]

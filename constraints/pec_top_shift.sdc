@@ -49,8 +49,8 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan chains
 # No chain mixes clock domains. Chains 0 to 31 run through the legs and 32 to
-# 35 through the top on clk, 36 on aclk and 37 to 39 on sclk.
-foreach {arrival first last} [list $core 0 35 $axi 36 36 $sample 37 39] {
+# 36 through the top on clk, 37 and 38 on sclk and 39 on aclk.
+foreach {arrival first last} [list $core 0 36 $sample 37 38 $axi 39 39] {
   for {set chain $first} {$chain <= $last} {incr chain} {
     set_input_delay {*}$arrival -max 2000 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$arrival -min 0 [get_ports "scan_in\[$chain\]"]

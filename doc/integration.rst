@@ -1,7 +1,7 @@
 Powellite-EC integration
 ========================
 
-Powellite-EC is a hard block of about 460 x 230 um on ASAP7, whose outline is
+Powellite-EC is a hard block of 502.2 x 251.1 um on ASAP7, whose outline is
 fixed at RTL freeze. It takes the downstream reference, the adjacent-band
 reference and four receive streams on its west edge, and returns four
 cancelled streams on its east edge. The chip configures it over AXI4-Lite on
@@ -77,7 +77,7 @@ expects bumps in the pattern below.
      - 50 um apart, the first 15 um above the south edge (y = 15, 65, 115,
        165 and 215 um)
    * - bumps in a row
-     - VDD and VSS alternating every 25 um
+     - VDD and VSS alternating every 25 um, from x = 15 to 490 um
    * - pitch per rail
      - 50 um in x and y
    * - static IR drop, the specification's limit
@@ -93,8 +93,8 @@ Keep-out
 
 The chip's process and temperature monitor goes in a keep-out in the
 south-west of the block. It is W/6 x H/3 of the die, with its lower-left
-corner at 3% of the width and 6% of the height, which for 460 x 230 um gives
-x and y from 13.8 to 90.5 um (76.7 um square). The block places no cells
+corner at 3% of the width and 6% of the height, which for 502.2 x 251.1 um
+gives x and y from 15.1 to 98.8 um (83.7 um square). The block places no cells
 there and routes nothing on M1 to M7 over it. Its own M8 and M9 power grid and
 the bumps of the two south rows cross it. The derivation is in the
 Powellite-EC specification, section Floorplan.
@@ -122,7 +122,7 @@ section Ports. By edge the pins are grouped as follows.
      - near mid-height, between the two rows of legs
    * - south
      - scan_en, test_mode, scan_in, scan_out
-     - near x = 280 um, between the two columns of legs
+     - near x = 305 um, between the two columns of legs
 
 For functional use the chip ties scan_en and test_mode low.
 
@@ -130,7 +130,7 @@ Leg partitions
 --------------
 
 ``pec_leg`` is hardened once and placed four times (``u_leg0`` to ``u_leg3``)
-as a macro of about 174 x 100 um. The north row is placed R0 and the south
+as a macro of 189.216 x 115.29 um. The north row is placed R0 and the south
 row MX, so the pin edge of every leg faces the channel between the rows. The
 chip sees only the top's views, but these facts about the legs matter to it.
 

@@ -517,44 +517,53 @@ exempt. rst_n is synchronous, from the top's reset pipeline.
 Floorplan
 ---------
 
-The die is 486 x 243 um, twice as wide as it is tall. The four legs sit in a
+The die is 502.2 x 251.1 um, twice as wide as it is tall. The four legs sit in a
 2 x 2 cluster against the east edge, and the top's own logic and SRAMs take
 the west region. The sketch is not to scale::
 
-    y = 243 +------------------------------------------------------+
-            | snapshot SRAMs  +-----------------+ +----------------+
-            | register file   | north-west leg  | | north-east leg |
-            |                 | R0              | | R0             |
-            |                 |===== pins ======| |===== pins =====|
-    127.5   |                 +-----------------+ +----------------+
-            | ingress, frame   spine (frame and cancelled east,    |
-            | sequencer,       snapshot west)               egress | east pins
-    115.5   | power SRAM      +-----------------+ +----------------+
-            |                 |===== pins ======| |===== pins =====|
-            | +-----------+   | MX              | | MX             |
-            | |  keep-out |   | south-west leg  | | south-east leg |
-            | +-----------+   +-----------------+ +----------------+
-          0 +------------------------------------------------------+
-            0 14.6    95.6  106.4           289.1 301.1          486
+    y = 251.1 +----------------------------------------------------+
+              | snapshot SRAMs +----------------+ +----------------+
+              | register file  | north-west leg | | north-east leg |
+              |                | R0             | | R0             |
+              |                |===== pins =====| |===== pins =====|
+      131.5   |                +----------------+ +----------------+
+              | ingress, frame  spine (frame and cancelled east,   |
+              | sequencer,      snapshot west)              egress | east pins
+      119.5   | power SRAM     +----------------+ +----------------+
+              |                |===== pins =====| |===== pins =====|
+              | +-----------+  | MX             | | MX             |
+              | |  keep-out |  | south-west leg | | south-east leg |
+              | +-----------+  +----------------+ +----------------+
+            0 +----------------------------------------------------+
+              0 15.1    98.8 109.6          298.8 310.8         502.2
 
 Outline
 ~~~~~~~
 
 The outline was first estimated at 174 x 100 um a leg and 460 x 230 um for
-the die, for 27,000 cells a leg. It is derived from the measured cell area
-instead. The leg synthesizes to 5,928 um2 of standard cells beside 4,254 um2
-of macros and 68 um2 of taps (commit 53dde24), so at 52% utilization, counted
-as cells, taps and macros over the core, the core needs (5,928 + 68 + 4,254)
-/ 0.52 = 19,711 um2. The top sets its shape. The die must hold, across its
-width, the keep-out (which ends at 0.03 + 1/6 = 19.7% of the width), a gap of
-about 10 um, and two legs with their 12 um channel, while staying twice as wide
-as tall. A leg of 182.736 x 110.97 um (core 181.008 x 108.81 um) meets both,
-and the die becomes (2 x 182.736 + 12 + 10 + 2.16) / (1 - 0.197) = 485, so
-486 x 243 um.
+the die, for 27,000 cells a leg, and is derived from the measured cell area
+instead. Utilization counts cells, taps and macros over the core, as sign-off
+does, and is set at placement with the scan flops in.
 
-The timing work of commit 877a789 added registers, and its leg synthesizes to
-45,892 cells and 6,241 um2, which fills this outline to 53.6%. The outline is
-derived again from the area at RTL freeze.
+The leg synthesizes to 45,892 cells and 6,241 um2 (commit 877a789). Placed
+without scan flops it took 6,157 um2 (run 15), and swapping in the mux-D scan
+flops added 527 um2 in runs 12 and 13, so the placed leg needs about 6,690
+um2. The eight macros take 4,254 um2 and the taps about 72 um2, so at 52% the
+core needs (6,690 + 4,254 + 72) / 0.52 = 21,185 um2.
+
+The top sets the leg's shape. Across its width the die holds the keep-out
+(which ends at 0.03 + 1/6 = 19.7% of the width), a gap of about 10 um and two
+legs with their 12 um channel, and it stays twice as wide as tall. Across its
+height it holds two legs and the 12 um spine. The leg's width is a multiple of
+0.432 um and its height of the 0.27 um row, so that it sits on the top's
+tracks in both orientations. A leg of 189.216 x 115.29 um (core 187.488 x
+113.13 um, 21,210 um2) meets both, and the die becomes (2 x 189.216 + 12 + 10
++ 2.16) / (1 - 0.197) = 501.4 um wide. Its height is a whole number of rows
+and its width twice that, so the die is 502.2 x 251.1 um. The two rows of legs
+and the spine take 2 x 115.29 + 12 = 242.6 um of the core's 246.8 um height.
+
+Placed with its scan flops, the leg came to 6,689 um2 of cells and 51.9%
+utilization (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -563,35 +572,35 @@ derived again from the area at RTL freeze.
      - x (um)
      - y (um)
    * - die
-     - 0 to 486
-     - 0 to 243
+     - 0 to 502.2
+     - 0 to 251.1
    * - south-west leg (MX)
-     - 106.4 to 289.1
-     - 4.5 to 115.5
+     - 109.6 to 298.8
+     - 4.2 to 119.5
    * - south-east leg (MX)
-     - 301.1 to 483.8
-     - 4.5 to 115.5
+     - 310.8 to 500.0
+     - 4.2 to 119.5
    * - north-west leg (R0)
-     - 106.4 to 289.1
-     - 127.5 to 238.5
+     - 109.6 to 298.8
+     - 131.5 to 246.8
    * - north-east leg (R0)
-     - 301.1 to 483.8
-     - 127.5 to 238.5
+     - 310.8 to 500.0
+     - 131.5 to 246.8
    * - spine (horizontal channel)
-     - 106.4 to 483.8
-     - 115.5 to 127.5
+     - 109.6 to 500.0
+     - 119.5 to 131.5
    * - vertical channel
-     - 289.1 to 301.1
-     - 4.5 to 238.5
+     - 298.8 to 310.8
+     - 4.2 to 246.8
    * - west region
-     - 0 to 106.4
-     - 0 to 243
+     - 0 to 109.6
+     - 0 to 251.1
    * - keep-out
-     - 14.6 to 95.6
-     - 14.6 to 95.6
+     - 15.1 to 98.8
+     - 15.1 to 98.8
 
 Both channels are 12 um wide. The legs stand on the core's east edge, 2.16 um
-inside the die, and the keep-out ends 106.4 - 95.6 = 10.8 um west of the
+inside the die, and the keep-out ends 109.6 - 98.8 = 10.8 um west of the
 south-west leg.
 
 Spine and pin edges
@@ -614,25 +623,25 @@ east-west wiring stays in the spine and the margins.
    * - die edge
      - pins placed
    * - west
-     - above the keep-out (y above 95.6 um), the stream pins around mid-height
+     - above the keep-out (y above 98.8 um), the stream pins around mid-height
        beside the ingress
    * - north
      - over the west region, above the register file
    * - east
-     - in the mouth of the spine (y 115.5 to 127.5 um), since the legs reach the
+     - in the mouth of the spine (y 119.5 to 131.5 um), since the legs reach the
        east edge
    * - south
-     - in the mouth of the vertical channel (x 289.1 to 301.1 um), from where the
+     - in the mouth of the vertical channel (x 298.8 to 310.8 um), from where the
        chains run north to the spine
 
 Keep-out
 ~~~~~~~~
 
 The chip places its process and temperature monitor in a keep-out of W/6 x
-H/3, which is 486 / 6 = 81 um by 243 / 3 = 81 um. Its lower-left corner
-lies at 3% of the width and 6% of the height, 0.03 x 486 = 14.58 um and
-0.06 x 243 = 14.58 um, so it covers x and y from 14.58 to 95.58 um. Its centre
-(55.1, 55.1) is off the centre of the south-west quadrant (121.5, 60.75).
+H/3, which is 502.2 / 6 = 83.7 um by 251.1 / 3 = 83.7 um. Its lower-left
+corner lies at 3% of the width and 6% of the height, 0.03 x 502.2 = 15.07 um
+and 0.06 x 251.1 = 15.07 um, so it covers x and y from 15.07 to 98.77 um. Its
+centre (56.9, 56.9) is off the centre of the south-west quadrant (125.6, 62.8).
 
 The keep-out is a hard placement blockage with routing blockages on M1 to M7.
 It ends 10.8 um west of the south-west leg. The west pins lie north
@@ -652,9 +661,9 @@ West region
 
 The egress is at the east end of the spine, beside the east pins.
 
-Less the keep-out, the west region has 106.4 x 243 - 81 x 81 = 19,290 um2.
-The top's macros take 5,937 um2 and its own cells 2,949 um2 (floorplan of
-run 11), so the region is less than half full.
+Less the keep-out, the west region has 109.6 x 251.1 - 83.7 x 83.7 = 20,515
+um2. The top's macros take 5,937 um2 and its own cells 2,973 um2 at the
+floorplan, so the region is less than half full.
 
 Leg interior
 ~~~~~~~~~~~~
@@ -667,9 +676,9 @@ stack is placed MY and the eastern one R0. A fakeram has all its pins on one
 side edge (M4), so both pin edges face the common channel between them, which
 opens south to the logic.
 
-The six macro columns take 6 x 16.72 = 100.3 um of the 182.7 um width, which
-leaves 82.4 um for the three pin channels and the gaps between pairs. The
-macro row is at most 43.2 um deep, so the logic has about 67 um below it.
+The six macro columns take 6 x 16.72 = 100.3 um of the 189.2 um width, which
+leaves 88.9 um for the three pin channels and the gaps between pairs. The
+macro row is at most 43.2 um deep, so the logic has about 70 um below it.
 
 The lanes stand in columns below the macros, and the tracker sits beside the
 coefficient banks. The error unit is at the centre of the pin edge next to the
@@ -750,10 +759,10 @@ Bumps
 ~~~~~
 
 The bumps stand in rows 50 um apart, the first 15 um above the south edge, so
-the five rows lie at y = 15, 65, 115, 165 and 215 um, the last 28 um below the
+the five rows lie at y = 15, 65, 115, 165 and 215 um, the last 36 um below the
 north edge. Along each row VDD and VSS alternate every 25 um, so each rail has
-a bump every 50 um in every row, a 50 x 50 um grid. At 25 um a 486 um row
-holds about 19 bumps, nine or ten of each rail, which gives about 47 bumps a rail.
+a bump every 50 um in every row, a 50 x 50 um grid. A row holds 20 bumps from
+x = 15 to 490 um, ten of each rail, which gives 50 bumps a rail.
 
 Because both rails share every row, each leg has two rows of both rails over
 it, and the macro rows along the legs' outer edges lie under the rows at
@@ -914,7 +923,10 @@ Scan
 ----
 
 The 40 chains are numbered as the interface gives them, and each leg's eight
-run through its own scan ports.
+run through its own scan ports. Every flop is a mux-D scan flop except the
+two stages of each of the six reset synchronizers, which have an asynchronous
+reset and no scan twin. Each hop inverts, since the scan flops have only an
+inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -922,33 +934,31 @@ run through its own scan ports.
    * - chains
      - runs through
      - domain
-     - flops each (estimate)
+     - flops each
    * - 8i to 8i+7
      - leg i
      - clk
-     - about 880
-   * - 32 to 35
+     - 877 or 878
+   * - 32 to 36
      - top
      - clk
-     - about 620
-   * - 36 to 38
+     - 793 or 794
+   * - 37 and 38
      - top
      - sclk
-     - about 530
+     - 861 or 862
    * - 39
      - top
      - aclk
-     - about 350
+     - 191
 
-The leg's length comes from its synthesized netlist at commit 877a789, which
-has 7,022 flops, and the top's from counting the registers that this
-specification describes. The top has about 2,500 flops in clk,
-1,600 in sclk (mostly the input FIFOs) and 350 in aclk, so its eight chains
-are split four, three and one, each under about 700 flops. The split is
-fixed when the top is stitched, from its real counts.
+The leg's 7,022 flops come from its netlist at commit 877a789, stitched in
+run 17. The top has 3,967 scan flops in clk, 1,723 in sclk (mostly the input
+FIFOs) and 191 in aclk, so its eight chains are split five, two and one,
+which keeps every top chain shorter than a leg's.
 
-At the shift period of 10 ns, loading the longest chain takes about
-880 x 10 ns = 8.8 us.
+At the shift period of 10 ns, loading the longest chain takes
+878 x 10 ns = 8.78 us.
 
 Convergence on the test plants
 ------------------------------

@@ -1,12 +1,13 @@
-# Abstract of a placed level for the top: LEF, and Liberty for one corner
+# Abstract of a level for the top: LEF, and Liberty for one corner
 source [file join [file dirname [info script]] open.tcl]
-require_env SDC_FUNC CORNER
+require_env SDC_FUNC CORNER ABSTRACT_STAGE
 
 set corner $::env(CORNER)
 set role [dict get {ss slow tt typical ff fast} $corner]
 
 load_views $corner
-read_db $out/3_place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $out/$stage.odb
 
 # Constraints without set_driving_cell
 # write_timing_model folds the clock port's driving cell into every arc
@@ -21,10 +22,36 @@ if {[lsearch -regexp $kept {set_driving_cell}] >= 0} {
 set handle [open $out/abstract.sdc w]
 puts $handle [join $kept "\n"]
 close $handle
-read_constraints $out/abstract.sdc
 
-set_layer_parasitics
-estimate_parasitics -placement
+# Parasitics
+# The final database brings its built tree and its extracted SPEF. The tree
+# stage's is timed on estimated wires, so that the top can build its own tree
+# before the leg is routed. A placed one has ideal clocks.
+switch $stage {
+  6_final {
+    set ::clock_tree_built 1
+    read_constraints $out/abstract.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $out/6_final.spef
+  }
+  5_cts {
+    source $flow_dir/$level/route_setup.tcl
+    set ::clock_tree_built 1
+    read_constraints $out/abstract.sdc
+    set_propagated_clock [all_clocks]
+    set_layer_parasitics
+    set_wire_rc -clock -layer $clock_rc_layer
+    estimate_parasitics -placement
+  }
+  3_place {
+    read_constraints $out/abstract.sdc
+    set_layer_parasitics
+    estimate_parasitics -placement
+  }
+  default {
+    error "no abstract from the stage $stage"
+  }
+}
 write_timing_model -library_name ${design}_$role -cell_name $design $out/${design}_$role.lib
 
 if {$corner eq "ss"} {

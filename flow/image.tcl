@@ -1,10 +1,10 @@
-# Outline, macros, cells, pins and blockages of a placed level, as boxes in um
-# for image.py
+# Outline, macros, cells, pins and blockages of a placed or routed level, as
+# boxes in um for image.py
 source [file join [file dirname [info script]] open.tcl]
 require_env BOXES
 
 load_views ss
-read_db $out/3_place.odb
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out/3_place.odb"}]
 
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -20,6 +20,9 @@ foreach blockage [$block getBlockages] {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] eq "CORE_WELLTAP"} {

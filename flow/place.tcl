@@ -1,12 +1,31 @@
 # Placement of one level: global placement, repair, detailed placement
 source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/scan.tcl
+# A level with clock domains of its own stitches its chains by its own proc
+if {[file exists $flow_dir/$level/scan.tcl]} {
+  source $flow_dir/$level/scan.tcl
+}
 require_env SDC_FUNC
 
 load_views {ss ff}
 read_db $out/2_floorplan.odb
+
+# Scan flops
+# They go in before placement, so that the placer and the repair see the
+# real flops and their scan enable.
+if {$scan_chains} {
+  swap_scan_flops scan_en
+}
+
 read_flow_constraints $::env(SDC_FUNC)
 set_layer_parasitics
 apply_dont_use
+# The kit's list keeps every scan flop out of synthesis and repair. Once the
+# flops are swapped, the resizer may size the LVT SDFH flops, because the
+# scan mux makes them slower than the DFFHQN flops they replace.
+if {$scan_chains} {
+  unset_dont_use [get_lib_cells */SDFHx*_ASAP7_75t_L]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
@@ -21,6 +40,15 @@ log_time "ports buffered"
 global_placement -timing_driven -density $place_density {*}$place_options
 log_time "global placement"
 
+# Scan chains
+if {[llength [info procs stitch_level_chains]]} {
+  stitch_level_chains $out/reports/scan_chains.txt
+  log_time "scan chains"
+} elseif {$scan_chains} {
+  stitch_scan_chains $scan_chains $scan_strip $out/reports/scan_chains.txt
+  log_time "scan chains"
+}
+
 # Repair
 # Setup repair runs here already, with ideal clocks, so that what is left
 # after placement is the RTL's own long paths and not weak drivers.
@@ -28,7 +56,7 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 */H
 repair_tie_fanout -separation 1.0 */L
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 log_time "repair"
 
 # Detailed placement

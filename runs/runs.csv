@@ -14,3 +14,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 13,3d24f46,pec_leg,place,-68.4,-1750.2,-4.8,0,,6687.7,46465,"as the row before, with the LVT SDFH cells free for the resizer; place stage 1655 s; netlist of 18:30 from the leg RTL of 3d24f46 (the same in a53d52d), not the later rtl edits; uncommitted work in Makefile flow rtl"
 14,3d24f46,pec_leg,cts,-59.8,-343.6,2.7,,,7357.7,53011,"clock tree on the placement of the row before: LVT BUFx4 and up, clock RC of M5, SRAM clock pins on the ungated leaves; setup margin 10 ps, hold margin 10 ps, 3116 hold buffers; stage 1520 s; netlist of 18:30 from the leg RTL of 3d24f46; uncommitted work in Makefile flow rtl"
 15,c35708c,pec_leg,place,60.7,0.0,-5.0,0,,6157.0,44496,"leg RTL of 877a789 (strobe decodes registered a cycle ahead, 45892 cells after synthesis), placed by make ci in a clean clone with the committed flow; no scan flops; utilization 53.2%"
+16,3d24f46,pec_leg,groute,-119.7,-4868.6,-12.1,0,,7416.4,53766,"global route on M2 to M6 of the clock tree of run 14, repaired on its parasitics (setup margin 0, hold margin 10 ps, 569 hold buffers) and routed again in full; 0 antenna violations (the kit has no rules); detailed routing not started, setup is outside the -30 ps at which it starts; stage 2341 s; netlist of 18:30 from the leg RTL of 3d24f46; uncommitted work in Makefile flow"

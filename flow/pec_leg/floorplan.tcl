@@ -6,14 +6,17 @@ read_verilog $out/1_synth.v
 link_design $design
 
 # Outline
-# The core is sized for 52% utilization, counting cells, taps and macros as
-# sign-off does. The leg synthesizes to 43,933 cells of 5,928 um2, the eight
-# macros take 4 x 16.72 x 21.6 + 4 x 16.72 x 42.0 = 4,254 um2 and the taps
-# 68 um2, so the core needs (5,928 + 68 + 4,254) / 0.52 = 19,711 um2, against
-# 17,400 for the first estimate of 174 x 100 um. The shape is set by the top,
-# where two legs side by side and the monitor keep-out share the width of a
-# die twice as wide as tall. A core of 181.008 x 108.81 um (19,696 um2, 52.0%)
-# fits that, and with the margins the die is 182.736 x 110.97 um.
+# The core is sized for 52% utilization at placement, with the scan flops in,
+# counting cells, taps and macros as sign-off does. Run 15 placed the leg
+# without scan flops at 6,157 um2, and swapping in the mux-D flops added
+# 527 um2 in runs 12 and 13, so the placed cells take about 6,690 um2. The
+# eight macros take 4 x 16.72 x 21.6 + 4 x 16.72 x 42.0 = 4,254 um2 and the
+# taps about 72 um2, so the core needs (6,690 + 4,254 + 72) / 0.52 = 21,185 um2.
+# The shape is set by the top, where two legs side by side and the monitor
+# keep-out share the width of a die twice as wide as tall, and two legs and
+# their channel stack in its height. A core of 187.488 x 113.13 um
+# (21,210 um2, 51.9%) fits that, and with the margins the die is
+# 189.216 x 115.29 um.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y \

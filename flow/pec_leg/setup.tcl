@@ -6,8 +6,8 @@ set design pec_leg
 # The outline is derived in the floorplan script. Width is a multiple of
 # 0.432 um (eight sites and nine M5 tracks) and height of the 0.27 um row, so
 # the hardened leg sits on the top's tracks in both orientations.
-set die_width 182.736
-set die_height 110.97
+set die_width 189.216
+set die_height 115.29
 # The core keeps off the die edge so that the outer rails keep their vias.
 set core_margin_x 0.864
 set core_margin_y 1.08
@@ -25,6 +25,15 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set place_options {}
+# Setup is repaired to +20 ps here, with ideal clocks, as an allowance for
+# the tree's skew and the routed wires. On the worst path of run 16 they
+# took 45 and 60 ps, more than the repair here could win back.
+set place_setup_margin 20
+
+# Scan
+# Eight chains of about 830 flops, run through strips eight rows high.
+set scan_chains 8
+set scan_strip 2.16
 
 proc level_lefs {} { return {} }
 proc level_libs {corner} { return {} }

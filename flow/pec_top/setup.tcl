@@ -5,11 +5,13 @@ set design pec_top
 # Floorplan
 # The die stays twice as wide as tall, on the site and row grid. Its width
 # holds the monitor keep-out (which ends at 19.7% of the width), a gap of
-# 10 um and two legs with their channel: with legs 182.736 um wide that is
-# (2 x 182.736 + 12 + 10 + 2.16) / (1 - 0.197) = 485 um, so the die is
-# 486 x 243 um.
-set die_width 486.0
-set die_height 243.0
+# 10 um and two legs with their channel: with legs 189.216 um wide that is
+# (2 x 189.216 + 12 + 10 + 2.16) / (1 - 0.197) = 501.4 um. The height is a
+# whole number of 0.27 um rows and the width twice that, so the die is
+# 502.2 x 251.1 um. Two legs 115.29 um tall and their 12 um channel take
+# 242.6 um of the core's 246.8.
+set die_width 502.2
+set die_height 251.1
 set core_margin 2.16
 set macro_halo 2.0
 set tap_distance 25
@@ -28,6 +30,14 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
 set place_options {}
+set place_setup_margin 0
+
+# Scan
+# The top's own chains are 32 to 39, split by clock domain as in the
+# specification's scan table. The legs' chains 0 to 31 only pass through.
+set scan_chains 8
+set scan_strip 2.16
+set scan_domains {clk {32 33 34 35 36} sclk {37 38} aclk {39}}
 
 proc level_lefs {} {
   return [list $::env(LEG_DIR)/pec_leg.lef]

@@ -1,0 +1,27 @@
+# pec_leg settings for the clock tree and routing stages
+
+# Clock tree
+set clock_rc_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+# Setup is repaired to +10 ps after the tree, as an allowance for the global
+# route's wires. They took 60 ps from the worst path of run 16, and the
+# repair after the global route has to cover the rest.
+set cts_setup_margin 10
+# Hold is repaired to +10 ps at FF. The leg is timed flat inside the top
+# later, where its hold reads a few ps worse than alone, and the routed
+# wires shift the early arrivals a little too.
+set hold_margin 10
+
+# Global route
+# No extra setup margin here. On ASAP7 detailed routing has come out better
+# than the global route's estimate, so repair at this stage only has to
+# reach zero.
+set groute_setup_margin 0
+set groute_layer_adjustment 0.25
+set antenna_iterations 3
+
+# Detailed route
+# Twenty iterations leave room for the usual convergence, and a run that
+# has not converged by then needs a look at its cause rather than more
+# iterations.
+set route_end_iteration 20
