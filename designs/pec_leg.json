@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=converge",
       "+test=moves +skew=4 +burst=6",
-      "+test=resets",
+      "+test=resets +tracker",
       "+test=mute",
       "+test=saturation",
       "+test=registers",

@@ -75,8 +75,12 @@ times.
      - R1, R2, R3, R4
    * - resets
      - rst_n alone in mid-traffic with a sample in every sclk cycle and the
-       windows away from their initial lags, srst_n alone and aresetn alone
-     - bit-exact output after each reset, STATUS.READY
+       windows away from their initial lags, srst_n alone and aresetn alone,
+       then (``+tracker``) directed frames after a core reset: sweeps with no
+       activity, planted spots at chosen lags (107, 213, 1023 and others) and
+       a victim chosen by energy with STEP 0 and QSCALE 8
+     - bit-exact output after each reset, STATUS.READY, the WINDOW register
+       after every planted spot
      - R5, R13
    * - mute
      - Reference muted and restored, and a 30 dB drop after a loud period
@@ -107,7 +111,8 @@ times.
    * - port_resets
      - Each reset at the ports while traffic and AXI accesses are in flight,
        a snapshot read across rst_n at five offsets, and the reset bypass of
-       test_mode for aresetn and rst_n
+       test_mode for aresetn, rst_n and srst_n (srst_n with sclk at the clk
+       period, where the first sample must come out sooner with test_mode 1)
      - SLVERR, AWREADY, WREADY and ARREADY held low, no hang
      - R15
 
@@ -216,12 +221,14 @@ and fails on ``tests/cases/floorplan_bad``.
 Known weaknesses
 ----------------
 
-* The test_mode bypass of the srst_n synchronizer has no effect at the ports,
-  because the ingress holds each sample for the two sclk edges that the
-  synchronized reset needs. No bench run can see it, and a mutant there
-  survives.
-* Mutants that survive in a CI run are listed in its log. Those of the runs
-  made so far are in ``runs/pec_top_function.rst``. Each needs a better test.
+* The test_mode bypass of the srst_n synchronizer shows at the ports only
+  when sclk runs at the clk period, so port_resets checks it at that ratio,
+  which is a test condition and not the functional one.
+* The check of the initialization pass relies on the resets case leaving
+  activity at lags 896 to 1023 of leg 0. A change to that case can weaken it.
+* One top mutant survives and cannot be seen at the ports (the bank select
+  of the snapshot SRAM read, ``runs/pec_top_function.rst``). Mutants that
+  survive a later CI run are listed in its log.
 * The tracker's window search is slow and partly random on the test plants
   (specification, section Window search), and the bench cases are short, so
   they show moves and their rules rather than full convergence.

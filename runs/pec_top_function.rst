@@ -98,3 +98,73 @@ test:
    * - leg
      - rtl/pec_leg_windows.sv:171
      - bit 0 of the dwell increment inverted
+
+Tests for these survivors
+-------------------------
+
+The resets run got a directed tail (``+tracker``) and port_resets a check of
+the srst_n bypass. Each survivor was applied by hand to a scratch copy of the
+RTL, and each new test fails on it from both start states that sign-off uses
+(all zeros and all ones), also with the RTL's assertions stripped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - failing run and message
+   * - pec_lane_mac.sv:28
+     - resets: after the spot at lag 107, leg 1 lane 0 window at 0, expected
+       100 (from all ones; from zeros workload already fails)
+   * - pec_reset_sync.sv:20
+     - port_resets: with test_mode 1 the first sample after srst_n took 31
+       sclk cycles, not fewer than the 31 of test_mode 0
+   * - pec_leg_seq.sv:46
+     - resets: after a sweep without activity, leg 0 lane 0 window at 1014,
+       expected 0
+   * - pec_delay_line.sv:236
+     - resets: after the spot at lag 1023, leg 0 lane 0 window at 100,
+       expected 1016
+   * - pec_fw_multiplier.sv:15
+     - resets: stream 0 sample 3930 mismatch, expected 000000 got 000040
+   * - pec_leg_windows.sv:269
+     - resets: after the spot at lag 213, leg 0 lane 2 window at 206, expected
+       208
+   * - pec_leg_windows.sv:93
+     - resets: after the victim by energy, leg 0 lane 1 window at 8, expected
+       110
+   * - pec_leg_windows.sv:171
+     - resets: after the spot at lag 107, leg 0 lane 0 window at 0, expected
+       100
+
+The snapshot survivor (pec_snapshot.sv:146) enables bank 0 in idle cycles
+and skips its read in the cycle that starts a read, so the word returned is
+the previous cycle's read. That read is always of the same word with no write
+between. The read index comes from the read address and is stable for at
+least one aclk cycle before the wait flag rises, a read start needs a cycle
+with no pending write, and reads are refused while SNAP_BUSY is 1, which
+falls a cycle after the last pending write. A probe counted 16,466 read
+starts over all ten runs and 120 more in back-to-back reads across three
+capture ends, without an exception. No port shows the mutant, so it stays a
+listed survivor.
+
+With these tests, ``signoff run --only bench,mutants -j 4`` on the working
+tree gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - mutants, all modules
+     - mutants, control logic
+   * - top
+     - 15 of 15
+     - 30 of 30
+     - 19 of 20 (pec_snapshot.sv:146 survives)
+   * - leg
+     - 13 of 13
+     - 30 of 30
+     - 20 of 20
+
+The ten runs take 31.6 s together in Verilator at the nominal periods.
+

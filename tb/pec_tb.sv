@@ -220,6 +220,7 @@ module pec_tb;
   int fast_burst = 0;
   bit figures = 1'b0;
   bit verbose = 1'b0;
+  bit tracker = 1'b0;
 
   int errors = 0;
 
@@ -839,6 +840,7 @@ module pec_tb;
       if (events[k][95:72] < events[k - 1][95:72])
         fail_now($sformatf("event %0d is out of order", k));
     $display("case %s: %0d samples, %0d events", case_dir, sample_count, event_count);
+    next_sample = sample_count;
   endtask
 
   task automatic load_snapshot(input int number);
@@ -1543,8 +1545,28 @@ module pec_tb;
       report_error($sformatf("no sample was kept after rst_n released at offset %0d", offset));
   endtask
 
+  // Release srst_n in step with sclk and count the sclk cycles that the first sample, sent
+  // in the cycle after the release, takes to come out
+  task automatic sample_opening(output int latency);
+    int first = numbered_samples(3);
+    drain();
+    @(posedge sclk);
+    #(sclk_ns * 0.1ns) srst_n = 1'b0;
+    drive_idle(4);
+    for (int k = 0; k < 3; k++) begin
+      fast_sent[first + k] = 1'b1;
+      drive_all(first + k, 1'b0);
+      if (k == 0)
+        @(negedge sclk) srst_n = 1'b1;
+    end
+    drive_idle();
+    drain();
+    latency = out_edge[0][first] - sent_edge[first];
+  endtask
+
   task automatic test_reset_bypass();
     int read_edges [2];
+    int sample_latency [2];
     int opening [OPENING_OFFSETS];
     int step = 0;
     int bypass_opening;
@@ -1563,10 +1585,23 @@ module pec_tb;
       report_error($sformatf("with test_mode 1 the ID read took %0d aclk edges after aresetn, not fewer than the %0d of test_mode 0",
                              read_edges[1], read_edges[0]));
 
-    // srst_n has no check, because its synchronizer makes no difference at the ports. The
-    // ingress holds every sample for the two sclk edges that the synchronized reset needs, so
-    // a sample sent in the release cycle or after it reaches its FIFO on the same edge with
-    // test_mode 0 or 1, and the core and east sides have opened before it arrives.
+    // At the functional sclk period the ingress hold stage hides the srst_n synchronizer,
+    // because the core side has opened again before the first sample reaches its FIFO. With
+    // sclk as fast as clk the sample arrives first and waits for the core side, which opens
+    // after the sclk side and so two sclk edges sooner through the bypass.
+    $display("srst_n with test_mode 0 and 1");
+    @(negedge sclk_probe) sclk_ns = period_ns;
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      sample_opening(sample_latency[mode]);
+      $display("test_mode %0d: first sample after the srst_n release out after %0d sclk cycles",
+               mode, sample_latency[mode]);
+    end
+    test_mode = 1'b0;
+    @(negedge sclk_probe) sclk_ns = SCLK_NS;
+    if (sample_latency[1] >= sample_latency[0])
+      report_error($sformatf("with test_mode 1 the first sample after srst_n took %0d sclk cycles, not fewer than the %0d of test_mode 0",
+                             sample_latency[1], sample_latency[0]));
 
     // sclk runs at exactly ten core cycles here, so the release offset against sclk alone
     // decides on which sclk edge the ingress opens. Offsets 0 to 10 span one sclk period, so
@@ -1765,6 +1800,221 @@ module pec_tb;
     test_reset_bypass();
   endtask
 
+  // directed tail: window moves and victims after a case
+
+  localparam int SWEEP = 128;
+  localparam int MOVE_FRAMES = 1160;
+  localparam int VICTIM_FRAMES = 2 * SWEEP + 6;
+  localparam int SPOTS = 4;
+  localparam int SETTINGS = 3;
+  localparam int PROBES = 6;
+  localparam int SET_QSCALE = 8;
+
+  // silent samples, with silent outputs expected
+  function automatic int silent_samples(int count);
+    int first = next_sample;
+    if (next_sample + count > MAX_SAMPLES)
+      fail_now("directed test ran out of sample store");
+    for (int m = first; m < first + count; m++) begin
+      stim[m] = '0;
+      expect_mem[m] = '0;
+      expect_blank[m] = 1'b0;
+    end
+    next_sample += count;
+    return first;
+  endfunction
+
+  function automatic logic [23:0] word(int re, int im);
+    return {12'(im), 12'(re)};
+  endfunction
+
+  function automatic int component(logic [11:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  // one receive sample for every leg, and one cancelled sample expected back
+  function automatic void set_receive(int index, logic [23:0] receive, logic [23:0] cancelled);
+    for (int leg = 0; leg < 4; leg++) begin
+      stim[index][48 + 24 * leg +: 24] = receive;
+      expect_mem[index][24 * leg +: 24] = cancelled;
+    end
+  endfunction
+
+  task automatic check_windows(input string when, input int start0, input int start1, input int start2);
+    int want [3] = '{start0, start1, start2};
+    logic [31:0] data;
+    logic [1:0] resp;
+    for (int leg = 0; leg < 4; leg++)
+      for (int lane = 0; lane < 3; lane++) begin
+        axi_read(WINDOW_ADDR + 16'(4 * (3 * leg + lane)), data, resp);
+        if (resp !== OKAY || data !== 32'(want[lane]))
+          report_error($sformatf("%s: leg %0d lane %0d window at %0d (response %0d), expected %0d",
+                                 when, leg, lane, data, resp, want[lane]));
+      end
+  endtask
+
+  // settings, then a core reset, so that frame n is the nth sample sent after it
+  task automatic silent_setup(input logic [31:0] ctrl, input logic [31:0] step);
+    drain();
+    check_write(CTRL_ADDR, ctrl);
+    check_write(STEP_ADDR, step);
+    check_write(MOVE_THRESHOLD_ADDR, 32'h1);
+    check_write(HOLD_LEVEL_ADDR, HOLD_LEVEL_RESET);
+    check_write(DWELL_ADDR, 32'h0);
+    core_reset(next_sample, 0);
+  endtask
+
+  task automatic send_windows_check(input int from, input int to, input string when,
+                                    input int start0, input int start1, input int start2);
+    send_range(from, to, 1'b0);
+    drain();
+    check_windows(when, start0, start1, start2);
+  endtask
+
+  // With ADAPT at 0 every coefficient stays zero, so every output equals d. d is silent but
+  // for single errors, and each meets one reference sample in one refresh, which leaves -1
+  // in the activity of one lag until the next refresh. With MOVE_THRESHOLD at 1 such a spot
+  // is the only candidate, and every window move can be predicted.
+  task automatic test_window_moves();
+    int spot_lag [SPOTS] = '{107, 207, 213, 1023};
+    int spot_sweep [SPOTS] = '{2, 3, 4, 8};
+    logic [23:0] spot_sample [SPOTS] = '{24'h000fff, 24'h000fff, 24'h000fff, 24'h004000};
+    int first;
+
+    $display("window moves to single activity spots after a core reset");
+    silent_setup(32'h0000_002f, 32'h0008_0804);
+    first = silent_samples(MOVE_FRAMES);
+    for (int m = 64; m < MOVE_FRAMES; m += SWEEP)
+      stim[first + m][23:0] = word(1000, 0);
+    for (int s = 0; s < SPOTS; s++) begin
+      int error_frame = SWEEP * spot_sweep[s] + spot_lag[s] / 8 - 2;
+      stim[first + error_frame - spot_lag[s]][23:0] = spot_sample[s];
+      set_receive(first + error_frame, word(300, 0), word(300, 0));
+    end
+
+    // Activity left in the banks by the case before the reset would move a window here
+    send_windows_check(first, first + 2 * SWEEP + 6, "after a sweep without activity", 0, 8, 16);
+
+    // DWELL 2 gives the victim to lanes 0, 1 and 2 in turn, all energies being zero
+    check_write(DWELL_ADDR, 32'h2);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6, "after the spot at lag 107",
+                       100, 8, 16);
+    send_windows_check(first + 3 * SWEEP + 6, first + 4 * SWEEP + 6, "after the spot at lag 207",
+                       100, 200, 16);
+
+    // of the starts 206 to 212 around lag 213, 206 overlaps lane 1
+    send_windows_check(first + 4 * SWEEP + 6, first + 5 * SWEEP + 6, "after the spot at lag 213",
+                       100, 200, 208);
+
+    // Lag 1023 is refreshed from the edge register, and its sample has Q bit 2 alone
+    send_windows_check(first + 5 * SWEEP + 6, first + MOVE_FRAMES, "after the spot at lag 1023",
+                       1016, 200, 208);
+  endtask
+
+  function automatic int fixed_width(int coeff, int sample);
+    int a = (coeff < 0) ? -coeff : coeff;
+    int b = (sample < 0) ? -sample : sample;
+    longint total = 0;
+    int product;
+    for (int j = 0; j < 12; j++)
+      if (b[j]) begin
+        int row = (a >> (11 - j)) << (11 - j);
+        total += longint'(row) << j;
+      end
+    product = int'((total + 2048) >> 12);
+    return ((coeff < 0) != (sample < 0)) ? -product : product;
+  endfunction
+
+  function automatic int quantized(int error);
+    int magnitude = ((error < 0) ? -error : error) >> SET_QSCALE;
+    if (magnitude > 7)
+      magnitude = 7;
+    return (error < 0) ? -magnitude : magnitude;
+  endfunction
+
+  // STEP 0 and a quiet reference hold the update shift at 0, so an error q against a single
+  // reference sample x adds exactly q * conj(x) to one tap. Every later reference sample
+  // has its echo worked out here from the fixed-width product and sent as d, so the output
+  // must be zero wherever no error is planted.
+  task automatic test_victim_energy();
+    int set_tap [SETTINGS] = '{20, 7, 10};
+    int set_frame [SETTINGS] = '{30, 60, 90};
+    int set_error [SETTINGS][2] = '{'{2047, -1400}, '{1400, 0}, '{600, 300}};
+    int probe [PROBES][2] = '{'{320, 0}, '{-320, 700}, '{448, -960}, '{960, 320},
+                              '{-1344, -448}, '{1344, 1600}};
+    int error_re [VICTIM_FRAMES] = '{default: 0};
+    int error_im [VICTIM_FRAMES] = '{default: 0};
+    int coeff_re [24] = '{default: 0};
+    int coeff_im [24] = '{default: 0};
+    int next_re [24];
+    int next_im [24];
+    int due [24] = '{default: -1};
+    int first;
+
+    $display("coefficients set by single errors, products and victim energies");
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(VICTIM_FRAMES);
+    for (int s = 0; s < SETTINGS; s++) begin
+      stim[first + set_frame[s]][23:0] = word(1600, 0);
+      error_re[set_frame[s] + set_tap[s]] = set_error[s][0];
+      error_im[set_frame[s] + set_tap[s]] = set_error[s][1];
+    end
+    for (int p = 0; p < PROBES; p++)
+      stim[first + 150 + 10 * p][23:0] = word(probe[p][0], probe[p][1]);
+
+    // the only candidate, start 110, from a spot at lag 117
+    stim[first + 23][23:0] = word(-1, 0);
+    error_re[140] = 300;
+
+    // receive samples frame by frame
+    for (int n = 0; n < VICTIM_FRAMES; n++) begin
+      int acc_re = 0;
+      int acc_im = 0;
+      int echo_re;
+      int echo_im;
+      int q_re;
+      int q_im;
+      for (int k = 0; k < 24; k++)
+        if (due[k] == n) begin
+          coeff_re[k] = next_re[k];
+          coeff_im[k] = next_im[k];
+        end
+      for (int k = 0; k < 24 && k <= n; k++) begin
+        int x_re = component(stim[first + n - k][11:0]);
+        int x_im = component(stim[first + n - k][23:12]);
+        acc_re += fixed_width(coeff_re[k], x_re) - fixed_width(coeff_im[k], x_im);
+        acc_im += fixed_width(coeff_re[k], x_im) + fixed_width(coeff_im[k], x_re);
+      end
+      echo_re = (acc_re + 2) >>> 2;
+      echo_im = (acc_im + 2) >>> 2;
+      if (error_re[n] + echo_re > 2047 || error_re[n] + echo_re < -2048
+          || error_im[n] + echo_im > 2047 || error_im[n] + echo_im < -2048)
+        fail_now($sformatf("directed frame %0d needs a receive sample out of range", n));
+      set_receive(first + n, word(error_re[n] + echo_re, error_im[n] + echo_im),
+                  word(error_re[n], error_im[n]));
+
+      // update of frame n + 2, in use from frame n + 3
+      q_re = quantized(error_re[n]);
+      q_im = quantized(error_im[n]);
+      if (q_re != 0 || q_im != 0)
+        for (int k = 0; k < 24 && k <= n; k++) begin
+          int x_re = component(stim[first + n - k][11:0]);
+          int x_im = component(stim[first + n - k][23:12]);
+          if (x_re != 0 || x_im != 0) begin
+            next_re[k] = coeff_re[k] + q_re * x_re + q_im * x_im;
+            next_im[k] = coeff_im[k] + q_im * x_re - q_re * x_im;
+            due[k] = n + 3;
+          end
+        end
+    end
+
+    // The lane energies are 8000, 4800 and 19200 at the sweep end, so lane 1 is the victim.
+    // Lane 0 holds its energy in tap 7 alone, the last that the energy sum adds.
+    send_range(first, first + VICTIM_FRAMES, 1'b0);
+    drain();
+    check_windows("after the victim by energy", 0, 110, 16);
+  endtask
+
   // run
 
   initial begin
@@ -1781,6 +2031,7 @@ module pec_tb;
     if (fast_burst < 0 || fast_burst > FIFO_DEPTH)
       fail_now($sformatf("+burst=%0d is outside 0 to the FIFO depth of %0d", fast_burst, FIFO_DEPTH));
     verbose = $test$plusargs("verbose");
+    tracker = $test$plusargs("tracker");
     figures = (test_name == "workload") || $test$plusargs("figures");
     case_dir = {root, "/", test_name};
 
@@ -1797,6 +2048,8 @@ module pec_tb;
       for (int k = 0; k < event_count; k++)
         if (events[k][71:64] == EVENT_SNAP_CHECK)
           watchdog_ns += 100000.0;
+      if (tracker)
+        watchdog_ns += 60000.0;
     end else if (test_name == "axi" || test_name == "streams" || test_name == "port_resets") begin
       watchdog_ns = 100000.0;
     end else begin
@@ -1819,6 +2072,10 @@ module pec_tb;
         play_case();
         if (fast_burst > 0)
           check_overflow(6'h00, "after the fast bursts");
+        if (tracker) begin
+          test_window_moves();
+          test_victim_energy();
+        end
       end
     endcase
     drain();
