@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 CI_WAVE1 := function-leg function-top flow xcheck xcheck-bad
-CI_WAVE2 := early-leg early-top floorplan-leg floorplan-bad vt-leg vt-bad ir-bad
+CI_WAVE2 := early-leg early-top floorplan-leg floorplan-bad vt-leg vt-bad ir-bad scan-leg scan-bad
 CI_STEPS := $(CI_WAVE1) $(CI_WAVE2)
 CI_SIGNOFF := signoff run -j 4
 CI_CHECK_FLOORPLAN := openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
@@ -98,3 +98,15 @@ ci-step-ir-bad:
 	cat $(CI_OUT)/ir_bad.txt; \
 	if [ $$status -eq 0 ]; then echo "expected a failure, and the check passed"; exit 1; fi; \
 	grep -q "^FAIL sum_VDD" $(CI_OUT)/ir_bad.txt || { echo "expected FAIL sum_VDD"; exit 1; }
+
+# Every chain of the placed leg flushed in a gate simulation, and the same
+# leg with one scan input cut, which must fail on chain 3
+ci-step-scan-leg: build/pec_leg/3_place.odb
+	scripts/scan_flush.sh build/pec_leg/3_place.odb
+
+ci-step-scan-bad: build/pec_leg/3_place.odb
+	@scripts/scan_flush.sh --break tests/cases/scan_broken/si_open.txt build/pec_leg/3_place.odb \
+	  > $(CI_OUT)/scan_bad.txt 2>&1; status=$$?; \
+	tail -n 12 $(CI_OUT)/scan_bad.txt; \
+	if [ $$status -eq 0 ]; then echo "expected a failure, and the flush passed"; exit 1; fi; \
+	grep -q "^SCAN FLUSH FAIL: chain 3;" $(CI_OUT)/scan_bad.txt || { echo "expected SCAN FLUSH FAIL on chain 3"; exit 1; }

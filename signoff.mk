@@ -47,16 +47,16 @@ signoff-step-vt-top:
 	LEVEL=pec_top DATABASE=$(TOP)/6_final.odb $(CI_CHECK_VT)
 
 signoff-step-scan-leg:
-	scripts/scan_flush.sh pec_leg $(LEG)/6_final.odb
+	scripts/scan_flush.sh $(LEG)/6_final.odb
 
 signoff-step-scan-top:
-	scripts/scan_flush.sh pec_top $(TOP)/6_final.odb $(LEG)/6_final.odb
+	scripts/scan_flush.sh $(TOP)/6_final.odb $(LEG)/6_final.odb
 
 signoff-step-xcheck:
 	scripts/xcheck_reset.sh
 
 signoff-step-flat:
-	scripts/flat_timing.sh
+	scripts/flat_timing.sh --out $(SIGNOFF_OUT)/flat
 
 signoff-step-ir:
 	python3 scripts/check_ir.py $(SIGNOFF_OUT)/pec_leg/report.json $(SIGNOFF_OUT)/pec_top/report.json

@@ -66,6 +66,12 @@ foreach {arrival first last} [list $core 0 36 $sample 37 38 $axi 39 39] {
 set resets [get_ports {rst_n aresetn srst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+# A reset also reaches outputs through the clear of a flop (aresetn to
+# s_axi_awready, for one), where the 1 ns bound meets the outputs' 2 ns
+# budget and cannot be met. The tester must hold the reset ports steady while
+# the chains shift (integration notes, section Pins), so these paths are not
+# timed.
+set_false_path -from $resets -to [all_outputs]
 
 # Sample clock crossings
 # sclk stays asynchronous to clk and aclk in shift. Its crossings are the same

@@ -124,7 +124,10 @@ section Ports. By edge the pins are grouped as follows.
      - scan_en, test_mode, scan_in, scan_out
      - near x = 305 um, between the two columns of legs
 
-For functional use the chip ties scan_en and test_mode low.
+For functional use the chip ties scan_en and test_mode low. While the chains
+shift, the tester holds rst_n, aresetn and srst_n steady. With test_mode high
+a reset reaches the AXI outputs through the clears of flops, and shift mode
+does not time those paths.
 
 Leg partitions
 --------------
