@@ -565,6 +565,16 @@ and the spine take 2 x 115.29 + 12 = 242.6 um of the core's 246.8 um height.
 Placed with its scan flops, the leg came to 6,689 um2 of cells and 51.9%
 utilization (run 17).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 877a789, with this outline: a leg
+of 189.216 x 115.29 um and a die of 502.2 x 251.1 um. The top's own logic
+placed at 3,507 um2 of cells (run 20) in a west region of 20,515 um2, so it
+sets neither dimension. A later change to the RTL needs a reason from a
+report, a review finding or a failing test, and the commit that makes it
+names that reason.
+
 .. list-table::
    :header-rows: 1
 
@@ -942,7 +952,7 @@ inverted output.
    * - 32 to 36
      - top
      - clk
-     - 793 or 794
+     - 791
    * - 37 and 38
      - top
      - sclk
@@ -953,8 +963,8 @@ inverted output.
      - 191
 
 The leg's 7,022 flops come from its netlist at commit 877a789, stitched in
-run 17. The top has 3,967 scan flops in clk, 1,723 in sclk (mostly the input
-FIFOs) and 191 in aclk, so its eight chains are split five, two and one,
+run 17, and the top's from run 20. The top has 3,955 scan flops in clk, 1,723
+in sclk (mostly the input FIFOs) and 191 in aclk, so its eight chains are split five, two and one,
 which keeps every top chain shorter than a leg's.
 
 At the shift period of 10 ns, loading the longest chain takes

@@ -23,13 +23,15 @@ set block [ord::get_db_block]
 # to M6, where M5 has 19, so the builder and the repair take M5's RC.
 set_wire_rc -clock -layer $clock_rc_layer
 
-# SRAM clock pins
+# Macro clock pins
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the flops. Their clock pins are taken off the clock nets
-# here and hung on the register tree once it is built. A hardened leg stays
-# on its net, so that the builder clocks it early by the insertion delay
-# that its views give.
+# here and hung on the register tree once it is built. The legs come off
+# too, because the builder mixes them into the clock gates' tree and clocked
+# them about 400 ps late. They are driven from the clock port once the tree
+# exists, and balanced against it by their views' insertion delay.
 set macro_clock_pins {}
+set block_clock_pins {}
 foreach clock [all_clocks] {
   set clock_port [$block findBTerm [get_full_name [get_property $clock sources]]]
   if {$clock_port eq "NULL"} {
@@ -37,13 +39,17 @@ foreach clock [all_clocks] {
   }
   set clock_net [$clock_port getNet]
   foreach iterm [$clock_net getITerms] {
-    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[string match fakeram* [$master getName]]} {
       lappend macro_clock_pins [list $iterm $clock_net]
+      $iterm disconnect
+    } elseif {[$master isBlock]} {
+      lappend block_clock_pins [list $iterm $clock_net [get_name $clock]]
       $iterm disconnect
     }
   }
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off their clocks"
+puts "cts: [llength $macro_clock_pins] SRAM and [llength $block_clock_pins] block clock pins taken off their clocks"
 
 # Tree
 # Only the buffers of the kit's clock list go in, since the builder treats
@@ -61,6 +67,23 @@ log_time "clock tree"
 # Each SRAM takes the leaf buffer nearest to its clock pin, among the
 # buffers that the clock port reaches through buffers alone. A leaf below a
 # clock gate would change the SRAM's function.
+# A clock buffer at a point, from a net to a list of its input pins
+proc clock_buffer {master_name name net loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -113,8 +136,23 @@ foreach entry $macro_clock_pins {
       set nearest [list [lindex $leaf 0] $distance]
     }
   }
-  $iterm connect [lindex $nearest 0]
-  puts "cts: [[$iterm getInst] getName] on [[lindex $nearest 0] getName]"
+  set leaf [lindex $nearest 0]
+  if {[info exists sram_clock_buffer]} {
+    set driver NULL
+    foreach pin [$leaf getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    set parent [[$driver findITerm A] getNet]
+    $iterm connect $leaf
+    lassign [box_centre [$iterm getBBox]] x y
+    clock_buffer $sram_clock_buffer [[$iterm getInst] getName]_clock $parent [list $iterm] $x $y
+    puts "cts: [[$iterm getInst] getName] on its own buffer from [$parent getName]"
+  } else {
+    $iterm connect $leaf
+    puts "cts: [[$iterm getInst] getName] on [$leaf getName]"
+  }
 }
 
 # Constraints against the built tree
@@ -124,13 +162,206 @@ set ::clock_tree_built 1
 read_flow_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set tree [placement_metrics ss ff]
-puts "cts: after the tree, before repair: $tree"
+
+# Legs onto the clock port
+# Each clock's legs get one root buffer at their centre, fed from the port.
+# The legs' registers then sit at the pin's arrival plus the insertion delay
+# of the view, the mean of its min and max clock tree paths at SS. Buffers
+# go ahead of the top's own tree, or ahead of the legs, until the two means
+# are within clock_balance_step.
+proc view_insertion {} {
+  set handle [open [lindex [level_libs ss] 0]]
+  set text [read $handle]
+  close $handle
+  set delays {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> delay]} {
+      error "no ${kind}_clock_tree_path in the block's slow view"
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+proc pin_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# A chain of clock buffers ahead of some loads of a net
+proc delay_loads {net loads count master prefix} {
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [box_centre [[[lindex $loads 0] getInst] getBBox]] x y
+    set buffer [clock_buffer $master ${prefix}_$index $net $loads $x $y]
+    set loads [list [$buffer findITerm A]]
+  }
+}
+
+# Input pins of a net, but those of one instance
+proc loads_but {net inst} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The first point from a port towards a load that lies in the core and
+# outside every macro, in steps of 5 um, so that the buffer placed there can
+# be legalized nearby
+proc free_point {x y to_x to_y} {
+  set block [ord::get_db_block]
+  set step [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  set length [expr {hypot($to_x - $x, $to_y - $y)}]
+  for {set along 0} {$along <= $length} {set along [expr {$along + $step}]} {
+    set point_x [expr {$x + ($to_x - $x) * $along / max($length, 1)}]
+    set point_y [expr {$y + ($to_y - $y) * $along / max($length, 1)}]
+    if {$point_x < [$core xMin] || $point_x > [$core xMax] || $point_y < [$core yMin] || $point_y > [$core yMax]} {
+      continue
+    }
+    set free 1
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {$point_x >= [$box xMin] - $step && $point_x <= [$box xMax] + $step &&
+            $point_y >= [$box yMin] - $step && $point_y <= [$box yMax] + $step} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      return [list $point_x $point_y]
+    }
+  }
+  return [list $to_x $to_y]
+}
+
+# Port buffers
+# A clock port is driven by a BUFx2, the specification's driver for every
+# port, which is too weak for the wire to the roots in the middle of the
+# die. Where there are legs to balance, a root buffer at each clock port takes
+# the whole net.
+set root_nets [dict create]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set port [$block findBTerm [get_full_name [get_property $clock sources]]]
+  set net [$port getNet]
+  if {[llength $block_clock_pins]} {
+    set loads [loads_but $net NULL]
+    lassign [box_centre [$port getBBox]] x y
+    lassign [box_centre [[[lindex $loads 0] getInst] getBBox]] to_x to_y
+    lassign [free_point $x $y $to_x $to_y] x y
+    set buffer [clock_buffer $clock_root_buffer ${name}_port_root $net $loads $x $y]
+    set net [[$buffer findITerm Y] getNet]
+  }
+  dict set root_nets $name $net
+}
+
+# The first step of a balance adds one buffer, to measure its delay. Each
+# later one adds as many as the offset needs at that delay.
+if {[llength $block_clock_pins]} {
+  set buffer_delay $clock_balance_step
+  set insertion [view_insertion]
+  set clocks [lsort -unique [lmap entry $block_clock_pins {lindex $entry 2}]]
+  foreach clock $clocks {
+    set pin_names {}
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach entry $block_clock_pins {
+      lassign $entry iterm clock_net name
+      if {$name ne $clock} {
+        continue
+      }
+      set port_net [dict get $root_nets $clock]
+      lappend loads $iterm
+      lassign [box_centre [$iterm getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set block_root [clock_buffer $clock_root_buffer ${clock}_block_root $port_net $loads \
+      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+
+    set last 0.0
+    for {set step 0} {$step < 10} {incr step} {
+      estimate_parasitics -placement
+      set registers [mean_clock_arrival $clock ss]
+      set blocks [expr {[pin_arrival $pin_names] + $insertion}]
+      set offset [expr {$blocks - $registers}]
+      puts [format "cts: %s registers at %.1f ps, the blocks' registers at %.1f ps" $clock $registers $blocks]
+      if {$step > 0} {
+        set buffer_delay [expr {max(5.0, abs($last - $offset) / $count)}]
+      }
+      if {abs($offset) < $clock_balance_step} {
+        break
+      }
+      set count [expr {$step ? max(1, int(abs($offset) / $buffer_delay)) : 1}]
+      if {$offset > 0} {
+        set side [loads_but $port_net $block_root]
+      } else {
+        set side [list [$block_root findITerm A]]
+      }
+      delay_loads $port_net $side $count $clock_balance_buffer ${clock}_balance_$step
+      set last $offset
+    }
+  }
+}
+
+# Clocks in step
+# aclk is timed as synchronous to clk, so its registers are brought to clk's
+# mean arrival. Its tree is much shorter, so buffers go ahead of it.
+if {![info exists aligned_clocks]} {
+  set aligned_clocks {}
+}
+set reference [lindex $aligned_clocks 0]
+foreach clock [lrange $aligned_clocks 1 end] {
+  set buffer_delay $clock_balance_step
+  set port_net [dict get $root_nets $clock]
+  set last 0.0
+  for {set step 0} {$step < 10} {incr step} {
+    estimate_parasitics -placement
+    set target [mean_clock_arrival $reference ss]
+    set mean [mean_clock_arrival $clock ss]
+    set offset [expr {$target - $mean}]
+    puts [format "cts: %s registers at %.1f ps, %s registers at %.1f ps" $reference $target $clock $mean]
+    if {$step > 0} {
+      set buffer_delay [expr {max(5.0, abs($last - $offset) / $count)}]
+    }
+    if {abs($offset) < $clock_balance_step} {
+      break
+    }
+    if {$offset < 0} {
+      error "$clock arrives [format %.0f [expr {-$offset}]] ps after $reference, and only $clock can be delayed"
+    }
+    set count [expr {$step ? max(1, int($offset / $buffer_delay)) : 1}]
+    delay_loads $port_net [loads_but $port_net NULL] $count $clock_balance_buffer ${clock}_balance_$step
+    set last $offset
+  }
+}
+estimate_parasitics -placement
+write_stage 5_cts_tree
 
 # Repair
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# A level may allow hold repair more buffers than the resizer's default of
+# 20% of its instances. The top needs them on its input ports and scan hops.
+# A level may free the kit's delay cells (HB*xp67), which its list bars,
+# so that hold repair needs fewer cells.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
+set buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $buffer_percent
 log_time "repair"
 
 # Detailed placement

@@ -32,6 +32,11 @@ log_time "global route"
 # Repair
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+# A level may free the kit's delay cells (HB*xp67), which its list bars,
+# so that hold repair needs fewer cells.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 log_time "repair"

@@ -17,9 +17,18 @@ check_antennas -report_file $out/reports/route_antennas.log
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
+write_stage 7_route_detailed
 
 # Fill
-filler_placement [read_list $kit/fill_cells.txt]
+# A gap takes fill of its neighbours' Vt, so the kit's fill cells go in with
+# all three Vt.
+set fillers {}
+foreach cell [read_list $kit/fill_cells.txt] {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_$vt]
+  }
+}
+filler_placement [lsort -unique $fillers]
 check_placement -verbose
 
 # Supplies of the new cells

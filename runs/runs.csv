@@ -15,3 +15,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 14,3d24f46,pec_leg,cts,-59.8,-343.6,2.7,,,7357.7,53011,"clock tree on the placement of the row before: LVT BUFx4 and up, clock RC of M5, SRAM clock pins on the ungated leaves; setup margin 10 ps, hold margin 10 ps, 3116 hold buffers; stage 1520 s; netlist of 18:30 from the leg RTL of 3d24f46; uncommitted work in Makefile flow rtl"
 15,c35708c,pec_leg,place,60.7,0.0,-5.0,0,,6157.0,44496,"leg RTL of 877a789 (strobe decodes registered a cycle ahead, 45892 cells after synthesis), placed by make ci in a clean clone with the committed flow; no scan flops; utilization 53.2%"
 16,3d24f46,pec_leg,groute,-119.7,-4868.6,-12.1,0,,7416.4,53766,"global route on M2 to M6 of the clock tree of run 14, repaired on its parasitics (setup margin 0, hold margin 10 ps, 569 hold buffers) and routed again in full; 0 antenna violations (the kit has no rules); detailed routing not started, setup is outside the -30 ps at which it starts; stage 2341 s; netlist of 18:30 from the leg RTL of 3d24f46; uncommitted work in Makefile flow"
+17,3e3d409,pec_leg,place,39.0,0.0,-4.8,0,,6688.5,44672,"leg RTL of 877a789 on the outline of 189.216 x 115.29 um; 7022 SDFH flops in 8 chains of 877 to 878; setup margin 20 ps; place stage 979 s"
+18,3e3d409,pec_leg,cts,12.1,0.0,7.6,,,7323.2,50728,"clock tree on the row before with levels balanced across the 75 clock gates; -16.6 ps before repair; flop arrivals 260 to 355 ps at SS, SRAMs to 411 ps; stage 847 s"
+19,3e3d409,pec_leg,groute,-7.4,-28.9,-0.7,0,,7359.2,51213,"global route of the row before, repaired on its parasitics (-57.0 ps before repair) and routed again in full; stage 544 s; detailed routing started at -7.4 ps"
+20,3e3d409,pec_top,place,28.5,0.0,-10.7,0,,3506.5,20998,"die 502.2 x 251.1 um; legs from the views of run 18 (clock tree, estimated wires); 5869 SDFH flops in 8 chains by domain (5 clk of 791, 2 sclk of 861 to 862, 1 aclk of 191), 12 reset-synchronizer flops left out; stage 496 s"

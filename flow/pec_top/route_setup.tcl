@@ -4,9 +4,27 @@
 set clock_rc_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 10
+# The legs' registers and the top's own are balanced by buffers ahead of
+# one or the other, to within 15 ps.
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 15
+# Clocks whose registers are brought to the first one's mean arrival
+set aligned_clocks {clk aclk}
 # Hold is repaired to +10 ps at FF, as in the leg, because flat timing reads
 # a leg's hold a few ps worse than its views do.
 set hold_margin 10
+# An SRAM on a leaf of the register tree came 150 ps after the top's flops and
+# needed about 5,500 hold buffers on its inputs (50 ps of hold each). Each
+# SRAM gets a buffer of its own, fed from the net above its nearest leaf.
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+# The sclk inputs, the snapshot SRAMs and about 5,900 scan hops need hold
+# buffers, more than 20% of the top's instances (RSZ-0060 at 4,897, and
+# still at 14,692 with 60%).
+set hold_buffer_percent 100
+# With plain buffers hold repair put 16,100 cells in, and detailed placement
+# could not legalize them (DPL-0036). The delay cells give more delay for
+# their area (HB4xp67 RVT: 34 ps at FF in 0.10 um2, BUFx2 13 ps in 0.07 um2).
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}
 
 # Global route
 set groute_setup_margin 0
