@@ -11,10 +11,11 @@ cover what sign-off does not judge, which is the scan chains, X after reset,
 timing across the hierarchy, the floorplan, the Vt mix, the IR drop of both
 levels added together and the correlation of the flow with sign-off.
 
-The bench, the model and its cases, the four-state reset check and the
-floorplan check exist. Scan shift simulation, flat timing, the SLVT share,
-the added IR drop and the correlation record do not exist yet, since they
-need the routed layouts. The last section gives what has been run.
+The bench, the model and its cases, the four-state reset check, the
+floorplan check, the scan shift simulation, the SLVT share, flat timing and
+the added IR drop exist. Flat timing and the added IR drop need both levels
+routed and have not run on real layouts yet. The correlation record needs
+the leg's extraction. The last section gives what has been run.
 
 Reference model and cases
 -------------------------
@@ -160,11 +161,14 @@ demonstration in which a known fault makes it fail.
      - what it checks
      - failing demonstration
    * - scan shift
-     - Shifts a pattern through every chain of the final netlists, all 40 at
-       the top and 8 in a leg, in shift mode, and compares each chain's
-       length and inversion with the stitching. SDFHx1 has only QN, so a
-       chain may invert between flops.
-     - a netlist with one chain link cut
+     - ``scripts/scan_flush.sh`` traces every chain from its scan input in a
+       level's netlist, all 40 at the top and 8 in a leg, builds a gate model
+       from the kit's views at run time, and shifts a pattern through all
+       chains at once with scan_en and test_mode high. Each scan output must
+       show it after exactly the traced length with the traced polarity
+       (SDFHx1 has only QN, so odd chains invert). It is a zero-delay
+       simulation without the SRAMs and gives no fault coverage.
+     - ``tests/cases/scan_broken``: the SI of one flop of chain 3 left open
    * - four-state reset
      - Simulates the RTL in Icarus from all-X flops and SRAMs with the
        plain-overwrite models, applies each reset alone, and requires the
@@ -176,28 +180,31 @@ demonstration in which a known fault makes it fail.
        (and one for all reads).
      - a netlist with a second synchronizer on one FIFO
    * - flat timing
-     - Times both levels' final netlists with their parasitics in sta, one
-       corner a session. It requires positive setup and hold slack and
-       compares them with the top's timing on the leg views.
-     - the same run with clk cut by the worst slack plus 10 ps
+     - ``scripts/flat_timing.sh`` times both levels' final netlists with
+       their SPEFs in sta, one mode and corner a session, and compares them
+       with the top's timing on the leg's views. It requires positive setup
+       and hold slack and refuses a run without SPEF unless marked as
+       development.
+     - ``tests/cases/flat_bad``: clk redefined at 300 ps
    * - floorplan
-     - Reads the placed databases and checks the outlines, orientations
-       (R0 north, MX south), channel widths, the keep-out's position, its
-       placement blockage and M1 to M7 routing blockages, the margins, the
-       pin edges, and reports the leg's utilization.
-     - a floorplan with the keep-out 1 um off, or a south leg placed R0
+     - ``scripts/check_floorplan.tcl`` reads the placed databases and checks
+       the outlines, orientations (R0 north, MX south), channel widths, the
+       keep-out's position, its placement blockage and M1 to M7 routing
+       blockages, the pin edges, the scan chains and the leg's utilization
+       (52% +- 2).
+     - ``tests/cases/floorplan_bad``: a leg with one coefficient bank R180
    * - SLVT share
-     - Counts SLVT cells at each level against the specification's share,
-       and checks that clock nets use LVT x4 and up and that no flop or hold
-       buffer is SLVT.
-     - a netlist with SLVT swapped in past the share
+     - ``scripts/check_vt.tcl`` counts SLVT cells at each level against the
+       specification's share of 25%. The rules on clock cells, flops and hold
+       buffers are kept by the flow's cell lists and are not checked here.
+     - ``tests/cases/vt_bad``: six cells, four of them SLVT
    * - added IR drop
-     - Adds the leg's worst static drop to the top's for each rail, checks
-       each level against its share and the sum against the specification's
-       total, and checks that the top's analysis loaded every leg's supply
-       pins.
-     - a leg report 0.1% over its share, or a top analysis without the leg
-       loads
+     - ``scripts/check_ir.py`` adds the leg's worst static drop to the top's
+       for each rail from the two sign-off reports, and checks each level
+       against its share and the sum against the specification's total.
+       Whether the top's analysis loaded every leg's supply pins is not
+       checked.
+     - ``tests/cases/ir_bad``: a leg report 0.1% over its share
    * - correlation record
      - Records for each flow stage the flow's worst setup slack and
        sign-off's, and checks that the stage's written setup margin covers
@@ -210,13 +217,16 @@ What has been run
 -----------------
 
 All ten bench runs pass on the RTL of commit 877a789, bit for bit against the
-model. Sign-off's function checks on the top at commit 6681ba6 gave 99.7% of
-lines, 99.4% of branches and 28 of 30 mutants plus 20 of 20 control mutants
-caught. The two survivors got the bursts of the moves run and the test_mode
-checks of port_resets, and each new test fails on its mutant applied by hand
-(``runs/pec_top_function.rst``). ``scripts/xcheck_reset.sh`` passes and fails
-on its deliberate-bug patch. The floorplan check passes on both placed levels
-and fails on ``tests/cases/floorplan_bad``.
+model. ``make ci`` in a clean clone of commit 5a4d062 passed 14 of 14 steps.
+Sign-off's function checks there gave 99.7% of lines and 99.6% of branches
+at the top and 100% of both at the leg, with 30 of 30 mutants at both levels
+and 19 of 20 and 20 of 20 control mutants caught. The one survivor cannot be
+seen at the ports (``runs/pec_top_function.rst``).
+``scripts/xcheck_reset.sh``, the floorplan check, the SLVT check and the scan
+flush of the placed leg passed there, and each failed on its bad input, as
+did the added-IR check. The scan flush also passed all 40 chains of the
+placed top (run 20). Flat timing has run only on placed netlists as a
+development run, and the added IR drop only on its hand-written cases.
 
 Known weaknesses
 ----------------

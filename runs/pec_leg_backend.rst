@@ -1,0 +1,56 @@
+Leg back end: scan, clock tree and routing on the outline with scan flops
+=========================================================================
+
+We took the leg RTL of commit 877a789 from synthesis to a routed database
+with the stages of commit 3e3d409, on the outline that the specification
+derives with the scan flops in (189.216 x 115.29 um). The rows are runs 17
+to 19 of ``runs/runs.csv`` and the routed rows that follow them.
+
+Placement with scan
+-------------------
+
+Every flop became an SDFH before global placement, and the eight chains were
+stitched after it, 877 or 878 flops each. The placed leg came to 6,689 um2 of
+cells, which is 51.9% of the core with the macros and taps, against the 52%
+that the outline was derived for. The floorplan check reads::
+
+   PASS utilization        51.9% (52 +- 2)
+   PASS scan_chains        8 complete chains of 8, 877 to 878 flops, 7022 scan flops
+
+Setup after placement is +39.0 ps with the 20 ps margin that the stage keeps
+for the tree and the wires. The same RTL without scan placed at +60.7 ps
+(run 15).
+
+Note that the chains are ordered in strips one row high and not eight, as
+the setup file says. ``stitch_scan_chains`` hands the strip height in
+microns to an ordering that counts database units. The chains are complete
+and short (2,300 to 3,750 um of estimated wire each), and the next placement
+of the leg gets the units right.
+
+Clock tree
+----------
+
+The tree builder now balances levels across the 75 clock gates. The flops'
+arrivals at SS still spread from 260 to 355 ps, about as in the round on the
+older RTL (266 to 367 ps), so the option did not narrow the spread. The SRAM
+clock pins hang on the nearest ungated leaf and arrive at up to 411 ps.
+Before repair setup read -16.6 ps. Repair ended at +12.1 ps and inserted
+4,937 hold buffers, most of them on scan hops, since the flow's constraints
+leave scan_en free so that shift paths get hold repair.
+
+Global route
+------------
+
+The route on M2 to M6 had no overflow (22.6% of the resources used, 391 mm
+of wire). On its parasitics setup fell to -57.0 ps, and repair brought it to
+-7.4 ps with 479 more hold buffers. The worst path starts in the tracker's
+refresh select and loses 53 ps to the tree, launched at 388 ps and captured
+at 334 ps::
+
+   387.58  387.58   clock network delay (propagated)
+   ...
+   334.34 1334.34   clock network delay (propagated)
+    -7.42   slack (VIOLATED)
+
+Setup was within 10 ps of met and there was no overflow, so detailed
+routing started from this database.

@@ -1,0 +1,103 @@
+Top back end: scan, clock tree and global route
+===============================================
+
+We took the top from synthesis through placement with its own scan chains
+(run 20) and its clock tree (run 21), on the die of 502.2 x 251.1 um, with
+the legs' views written from the leg's clock-tree stage (run 18). The legs'
+final views did not exist yet.
+
+Placement with scan
+-------------------
+
+The top's 5,869 flops with a scan twin were swapped before placement and
+stitched by clock domain after it: five chains of 791 in clk, two of 861 and
+862 in sclk and one of 191 in aclk. The twelve flops of the reset
+synchronizers have an asynchronous reset and stay out. Setup after placement
+fell from +54.7 ps (run 11, no scan) to +28.5 ps. The floorplan check passes
+on the placed top, 40 chains included, and the scan flush passes all 40
+chains through the four legs.
+
+Clock tree
+----------
+
+The first tries of the stage stopped, and each told us something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - what the tree did
+     - result
+   * - 1
+     - legs on the clk net beside the 68 clock gates, the builder's own
+       balancing
+     - -552.6 ps setup and -410.7 ps hold before repair, then RSZ-0060 after
+       4,900 hold buffers
+   * - 2
+     - legs off the tree, fed from one root buffer and balanced by buffers
+       ahead of the top's tree
+     - clk balanced, but aclk's registers at 226 ps against clk's 896 ps; the
+       first step's guess of 15 ps a buffer overshot to 1,295 ps and the
+       stage stopped
+   * - 3
+     - a strong buffer at each clock port, one trial buffer before each
+       balance, aclk brought to clk
+     - balanced at 665 ps, then RSZ-0060 at 4,897 hold buffers and again at
+       14,692 with 60% allowed
+   * - 4
+     - each SRAM on a buffer of its own, 100% allowed
+     - hold met with 16,100 buffers, which detailed placement could not
+       legalize (DPL-0036)
+   * - 5
+     - the kit's delay cells freed for hold repair
+     - 6,321 cells, one failure: the aclk port buffer stood over an SRAM
+   * - 6
+     - port buffers placed on the first free point towards their load
+     - the stage ended (run 21)
+
+The balance loop of run 21 printed::
+
+   cts: clk registers at 566.4 ps, the blocks' registers at 660.6 ps
+   cts: clk registers at 640.4 ps, the blocks' registers at 660.6 ps
+   cts: clk registers at 665.0 ps, the blocks' registers at 660.6 ps
+   cts: clk registers at 665.0 ps, aclk registers at 178.0 ps
+   ...
+   cts: clk registers at 665.0 ps, aclk registers at 664.3 ps
+
+Run 21 ends at -175.2 ps setup and -20.2 ps hold. The worst setup path is a
+clock-gating check of the egress FIFO. Hold repair put a delay cell of
+201 ps on ``clk_run``, and the gate's clock arrives 144 ps before the
+launching flop's::
+
+   680.97  680.97   clock network delay (propagated)
+   201.53  952.24 v hold8730/Y (HB4xp67_ASAP7_75t_R)
+   537.19 1537.19   clock network delay (propagated)
+  -175.17   slack (VIOLATED)
+
+The next tree has to keep hold repair off paths that feed clock gates, or
+repair setup again after hold, and the latency of 665 ps (much of it the
+balance itself) costs the paths between the legs and the top about 10% of
+it in derate.
+
+Global route
+------------
+
+The global route of run 21 (run 22) did not converge. After the 50 extra
+iterations one gcell in the spine was still over its capacity on M4::
+
+   M4              727065        144706           19.90%             1 /  0 / 15
+   Total          4320526        608190           14.08%             1 /  0 / 15
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+   violation type: Horizontal congestion
+        comment: capacity:15 usage:16 overflow:1
+        bbox = (229.1400, 125.9700) - (229.7100, 126.5400)
+
+The spot is in the spine between the two west legs, among the cells of the
+egress FIFO of stream 2 and its gated clocks. The placement picture shows
+the spine packed from end to end, while the west region is less than half
+full. The stage stopped before its repair, so no slack was read on the
+route. We did not start detailed routing on an overflow. The next round
+has to keep the FIFOs out of the spine (a soft blockage, or region
+constraints that hold the egress near the east pins) and lower the spine's
+density, and then route again.

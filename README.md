@@ -10,42 +10,45 @@ hardened partition, `pec_leg`, and 35 SRAM macros.
 
 ![pec_top after placement](runs/pec_top_place.png)
 
-**The design is not signed off.** Both levels are placed at 1.0 GHz and the
-bench passes on the RTL. Scan stitching, clock trees, routing, GDS and the
-layout, timing and deck checks of sign-off are still open (`signoff/pending`
-lists each). Surviving mutants and other known weaknesses are listed in the
-test plan (`doc/verification.rst`).
+**The design is not signed off.** Both levels are placed at 1.0 GHz on the
+outline derived with their scan flops, and the RTL is frozen with that
+outline. The leg has its clock tree and global route, and its detailed route
+is being redone after the fill step stopped the first one. The top has its
+clock tree, with setup and hold still open. GDS, the full sign-off runs,
+flat timing and the added IR drop are still open (`signoff/pending` lists
+each check). Known weaknesses are in the test plan (`doc/verification.rst`).
 
 ## Targets
 
-Figures from the placed databases are at SS 0.63 V 100 C with the platform's
-layer RC and ideal clocks. The run numbers are rows of `runs/runs.csv`.
+Figures from the databases are at SS 0.63 V 100 C for setup and FF for hold,
+with the platform's layer RC. The run numbers are rows of `runs/runs.csv`;
+CI figures come from `make ci` in a clean clone of the commit named.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, leg (WNS after placement, no scan flops) | 1.0 GHz | +60.7 ps | c35708c, run 15 |
-| core clock, leg with scan flops swapped in | 1.0 GHz | -68.4 ps on the RTL before the timing work, with scan stages not yet committed; not yet run on the current RTL | 3d24f46, run 13 |
-| core, AXI and sample clocks, top's own logic (WNS after placement) | 1.0 GHz, 500 MHz, 102.4 MHz | +54.7 ps (top RTL before the 27-bit window port) | 1832978, run 11 |
-| hold (FF, ideal clocks, before repair) | 0 ps slack, 8 ps uncertainty | leg -5.0 ps, top -14.7 ps | runs 15 and 11 |
-| partition utilization | 52% | 53.6% at the floorplan, 53.2% after placement | run 15 |
-| channels between partitions | at most 12 um | 12 um | run 11 |
-| keep-out W/6 x H/3 at 3%, 6% | no cell, macro or route inside | clean (floorplan check) | run 11 |
-| SLVT share | at most 25% of cells | leg 10.8% (synthesis), top 3.6% | runs 15 and 11 |
+| core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +39.0 ps | 3e3d409, run 17 |
+| core clock, leg after the clock tree and after global route | 1.0 GHz | +12.1 ps, -7.4 ps | 3e3d409, runs 18 and 19 |
+| core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +28.5 ps | 3e3d409, run 20 |
+| the same after the top's clock tree | | -175.2 ps (a clock-gating check) | ec61e44, run 21 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.6 ps after the tree, -0.7 ps after global route; top -20.2 ps after the tree | runs 18, 19, 21 |
+| partition utilization | 52% | 51.9% after placement with scan flops | 3e3d409, run 17 |
+| channels between partitions | at most 12 um | 12 um | run 20, floorplan check |
+| keep-out W/6 x H/3 at 3%, 6% | no cell, macro or route inside | no cell or macro, blockages on M1 to M7 | run 20, floorplan check |
+| SLVT share | at most 25% of cells | leg 9.9% (run 19), top 2.7% (run 21) | SLVT check |
+| scan chains | 8 in the leg, 40 at the top | 8 of 877 to 878 flops, 40 at the top; every chain flushed in gate simulation | runs 17 and 20, scan flush |
 | static IR drop, both levels added | at most 2.5% per rail | not measured | |
 | capacitance and delay correlation | 10% per layer, 5% on 500 paths | not measured | |
-| cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | c35708c, signoff bench |
-| receive-to-cancelled latency | at most 10 sclk cycles | 9 | c35708c, signoff bench |
-| leg cells (synthesis) | 54,000 (27,000 planned) | 45,892 | c35708c, run 15 |
-| top's own cells (synthesis) | 28,000 (14,000 planned) | 19,874 | 1832978, run 11 |
-| RTL lines and branches covered | 90% | 99.7%, 99.4% | 6681ba6, signoff coverage |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | c35708c, signoff mutants |
-| mutants caught, leg | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | c35708c, signoff mutants |
+| cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 5a4d062, CI bench |
+| receive-to-cancelled latency | at most 10 sclk cycles | 9 | 5a4d062, CI bench |
+| leg cells (synthesis) | 54,000 (27,000 planned) | 45,892 | 877a789 RTL, run 17 |
+| top's own cells (synthesis) | 28,000 (14,000 planned) | 20,147 | 877a789 RTL, run 20 |
+| RTL lines and branches covered | 90% | top 99.7%, 99.6%; leg 100%, 100% | 5a4d062, CI coverage |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | 5a4d062, CI mutants |
+| mutants caught, leg | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | 5a4d062, CI mutants |
 
-The sign-off figures at c35708c come from `make ci` in a clean clone of that
-commit, and those at 6681ba6 from `signoff run signoff/pec_top.toml --only
-lock,design,bench,mutants,coverage` (`runs/pec_top_function.rst`). The die
-is 486 x 243 um, larger than the first estimate of 460 x 230 um, because the
-leg's outline follows its measured area (`runs/leg_outline.rst`).
+The die is 502.2 x 251.1 um, larger than the first estimate of 460 x 230 um,
+because the leg's outline follows its measured area with the scan flops in
+(specification, section Outline). The RTL is frozen as of commit 877a789.
 
 ## Layout of the repository
 
@@ -66,12 +69,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the bench and mutants at both levels, the four-state reset check, the
-leg through global placement, the early sign-off of both levels and the
-floorplan check, each with its failing demonstration. In a clean clone of
-c35708c it took about 24 minutes and ended with 9 passed, 0 failed. `make leg top` builds
-both levels through placement (about 21 minutes), and `python3
-model/make_cases.py` writes the bench cases again.
+It runs the bench, coverage and mutants at both levels, the four-state reset
+check, the leg through global placement, the early sign-off of both levels,
+and the project's floorplan, SLVT, scan-flush and added-IR checks, each with
+its failing demonstration. In a clean clone of 5a4d062 with an empty HOME it
+ended with 14 passed, 0 failed, in about 36 minutes at the lowest CPU priority
+beside other runs. `make leg top` builds both levels through placement, the
+stage targets in `flow/README.rst` take them further, `make signoff` builds
+both levels to GDS and runs `signoff` and the project's own checks, and
+`make views` gathers the hand-off views. `python3 model/make_cases.py`
+writes the bench cases again.
 
 ## Tools
 
