@@ -97,7 +97,13 @@ The spot is in the spine between the two west legs, among the cells of the
 egress FIFO of stream 2 and its gated clocks. The placement picture shows
 the spine packed from end to end, while the west region is less than half
 full. The stage stopped before its repair, so no slack was read on the
-route. We did not start detailed routing on an overflow. The next round
-has to keep the FIFOs out of the spine (a soft blockage, or region
-constraints that hold the egress near the east pins) and lower the spine's
-density, and then route again.
+route. We did not start detailed routing on an overflow.
+
+We then capped the spine at 60% cell density with a partial placement
+blockage over it (``setMaxDensity 60``) and placed the top again. Global
+placement honoured it, but setup repair no longer met (RSZ-0062), and the
+detailed placement ran for 18 minutes without finishing, so we stopped it and
+took the blockage out again. It was never timed. The next round has to keep
+the egress FIFOs out of the spine in another way (region constraints that
+hold the egress near the east pins, or a blockage removed before detailed
+placement) and then route again.

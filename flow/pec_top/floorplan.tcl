@@ -77,13 +77,6 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
 }
 
-# Spine
-# In run 22 the spine took the egress FIFOs beside the legs' port registers,
-# and the global route overflowed there. Cells may fill at most 60% of it.
-set spine [odb::dbBlockage_create $block [expr {round($cluster_west * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round(($spine_bottom + $leg_channel) * $dbu)}]]
-$spine setMaxDensity 60
-
 # Rows that the keep-out, the macros and their halos leave narrower than
 # 14 um get no taps, so they are removed.
 cut_rows_at $monitor_box 14.0

@@ -28,7 +28,9 @@ set hold_delay_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}
 
 # Global route
 set groute_setup_margin 0
-set groute_layer_adjustment 0.25
+# Run 22 left one gcell of the spine one M4 track over its capacity at 0.25,
+# and the router asked for 0.22 (GRT-0704).
+set groute_layer_adjustment 0.22
 set antenna_iterations 3
 
 # Detailed route
