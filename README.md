@@ -12,17 +12,21 @@ hardened partition, `pec_leg`, and 35 SRAM macros.
 
 **The design is not signed off.** Both levels are placed at 1.0 GHz on the
 outline derived with their scan flops, and the RTL is frozen with that
-outline. The leg has its clock tree and global route, and its detailed route
-is being redone after the fill step stopped the first one. The top has its
-clock tree, with setup and hold still open. GDS, the full sign-off runs,
-flat timing and the added IR drop are still open (`signoff/pending` lists
-each check). Known weaknesses are in the test plan (`doc/verification.rst`).
+outline. The leg has its clock tree and global route. Its first detailed
+route ended with 2 router violations, but the stage stopped at fill before
+saving the database, and the rerun had not finished at this commit. The top
+has its clock tree and global route, with setup and hold still open. There is
+no routed database or GDS yet, so the full sign-off runs, flat timing, the
+added IR drop and the correlation record are open (`signoff/pending` lists
+each check), and `make signoff` and `make views` have not been run. Known
+weaknesses are in the test plan (`doc/verification.rst`).
 
 ## Targets
 
 Figures from the databases are at SS 0.63 V 100 C for setup and FF for hold,
 with the platform's layer RC. The run numbers are rows of `runs/runs.csv`;
-CI figures come from `make ci` in a clean clone of the commit named.
+CI figures come from `make ci` in a clean clone of the commit named
+(`runs/ci_5a4d062.rst`).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
