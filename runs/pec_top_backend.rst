@@ -107,3 +107,16 @@ took the blockage out again. It was never timed. The next round has to keep
 the egress FIFOs out of the spine in another way (region constraints that
 hold the egress near the east pins, or a blockage removed before detailed
 placement) and then route again.
+
+At the router's adjustment of 0.22 the same clock-tree database routed
+globally with no overflow in under three minutes::
+
+   Total          4491142        526278           11.72%             0 /  0 /  0
+
+On those parasitics, before repair, setup read -372.4 ps and hold -216.1 ps,
+the worst hold at a leg input (``u_leg0/cfg_move_threshold[9]``). The legs'
+views come from the leg's clock-tree stage, on estimated wires, and the wire
+from the legs' root buffer to their clock pins now counts in full, so the
+balance of the tree stage no longer holds. The repair and the second global
+route of this run had not ended at this commit, so it has no row in the
+table yet.
