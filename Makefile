@@ -125,9 +125,16 @@ $(1)_ROUTE_INPUTS := $(2)/6_groute.odb flow/route.tcl $$($(1)_ROUTE_SETUP) $(SES
 $(STAMPS)/$(1)/route: $$($(1)_ROUTE_INPUTS) FORCE
 	@flow/stamp.sh $$@ "threads $(ROUTE_THREADS)" $$($(1)_ROUTE_INPUTS)
 
-$(2)/7_route.odb: $(STAMPS)/$(1)/route
+$(2)/7_route_detailed.odb: $(STAMPS)/$(1)/route
 	@LEVEL=$(1) LEVEL_DIR=$(2) THREADS=$(ROUTE_THREADS) \
 	  flow/run.sh $(2)/logs/7_route.log $(OPENROAD) flow/route.tcl
+
+$(1)_FILL_INPUTS := $(2)/7_route_detailed.odb flow/fill.tcl flow/$(1)/setup.tcl $(SESSION)
+$(STAMPS)/$(1)/fill: $$($(1)_FILL_INPUTS) FORCE
+	@flow/stamp.sh $$@ "" $$($(1)_FILL_INPUTS)
+
+$(2)/7_route.odb: $(STAMPS)/$(1)/fill
+	@LEVEL=$(1) LEVEL_DIR=$(2) flow/run.sh $(2)/logs/7_fill.log $(OPENROAD) flow/fill.tcl
 
 # Final database and extracted timing, one session for each corner
 $(1)_FINAL := $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef

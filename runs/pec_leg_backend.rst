@@ -54,3 +54,24 @@ at 334 ps::
 
 Setup was within 10 ps of met and there was no overflow, so detailed
 routing started from this database.
+
+Detailed route
+--------------
+
+The first detailed route ended with 2 violations after 20 iterations, and the
+stage then stopped at fill, since the list held LVT fill only and a gap
+between RVT cells takes RVT fill::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The database was not saved, so the route was run again with a stage that
+saves ``7_route_detailed.odb`` before fill and fills with all three Vt. It
+took 8,519 s and ended as the first did::
+
+   15362, 1806, 1228, 26, 8, 8, then 2 from the 6th iteration on
+   2 x violation type: Metal Spacing
+
+The stage then stopped in its wire-length figure after writing the filled
+database, and make deleted that database. Fill, supply connection and the
+violation count are now a stage of their own (``fill.tcl``), which finished
+the job from the saved routed database in 22 s.

@@ -21,3 +21,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 20,3e3d409,pec_top,place,28.5,0.0,-10.7,0,,3506.5,20998,"die 502.2 x 251.1 um; legs from the views of run 18 (clock tree, estimated wires); 5869 SDFH flops in 8 chains by domain (5 clk of 791, 2 sclk of 861 to 862, 1 aclk of 191), 12 reset-synchronizer flops left out; stage 496 s"
 21,ec61e44,pec_top,cts,-175.2,-3067.3,-20.2,,,4408.7,28399,"clock tree on run 20; legs clocked from their own root buffer and balanced with the top's registers at 665 ps mean arrival (views of run 18 give 265 ps inside the leg), aclk brought to clk's mean; 6368 hold buffers and delay cells; worst setup a clock-gating check behind a hold delay cell on clk_run; stage 643 s"
 22,ec61e44,pec_top,groute,,,,15,,,,"global route of run 21 on M2 to M7 with the layer adjustment of 0.25; 50 extra iterations left 15 of overflow on M4 in one gcell of the spine at (229.1 um, 126.0 um), among the egress FIFO of stream 2 and its gated clocks (GRT-0116); the stage stopped before repair, so no slack was read; stage 2209 s"
+23,ec61e44,pec_leg,route,,,,,2,,,"detailed route of run 19 with 8 threads, 20 iterations (15362, 1806, 1228, 26, 8, 8, then 2 from the 6th on), 2 Metal Spacing violations left; the stage of ec61e44 saved 7_route_detailed.odb and filled, but stopped in its wire-length figure, so fill and the violation count were finished by the new fill stage from the saved database; stage 8519 s; the fill stage is committed with this row"
