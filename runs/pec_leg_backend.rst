@@ -75,3 +75,18 @@ The stage then stopped in its wire-length figure after writing the filled
 database, and make deleted that database. Fill, supply connection and the
 violation count are now a stage of their own (``fill.tcl``), which finished
 the job from the saved routed database in 22 s.
+
+Final database
+--------------
+
+The final stage extracted the filled database with the platform's rules and
+timed it one corner a session (run 24)::
+
+   wns_ps -20.9   tns_ps -35.5   (SS)
+   hold_ps 1.6                   (FF)
+
+Setup is 13.5 ps worse than at the global route, where the stage's repair
+had left -7.4 ps. The GDS was streamed with the fakerams as empty outlines
+(``runs/pec_leg_route.png`` shows the routed leg). No sign-off run, flat
+timing, IR analysis or correlation has been made on this database yet, and
+the 2 spacing violations are still in it.

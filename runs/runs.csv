@@ -22,3 +22,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 21,ec61e44,pec_top,cts,-175.2,-3067.3,-20.2,,,4408.7,28399,"clock tree on run 20; legs clocked from their own root buffer and balanced with the top's registers at 665 ps mean arrival (views of run 18 give 265 ps inside the leg), aclk brought to clk's mean; 6368 hold buffers and delay cells; worst setup a clock-gating check behind a hold delay cell on clk_run; stage 643 s"
 22,ec61e44,pec_top,groute,,,,15,,,,"global route of run 21 on M2 to M7 with the layer adjustment of 0.25; 50 extra iterations left 15 of overflow on M4 in one gcell of the spine at (229.1 um, 126.0 um), among the egress FIFO of stream 2 and its gated clocks (GRT-0116); the stage stopped before repair, so no slack was read; stage 2209 s"
 23,ec61e44,pec_leg,route,,,,,2,,,"detailed route of run 19 with 8 threads, 20 iterations (15362, 1806, 1228, 26, 8, 8, then 2 from the 6th on), 2 Metal Spacing violations left; the stage of ec61e44 saved 7_route_detailed.odb and filled, but stopped in its wire-length figure, so fill and the violation count were finished by the new fill stage from the saved database; stage 8519 s; the fill stage is committed with this row"
+24,1d6040a,pec_leg,final,-20.9,-35.5,1.6,,2,7359.2,51213,"extracted with the platform's rules (OpenRCX) from the routed and filled database of run 23, SS for setup and FF for hold, each corner in its own session; GDS streamed by KLayout"

@@ -10,15 +10,17 @@ hardened partition, `pec_leg`, and 35 SRAM macros.
 
 ![pec_top after placement](runs/pec_top_place.png)
 
+The routed leg is in `runs/pec_leg_route.png`.
+
 **The design is not signed off.** Both levels are placed at 1.0 GHz on the
 outline derived with their scan flops, and the RTL is frozen with that
-outline. The leg has its clock tree and global route. Its first detailed
-route ended with 2 router violations, but the stage stopped at fill before
-saving the database, and the rerun had not finished at this commit. The top
-has its clock tree and global route, with setup and hold still open. There is
-no routed database or GDS yet, so the full sign-off runs, flat timing, the
-added IR drop and the correlation record are open (`signoff/pending` lists
-each check), and `make signoff` and `make views` have not been run. Known
+outline. The leg is routed, with 2 router violations left, extracted and
+streamed to GDS (run 24), and misses setup by 20.9 ps at SS. The top has its
+clock tree and a global route without overflow, with setup and hold still
+open, and no detailed route. No full sign-off run has been made on either
+level, so flat timing, the added IR drop and the correlation record are open
+too (`signoff/pending` lists each check), and `make signoff` and `make views`
+have not been run. Known
 weaknesses are in the test plan (`doc/verification.rst`).
 
 ## Targets
@@ -32,9 +34,11 @@ CI figures come from `make ci` in a clean clone of the commit named
 |---|---|---|---|
 | core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +39.0 ps | 3e3d409, run 17 |
 | core clock, leg after the clock tree and after global route | 1.0 GHz | +12.1 ps, -7.4 ps | 3e3d409, runs 18 and 19 |
+| core clock, leg routed and extracted (flow's own extraction) | 1.0 GHz | -20.9 ps, TNS -35.5 ps | 1d6040a, run 24 |
+| router violations, leg | 0 | 2 (Metal Spacing) | ec61e44, run 23 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +28.5 ps | 3e3d409, run 20 |
 | the same after the top's clock tree | | -175.2 ps (a clock-gating check) | ec61e44, run 21 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.6 ps after the tree, -0.7 ps after global route; top -20.2 ps after the tree | runs 18, 19, 21 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.6 ps after the tree, -0.7 ps after global route, +1.6 ps extracted; top -20.2 ps after the tree | runs 18, 19, 24, 21 |
 | partition utilization | 52% | 51.9% after placement with scan flops | 3e3d409, run 17 |
 | channels between partitions | at most 12 um | 12 um | run 20, floorplan check |
 | keep-out W/6 x H/3 at 3%, 6% | no cell, macro or route inside | no cell or macro, blockages on M1 to M7 | run 20, floorplan check |
