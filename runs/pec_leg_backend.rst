@@ -90,3 +90,14 @@ had left -7.4 ps. The GDS was streamed with the fakerams as empty outlines
 (``runs/pec_leg_route.png`` shows the routed leg). No sign-off run, flat
 timing, IR analysis or correlation has been made on this database yet, and
 the 2 spacing violations are still in it.
+
+Sign-off's slack check on the final database (``signoff run
+signoff/pec_leg.toml --only slack``, both modes, every corner) agreed with the
+flow's figure::
+
+   OPEN  slack        35 of 36 items passed, 383 s
+         fail setup/func/SS: -0.020878 ns (at least 0), u_tracker.frame_cycle[4]$_DFF_P_/QN to
+         u_tracker.u_coeff_bank0.u_ram/wd_in[30]; 4 of 14643 endpoints miss, by 0.03549 ns in all
+   figures: period_ns=1 setup_slack_ns=-0.020878 hold_slack_ns=0.00158
+
+The other checks of sign-off have not been run on it.

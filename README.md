@@ -17,8 +17,8 @@ outline derived with their scan flops, and the RTL is frozen with that
 outline. The leg is routed, with 2 router violations left, extracted and
 streamed to GDS (run 24), and misses setup by 20.9 ps at SS. The top has its
 clock tree and a global route without overflow, with setup and hold still
-open, and no detailed route. No full sign-off run has been made on either
-level, so flat timing, the added IR drop and the correlation record are open
+open, and no detailed route. Sign-off's slack check alone has run on the leg. No full sign-off run has
+been made on either level, so flat timing, the added IR drop and the correlation record are open
 too (`signoff/pending` lists each check), and `make signoff` and `make views`
 have not been run. Known
 weaknesses are in the test plan (`doc/verification.rst`).
@@ -35,6 +35,7 @@ CI figures come from `make ci` in a clean clone of the commit named
 | core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +39.0 ps | 3e3d409, run 17 |
 | core clock, leg after the clock tree and after global route | 1.0 GHz | +12.1 ps, -7.4 ps | 3e3d409, runs 18 and 19 |
 | core clock, leg routed and extracted (flow's own extraction) | 1.0 GHz | -20.9 ps, TNS -35.5 ps | 1d6040a, run 24 |
+| core clock, leg routed, `signoff run --only slack` (both modes, every corner) | 1.0 GHz | 35 of 36 items pass; setup func SS -20.9 ps on 4 of 14,643 endpoints, hold +1.6 ps | bd673f9, run 24 |
 | router violations, leg | 0 | 2 (Metal Spacing) | ec61e44, run 23 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +28.5 ps | 3e3d409, run 20 |
 | the same after the top's clock tree | | -175.2 ps (a clock-gating check) | ec61e44, run 21 |
