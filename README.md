@@ -18,8 +18,8 @@ outline. The leg is routed, with 2 router violations left, extracted and
 streamed to GDS (run 24), and misses setup by 20.9 ps at SS. The top has its
 clock tree and a global route without overflow, with setup and hold still
 open, and no detailed route. Sign-off's slack check alone has run on the leg. No full sign-off run has
-been made on either level, so flat timing, the added IR drop and the correlation record are open
-too (`signoff/pending` lists each check), and `make signoff` and `make views`
+been made on either level, so flat timing and the added IR drop are open, the correlation record
+misses its limits (`signoff/pending` lists each check), and `make signoff` and `make views`
 have not been run. Known
 weaknesses are in the test plan (`doc/verification.rst`).
 
@@ -46,7 +46,7 @@ CI figures come from `make ci` in a clean clone of the commit named
 | SLVT share | at most 25% of cells | leg 9.9% (run 19), top 2.7% (run 21) | SLVT check |
 | scan chains | 8 in the leg, 40 at the top | 8 of 877 to 878 flops, 40 at the top; every chain flushed in gate simulation | runs 17 and 20, scan flush |
 | static IR drop, both levels added | at most 2.5% per rail | not measured | |
-| capacitance and delay correlation | 10% per layer, 5% on 500 paths | not measured | |
+| capacitance and delay correlation | 10% per layer, 5% on 500 paths | not met with the fitted table: M2 +85.5%, M4 -23.2%; 14 of 500 paths over 5% (worst -9.1%) | run 24, `runs/pec_leg_correlation.rst` |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 5a4d062, CI bench |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 5a4d062, CI bench |
 | leg cells (synthesis) | 54,000 (27,000 planned) | 45,892 | 877a789 RTL, run 17 |
