@@ -485,3 +485,15 @@ and the final database reads -27.6 ps setup at SS (TNS -140.5 ps) and
 into ``s_axi_rdata`` at -26.9 ps. These stages ran by hand with the flow's
 scripts in a build of their own; one FF final session stopped once after
 14 s with no message and passed when run again.
+
+Where run 95's VSS drop sits at a leg (read from its current file)
+------------------------------------------------------------------
+
+Each leg M6 strap takes about 3.8 mA at its middle. The V6 array under the
+middle M7 strap has 6 cuts (about 1.4 ohm at sign-off's 8.2 ohm a cut) and
+carries 1.4 to 3.5 mA. The M7 straps (0.544 um at 0.401 ohm a square) run
+up to 6.25 um to the next M8 strap of their rail, since each rail has an M8
+strap every 12.5 um. The next grid change is an M8 strap of each rail every
+6.25 um and a second M7 strap of each rail within about 1 um of each leg
+column's middle, then the leg's feed points and its sign-off again. It has
+not been tried.
