@@ -2,20 +2,36 @@
 # hand-off views, run as 'make views'
 
 SIGNOFF_OUT := build/signoff
-SIGNOFF_STEPS := signoff-leg signoff-top floorplan-leg floorplan-top vt-leg vt-top \
+SIGNOFF_STEPS := signoff-top floorplan-leg floorplan-top vt-leg vt-top \
   scan-leg scan-top xcheck flat ir
-SIGNOFF_RUN := signoff run -j 8 --record
+# The leg's sign-off needs only the leg. It runs as soon as the leg's GDS is
+# there, so that with 'make -j 2 signoff' it goes on while the top is built;
+# its jobs leave room for the top's detailed route (8 threads) on 15 cores.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LEG_JOBS ?= 6
+SIGNOFF_RUN := signoff run --record
 VIEWS := build/views
 TOP_VIEWS := $(TOP)/pec_top.lef $(TOP)/pec_top_slow.lib $(TOP)/pec_top_typical.lib $(TOP)/pec_top_fast.lib
 
 .PHONY: signoff views $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
-# Every step runs, one after the other, so that each figure is known, and
-# the tally decides. The leg is signed off first, because the top's level
-# check reads the leg's report; the added IR drop reads both levels'.
-signoff: $(LEG)/6_final.gds $(TOP)/6_final.gds $(TOP_VIEWS)
+# Every step runs, so that each figure is known, and the tally decides. The
+# leg is signed off first, because the top's level check reads the leg's
+# report; the added IR drop reads both levels'. The leg's verdict is kept in
+# a file, which the tally reads with the other steps'.
+LEG_VERDICT := $(SIGNOFF_OUT)/logs/signoff-leg.verdict
+$(LEG_VERDICT): $(LEG)/6_final.gds FORCE
+	@mkdir -p $(@D)
+	@start=$$(date +%s); log=$(@D)/signoff-leg.log; \
+	if $(CI_MAKE) signoff-step-signoff-leg > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict signoff-leg in $$(( $$(date +%s) - start )) s ($$log)" > $@; \
+	tail -n 3 $$log | sed 's/^/    /' >> $@
+
+signoff: $(LEG_VERDICT) $(LEG)/6_final.gds $(TOP)/6_final.gds $(TOP_VIEWS)
 	@mkdir -p $(SIGNOFF_OUT)/logs
 	@passed=0; failed=0; \
+	cat $(LEG_VERDICT); \
+	if head -n 1 $(LEG_VERDICT) | grep -q '^PASS '; then passed=1; else failed=1; fi; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); log=$(SIGNOFF_OUT)/logs/$$step.log; \
 	  if $(CI_MAKE) signoff-step-$$step > $$log 2>&1; then verdict=PASS; passed=$$((passed + 1)); \
@@ -28,10 +44,10 @@ signoff: $(LEG)/6_final.gds $(TOP)/6_final.gds $(TOP_VIEWS)
 
 # The installed sign-off, every check in both modes at every corner
 signoff-step-signoff-leg:
-	$(SIGNOFF_RUN) signoff/pec_leg.toml --out $(SIGNOFF_OUT)/pec_leg
+	$(SIGNOFF_RUN) -j $(SIGNOFF_LEG_JOBS) signoff/pec_leg.toml --out $(SIGNOFF_OUT)/pec_leg
 
 signoff-step-signoff-top:
-	$(SIGNOFF_RUN) signoff/pec_top.toml --out $(SIGNOFF_OUT)/pec_top
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS) signoff/pec_top.toml --out $(SIGNOFF_OUT)/pec_top
 
 # The leg's utilization is judged where its outline was derived, at
 # placement. The top's channels and keep-out are judged on the final layout.

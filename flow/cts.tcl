@@ -189,7 +189,13 @@ repair_clock_slew $clock_slew_limit ss [expr {[info exists clock_tree_slew_limit
 # where it stands, and ends on the level that clocks the SRAM nearest the
 # target. A level that reads worse does not end the climb, since the one
 # above it may read better (run 71 stopped one SRAM 164 ps late there).
+# A place where the buffer's own input reads a slew over the tree's limit
+# (clock_tree_slew_limit) is not taken: since run 86 the snapshot SRAMs'
+# buffers stood a level up, at their old place, on a long wire from the
+# new driver, and sign-off read 0.560 ns of slew at their inputs at SS
+# (run 95).
 if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
+  set buffer_slew_limit [expr {[info exists clock_tree_slew_limit] ? $clock_tree_slew_limit : ""}]
   foreach entry $macro_clock_pins {
     lassign $entry iterm clock_net clock_name
     set ram [[$iterm getInst] getName]
@@ -213,7 +219,12 @@ if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
         $buffer setLocation {*}$place
         estimate_parasitics -placement
         set arrival [get_property $pin arrival_max_rise]
-        puts [format "cts: %s one level up, at (%d, %d): %.1f ps" $ram {*}$place $arrival]
+        set input_slew [pin_worst_slew [get_pins ${ram}_clock/A]]
+        puts [format "cts: %s one level up, at (%d, %d): %.1f ps, %.1f ps of slew at its buffer" \
+          $ram {*}$place $arrival $input_slew]
+        if {$buffer_slew_limit ne "" && $input_slew > $buffer_slew_limit} {
+          continue
+        }
         if {abs($arrival - $target) < abs([lindex $best 0] - $target)} {
           set best [list $arrival $above $place]
         }
@@ -224,7 +235,8 @@ if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
     $input connect $net
     $buffer setLocation {*}$place
     estimate_parasitics -placement
-    puts [format "cts: %s on %s at %.1f ps" $ram [$net getName] [get_property $pin arrival_max_rise]]
+    puts [format "cts: %s on %s at %.1f ps, %.1f ps of slew at its buffer" $ram [$net getName] \
+      [get_property $pin arrival_max_rise] [pin_worst_slew [get_pins ${ram}_clock/A]]]
   }
 }
 

@@ -92,15 +92,30 @@ if {![info exists groute_repair] || $groute_repair} {
   } else {
     puts "groute: hold not repaired at this level (groute_hold_repair 0)"
   }
-  detailed_placement
-  log_time "repair"
-
   # Global route again
   # The repair touches about a third of the nets. Rerouted incrementally they
-  # took M2 to 126% with an overflow of 393,151 (GRT-0116), so every net is
-  # routed again from scratch.
-  tee -file $out/reports/groute.log -append -quiet [list global_route -verbose \
-    -congestion_report_file $out/reports/groute_congestion_repair.rpt]
+  # took M2 to 126% with an overflow of 393,151 (GRT-0116), at an adjustment
+  # of 0.22 on every layer, so every net was routed again from scratch
+  # (groute_second_route scratch, the default). A route from scratch moves
+  # wires that the repair had timed, and undoes the hold repair (run 88:
+  # +10.0 ps after repair, -69.7 ps after the second route). A level may
+  # instead keep the first route (groute_second_route incremental): the
+  # resizer routes its own changes as it makes them, and only the cells
+  # that the legalizer moves are routed again, as the kit's flow does.
+  set second_route [expr {[info exists groute_second_route] ? $groute_second_route : "scratch"}]
+  if {$second_route eq "incremental"} {
+    global_route -start_incremental
+    detailed_placement
+    tee -file $out/reports/groute.log -append -quiet [list global_route -end_incremental -verbose \
+      -congestion_report_file $out/reports/groute_congestion_repair.rpt]
+  } elseif {$second_route eq "scratch"} {
+    detailed_placement
+    log_time "repair"
+    tee -file $out/reports/groute.log -append -quiet [list global_route -verbose \
+      -congestion_report_file $out/reports/groute_congestion_repair.rpt]
+  } else {
+    error "groute: groute_second_route is '$second_route', not incremental or scratch"
+  }
   log_time "second global route"
 
   # Repair again on the second route

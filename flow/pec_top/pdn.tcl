@@ -14,8 +14,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7: a VDD and a VSS strap side by side, 0.7 um apart centre to centre,
-# every 4.192 um, so that both rails have a via within 0.35 um of the middle
-# of every leg's M6 straps. Run 77's drop had its largest share on those
+# every 2.096 um, so that both rails have a via within 0.35 um of the middle
+# of every leg's M6 straps and another 1.75 um beyond it. Run 77's drop had its largest share on those
 # straps, between the middle of each strap, where the analysis feeds a
 # leg's current, and the nearest M7 via of its net, 4.2 and 6.6 um away
 # with a rail every 10.8 um: 30.6 mV at u_leg0 against 11.9 mV at the
@@ -24,7 +24,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # middle of each column, and the offset is worked out from the floorplan's
 # own figures. M7 carries almost no top signal (695 units of global-route
 # demand in run 84), so the straps cost no routing.
-set m7_pitch 4.192
+# At a pair every 4.192 um (run 95) the analysis fed each leg M6 strap's
+# current at its middle, and the V6 array under the middle pair's strap of
+# its rail carried 1.4 to 3.5 mA through its 6 cuts (8.2 ohm a cut at
+# sign-off), with the next via of the rail 4.19 um of 0.288 um M6 away
+# (about 5.5 ohm). The kit allows M7 no wider than 0.544 um, so the vias
+# are multiplied by halving the pitch, which puts a second via of each rail
+# 1.75 um from each strap's middle and halves each M7 strap's current.
+set m7_pitch 2.096
 set m7_pair 0.7
 set leg_middle [expr {$cluster_west + $leg_width / 2.0}]
 set m7_offset [expr {fmod($leg_middle - $m7_pair / 2.0 - $core_margin, $m7_pitch)}]
@@ -40,7 +47,7 @@ foreach {net shift} [list VDD 0.0 VSS $m7_pair] {
 # Mesh
 # Run 63's single straps of 1.6 um every 25 um per rail dropped 54.3 mV of
 # VSS to u_leg0, most of it along M8 and M9, which sign-off takes at 0.4 ohm
-# a square. The straps are now the deck's widest (2 um), M8 alternates the
+# a square. The straps are now the deck's widest (2 um), M8 alternated the
 # rails every 6.25 um, and each column of bumps has three M9 straps of its
 # own net under its 16 um pad, 5 um apart. pdngen drops a strap that stands
 # nearer than that to one of its own net, without a message. M9's VDD
@@ -49,8 +56,14 @@ foreach {net shift} [list VDD 0.0 VSS $m7_pair] {
 # straps run to the die's edge, since pdngen otherwise ends each at its last
 # M8 crossing and the bottom row's pads hung partly off their straps (run
 # 63: feed points at y = 7 and 11 um on no VDD wire).
+# In run 95 the M7 straps over the legs ran up to 6.25 um to the next M8
+# strap of their rail and carried the V6 arrays' current that far at
+# 0.401 ohm a square, one of the two largest shares of the legs' drop. M8
+# now carries each rail every 6.25 um (the rails alternate every 3.125 um,
+# 1.125 um apart, above the deck's 1.0 um for 2 um wide M8). M8 carries no
+# signal at the top, so the straps cost no routing.
 set mesh_width 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {6.25 - $mesh_width}] -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {3.125 - $mesh_width}] -pitch 6.25 -offset 5.0
 set first_vdd [lindex [lsearch -index 0 -inline $bumps VDD] 1]
 foreach {net column} [list VDD [expr {$first_vdd - $core_margin}] VSS [expr {$first_vdd - $core_margin + 25.0}]] {
   foreach offset $bump_straps {

@@ -51,6 +51,10 @@ set groute_setup_margin 0
 # 672.1 ps (run 84). A level gives one value for all its signal layers, or
 # a list of layers and values.
 set groute_layer_adjustment {M2 0.22 M3 0.22 M4 0.10 M5 0.22 M6 0.10 M7 0.22}
+# The repair's changes are routed incrementally, not every net again from
+# scratch: the second route from scratch left -69.7 ps of hold at FF after
+# a repair to +10 ps (run 88).
+set groute_second_route incremental
 set antenna_iterations 3
 
 # Detailed route
