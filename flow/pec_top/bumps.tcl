@@ -4,8 +4,11 @@
 # of bumps carries one net.
 
 set bump_size 16.0
-# Centres of the M9 straps under a pad, from the pad's centre line
-set bump_straps {-5.0 0.0 5.0}
+# Centres of the M9 straps under a pad, from the pad's centre line: four
+# 2 um straps, 4.5 um apart, the most that the 16 um pad covers with gaps
+# over the 2 um at which pdngen drops a strap (three, 5 um apart, until
+# run 95)
+set bump_straps {-6.75 -2.25 2.25 6.75}
 set bumps {
   {VDD 15.0 15.0}
   {VSS 40.0 15.0}
