@@ -133,6 +133,84 @@ proc tree_leaves {clock_net clock_buffers} {
   return $leaves
 }
 
+# Far registers
+# The builder can hang a register on a leaf far from it: in run 104 it put
+# u_ingress stream 4's FIFO register write_data[14], at x = 51 um in the
+# west region, on sclk's leaf 17 at x = 376 um, through two buffers that
+# its long-wire repair added, with leaves 11 and 16 of the same tree 12 and
+# 17 um from the flop. After extraction its clock came 272 ps after its
+# launching neighbour's, with 306 ps of slew at its clock pin at FF, and
+# its scan input read -56.7 ps of hold (run 108; run 95's clock-pin slew at
+# TT on stream 4's FIFO registers). A level may give a reach
+# (clock_sink_reach, um): each register on a leaf of a clock's buffered
+# tree whose leaf driver stands farther than that, and at least half as far
+# again as the nearest leaf driver of the same tree, moves to that leaf.
+# Buffers left with no load are removed.
+proc remove_unloaded_buffers {net clock_buffers} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    puts "cts: [$inst getName] removed, with no load left"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+if {[info exists clock_sink_reach]} {
+  set moved 0
+  set left {}
+  set reach [expr {$clock_sink_reach * [$block getDefUnits]}]
+  foreach clock [all_clocks] {
+    set clock_net [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+    set leaves [tree_leaves $clock_net $clock_buffers]
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] ||
+            [string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        lassign [box_centre [$inst getBBox]] fx fy
+        set own [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$own <= $reach} {
+          continue
+        }
+        set nearest [list $net $own]
+        foreach other $leaves {
+          lassign $other other_net ox oy
+          set distance [expr {abs($fx - $ox) + abs($fy - $oy)}]
+          if {$distance < [lindex $nearest 1]} {
+            set nearest [list $other_net $distance]
+          }
+        }
+        if {[lindex $nearest 1] * 1.5 > $own} {
+          continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $nearest 0]
+        set dbu [$block getDefUnits]
+        puts [format "cts: %s moved from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$net getName] \
+          [expr {$own / $dbu}] [[lindex $nearest 0] getName] [expr {[lindex $nearest 1] / $dbu}]]
+        incr moved
+        lappend left $net
+      }
+    }
+  }
+  foreach net [lsort -unique $left] {
+    remove_unloaded_buffers $net $clock_buffers
+  }
+  puts "cts: $moved registers moved to a nearer leaf"
+}
+
 foreach entry $macro_clock_pins {
   lassign $entry iterm clock_net clock_name
   set leaves [tree_leaves $clock_net $clock_buffers]

@@ -12,6 +12,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # 50 um, moved only from 607 to 683 ps.
 set cts_options {-distance_between_buffers 50}
 set cts_setup_margin 10
+# A register whose leaf driver stands over 100 um from it moves to the
+# nearest leaf of its tree (see cts.tcl; run 108's write_data[14]).
+set clock_sink_reach 100
 # The legs' registers and the top's own are balanced by buffers ahead of
 # one or the other, to within 15 ps.
 set clock_balance_buffer BUFx4_ASAP7_75t_L
