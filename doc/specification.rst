@@ -782,16 +782,23 @@ Power grid and IR drop
 
 A leg's power grid ends in M6 straps, which are its supply pins. The top's
 grid runs on M8 and M9, which carry nothing else, and reaches the legs' M6
-straps through vias on M7 straps of 0.544 um, which stand in pairs, a VDD
-and a VSS strap 0.7 um apart centre to centre, every 4.192 um. The pitch
-divides the distance between the two columns of legs (201.216 um =
-48 x 4.192 um), so one pair stands on the middle of each column, and both
-rails have a via within 0.35 um of the middle of every leg M6 strap; the
-IR analysis feeds a leg's current there. M8 and M9 take 0.4 ohm a square in the IR analysis, so their
-straps are the deck's widest, 2 um. M8 alternates the rails every 6.25 um,
-and each column of bumps has three M9 straps of its own net, 5 um apart,
-under its 16 um pad. A column of one rail is 25 um from the next of the
-other.
+straps through vias on M7 straps of 0.544 um, the widest the kit allows,
+which stand in pairs, a VDD and a VSS strap 0.7 um apart centre to centre,
+every 2.096 um. The pitch divides the distance between the two columns of
+legs (201.216 um = 96 x 2.096 um), so the straps stand alike on the middle
+of each column, where the IR analysis feeds each leg M6 strap's current: a
+VSS strap stands on the middle, and each column has two straps of its own,
+a VDD strap 0.7 um east of the middle and a VSS strap 1.4 um west of it,
+so that each rail has vias within 0.7 um and 1.4 um of the feed point. M8
+and M9 take 0.4 ohm a square in the IR analysis, so their straps are the
+deck's widest, 2 um. M8 carries each rail every 6.25 um, the rails
+alternating every 3.125 um, 1.125 um apart. Each column of bumps has four
+M9 straps of its own net, 4.5 um apart, under its 16 um pad, and one more
+VSS strap stands midway between each VSS column and the next VDD column
+east of it, over the legs' middles. A column of one rail is 25 um from the
+next of the other. On this grid the top's drop is 1.323% VDD and 1.373% VSS
+against its 1.8%, and with the leg's own added 1.697% and 1.921% against
+2.5% (runs 102, 110 and 111).
 
 Bumps
 ~~~~~

@@ -151,3 +151,26 @@ timing finds a hold miss there that the top on the leg's views does not:
 -2.3 ps from ``g_leg_port[2].u_port.leg_cfg_move_threshold[7]`` into
 ``u_leg2``'s input register. The top repairs hold to +10 ps on the views,
 which is less than the 13.3 ps by which they are optimistic here.
+
+Run 111: the top rebuilt with the new grid (run 108)
+----------------------------------------------------
+
+``make -j 2 signoff`` at commit 4b24eb6 ran flat timing on the leg of run
+100 and the top of run 108, in 1,175 s::
+
+   mode   corner parasitics setup WNS    setup TNS  count  hold WNS     hold TNS  count  time s peak MB
+   func   ss     spef           -24.6        -34.2      2       2.1          0.0      0  559.04    3342
+   func   ff     spef           372.5          0.0      0     -56.7       -366.9     55  599.07    3410
+   func   tt     spef           243.6          0.0      0       3.6          0.0      0  587.58    3378
+   shift  ss     spef            69.4          0.0      0      17.4          0.0      0  480.04    3128
+   shift  ff     spef           474.4          0.0      0     -22.4       -196.2     35  588.89    3186
+   shift  tt     spef           326.3          0.0      0       3.6          0.0      0  563.15    3159
+
+The setup miss and the worst hold miss are the top's own and read as the
+top does on the leg's views (-24.6 and -56.7 ps, the status readback and
+``write_data[14]`` of stream 4's ingress FIFO). Inside each leg the flat
+sessions read setup +3.7 ps at SS and hold +1.7 ps at FF. Into the legs
+the views are again optimistic for hold at FF, by 12.9 ps (views +5.2 ps,
+flat -7.7 ps): flat timing finds a hold miss of -7.7 ps from
+``g_leg_port[1].u_port.leg_cfg_move_threshold[4]`` into ``u_leg1``'s
+input register that the top on the leg's views does not. FLAT FAIL.

@@ -78,3 +78,14 @@ floorplan of run 85, where M7 stands in VDD and VSS pairs every 4.192 um
 checks passed, with IR 0.418% VDD (2.92 mV at a delay-line SRAM) and
 0.553% VSS (3.87 mV at a clock buffer), and the other figures as before.
 It took 4,688 s at -j 4 beside the top's runs.
+
+Run 102 is the whole run again, on the leg rebuilt from the committed files
+on a new machine (run 100), started by ``make -j 2 signoff`` at commit
+4b24eb6 as soon as the leg's GDS was written, beside the top's stages, at
+-j 6: SIGNOFF PASS, 27 checks passed, in 3,019 s. Its feed points are the
+ones that ``scripts/leg_sources.tcl`` wrote from the top's floorplan of
+the grid trial (run 99), with a VSS strap on each column's middle and M7
+pairs every 2.096 um (1,911 VDD and 1,890 VSS points): IR 0.374% VDD
+(2.62 mV at a delay-line SRAM) and 0.547% VSS (3.83 mV at a clock buffer).
+Setup +4.8 ps at SS (4.757 ps against run 93's 4.784) and hold +1.1 ps at
+FF, power 71.5 mW.

@@ -497,3 +497,125 @@ strap every 12.5 um. The next grid change is an M8 strap of each rail every
 6.25 um and a second M7 strap of each rail within about 1 um of each leg
 column's middle, then the leg's feed points and its sign-off again. It has
 not been tried.
+
+The grid for IR drop, tried on floorplans (run 99)
+--------------------------------------------------
+
+This session began on a new machine with an empty build folder, so both
+levels were built again from the committed files (runs 100 and later).
+Before the top was built, each candidate grid was drawn on a top floorplan
+of its own (``flow/pec_top/floorplan.tcl`` on a scratch copy of the flow,
+with the leg's views written from its placement of run 100) and solved
+with openroad's ``analyze_power_grid``, at sign-off's sheet and via
+resistances (M6 0.38, M7 to M9 0.401 ohm a square; V6 and V7 8.2, V8 and
+V9 6.3 ohm a cut), with each leg drawing run 95's 78.9 mA (55.2 mW at
+0.7 V) and no current in the top's own cells, fed from the bumps' M9
+straps over each pad. This is a what-if of ours, not sign-off's check:
+on run 95's grid it reads 15.1 mV VSS and 12.9 mV VDD at the legs, where
+sign-off read 19.7 and 17.7 mV with the top's cells drawing too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VSS (mV)
+     - VDD (mV)
+   * - run 95's: M7 pairs every 4.192 um centred on each column's middle,
+       M8 each rail every 12.5 um, three M9 straps per pad
+     - 15.1
+     - 12.9
+   * - M7 pairs every 2.096 um, M8 each rail every 6.25 um
+     - 9.4
+     - 7.9
+   * - and four M9 straps per pad, 4.5 um apart
+     - 8.7
+     - 7.0
+   * - and a VSS M9 strap midway between each VSS column and the next VDD
+       column (where the legs' middles lie)
+     - 8.3
+     - 7.0
+   * - and the pair shifted to put VSS on each column's middle, with VDD
+       0.7 um west
+     - 7.6
+     - 7.5
+   * - and a VDD strap 0.7 um east of the middle
+     - 7.6
+     - 6.7
+   * - and a VSS strap 1.4 um west of the middle (commit 4b24eb6)
+     - 7.2
+     - 6.7
+
+With each layer's resistance set near zero in turn on the four-strap grid,
+the VSS drop fell by 4.2 mV for M8, 1.6 for V6, 1.25 for M7, 0.9 for M9,
+0.7 for V7 and 0.3 for V8 and V9 (M6 near zero joins the whole grid into
+one plane and reads 0.3 mV, which says nothing of its own share). The
+current file of the last grid shows where the rest is: each leg M6 strap
+is fed at its middle, 2.3 mA of its current enters the V6 array there and
+1.2 mA runs 2.1 um along the 0.288 um strap to the next array west of it,
+about 3.3 mV. pdngen dropped M9 straps without a message where they stood
+2.0 um or less from another strap (five straps 3.2 um apart under a pad
+kept three; gaps of 2.5 um kept all four). The leg's feed points were
+written again from this grid (``scripts/leg_sources.tcl``, 1,911 VDD and
+1,890 VSS points against about half as many), and the top's from the bump
+plan (``scripts/bump_sources.py``).
+
+The top rebuilt with the new grid and the incremental second route (runs 103 to 110)
+------------------------------------------------------------------------------------
+
+``make -j 2 signoff`` at commit 4b24eb6, on a build folder that started
+empty this session (the kit, both levels' synthesis and the leg's stages
+to its GDS were made by an earlier ``make gds-leg abstract-leg`` call of
+the same files, run 100), built the top from its floorplan to its GDS and
+views on the leg's final views, signed the leg off as soon as its GDS was
+there (run 102, SIGNOFF PASS), and then ran the top's sign-off and the
+project's steps. Every stage ran through make, none by hand.
+
+- Placement +62.1 ps, as run 85 (run 103).
+- Tree: clk's registers at 601.7 ps against the legs' 606.3 ps. The SRAMs'
+  clock buffers now refuse a level whose input reads over 150 ps of slew,
+  so the snapshot SRAMs stop a level lower than in run 86 (524.8 and
+  571.9 ps against a target near 452 to 462 ps, with 29.8 and 32.9 ps of
+  slew at their buffers) (run 104).
+- Global route with repair, the repair's changes routed incrementally:
+  hold -6.4 ps at FF and setup -59.3 ps at SS, no overflow, in 440 s
+  (run 105), against run 88's -69.7 ps of hold after its second route from
+  scratch. The worst setup path, ``access_write`` (aclk) into
+  ``snap_read_data`` (clk), runs through a 132 ps RVT delay cell of the
+  hold repair.
+- Detailed route: 8,950 violations after the first pass, none after the
+  eighth, 3,167 s at 8 threads (run 106). The ECO moved 27 RVT delay cells
+  on failing setup paths to LVT among 70 swaps (run 107).
+- Final database: setup -24.6 ps at SS on 2 endpoints (``u_leg3``'s status
+  readback into ``s_axi_rdata``), hold -56.7 ps at FF (run 108), against
+  run 97's -27.6 and -80.0 ps.
+
+The hold miss that is left is one register. ``write_data[14]`` of stream
+4's ingress FIFO stands at x = 51 um in the west region, among the sclk
+register tree's leaves 11 and 16 (12 and 17 um from it), but the tree
+builder hung it on leaf 17 at x = 376 um, through two buffers of its
+long-wire repair. After extraction its clock came at 499.4 ps at FF against
+227.5 ps at the register that launches its scan input, with 306 ps of
+slew at its clock pin. The global route's estimate had read -6.4 ps of
+hold there; the extraction of the long branch did not agree. The tree stage
+now moves a register whose leaf driver stands over 100 um from it to the
+nearest leaf of its tree (commit db8277d): on run 103's placement it moved
+this register and four others to leaves 3 to 11 um away (run 109, the tree
+stage alone in a scratch build). It has not been routed or signed off.
+
+The whole sign-off of run 108 (run 110, started by ``make -j 2 signoff``,
+-j 8):
+
+- ir: drop/VDD 1.323% (9.26 mV at ``u_leg0``) and drop/VSS 1.373%
+  (9.61 mV at ``u_leg1``), against the top's 1.8% and run 95's 2.527% and
+  2.818%. The check failed only on the pending row, which said it missed,
+  and the row is now gone.
+- slack: setup -23.5 ps at SS on 2 of 13,022 endpoints; hold -55.5 ps at
+  FF on 26 endpoints, led by ``write_data[14]``; TT met (run 95: hold
+  -64.4 ps at FF on 328 and -31.8 ps at TT on 42).
+- clocks: clock-pin slew up to 306.0 ps at TT on 12 pins, led by
+  ``write_data[14]``.
+- electrical: slew over 0.32 ns on 23 pins at SS, the worst 0.416 ns at
+  the inputs of the clk register tree's split buffers. The tree stage's
+  slew repair hangs each split on the net above, and
+  ``clknet_1_1_1_clk_regs`` carries 19 BUFx24 inputs over 312 um. The
+  snapshot SRAMs' clock buffers (0.560 ns in run 95) no longer miss.

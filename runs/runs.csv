@@ -97,3 +97,17 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 96,5c875ba,pec_top,eco,-284.4,,-80.0,,0,,,"ECO on run 90's routed database with the delay cells on failing setup paths tried in LVT ahead of the resizer: hold11161, hold11333, hold11089 and hold10984 moved (the worst path through them from -76.8, -67.4, -40.1 and -31.8 ps to -27.6, -8.4, +2.5 and +8.6 ps, hold through them +16.3 ps or more at FF), 43 Vt swaps in all; three tries before it kept no swap (the resizer changed the cell back), crashed on paths that a swap had invalidated, and found one cell, and one FF final session stopped once after 14 s without a message and passed when run again; stages 83 s and 82 s, by hand in a build of their own"
 97,5c875ba,pec_top,final,-27.6,-140.5,-80.0,,0,4491.1,28513,"extracted from run 96, SS for setup and FF for hold: against run 92's -76.8 ps setup; worst setup launch_ref[13] into u_refpower.square -27.6 ps and the aclk readback into s_axi_rdata -26.9 ps; hold unchanged; GDS with the leg's merged"
 98,5c875ba,pec_top,signoff,-27.7,,-64.4,,,4491.1,28513,"signoff run -j 8 --only slack on run 97 into build/signoff/pec_top_eco, 117 s: SIGNOFF PARTIAL; setup -27.7 ps at SS on 7 of 13,022 endpoints (launch_ref[13] into u_refpower.square), hold -64.4 ps at FF on 328 and -31.8 ps at TT on 42, as in run 95; the other checks were not run on run 97"
+99,ca54a8b,pec_top,floorplan,,,,,,,,"grid trial on scratch top floorplans with the leg's views from run 100's placement: openroad analyze_power_grid at sign-off's resistances with each leg drawing run 95's 78.9 mA and the top's cells none; legs' worst drop 15.1 mV VSS and 12.9 mV VDD on run 95's grid, 7.2 and 6.7 mV on the grid of commit 4b24eb6 (runs/pec_top_backend.rst); a what-if, not a sign-off figure"
+100,ca54a8b,pec_leg,final,3.7,0.0,1.0,0,0,7329.0,51134,"the leg rebuilt from the committed files on a new machine with an empty build folder, by make gds-leg abstract-leg (THREADS 4, ROUTE_THREADS 8): placement +31.8 ps as run 46, global route -6.5 ps with hold +4.4 ps as run 48, detailed route 3,891 s to no violation, ECO and final +3.7 ps setup at SS and +1.0 ps hold at FF against run 52's +3.8 and +1.1; views written from it"
+101,4b24eb6,pec_top,groute,-225.7,-14783.0,-269.6,0,,,30822,"trial on the leg's placed views (ideal clocks) in a scratch build: the views put the legs' registers at about 2,540 ps, so the tree stage delayed clk's registers to 2,532 ps and the timing figures mean nothing; it shows the incremental second global route ending with no overflow (18 minutes for the stage, against 11 for run 88's)"
+102,4b24eb6,pec_leg,signoff,4.8,0.0,1.1,,0,7329.0,51134,"whole signoff run -j 6 --record on run 100's database, started by make -j 2 signoff as soon as the leg's GDS was written, beside the top's stages, into build/signoff/pec_leg, 3,019 s: SIGNOFF PASS pec_leg, 27 checks passed; IR VDD 0.374% (2.62 mV), VSS 0.547% (3.83 mV) on the feed points of commit 4b24eb6's grid (1,911 and 1,890 points) against run 93's 0.418% and 0.553%; power 71.5 mW"
+103,4b24eb6,pec_top,place,62.1,0.0,-10.8,0,,3550.6,21012,"the top rebuilt from the committed files by make -j 2 signoff (THREADS 4) on the leg's final views of run 100, with the grid of commit 4b24eb6 drawn at the floorplan: as run 85 (+62.1 ps); stage 1,111 s beside the leg's sign-off"
+104,4b24eb6,pec_top,cts,-117.8,-3623.4,-0.9,,,4432.0,28053,"tree of run 103: clk's registers at 601.7 ps against the legs' 606.3 ps, aclk's at 605.2 ps; the SRAMs' clock buffers now refuse a level whose input slew is over 150 ps: snapshot RAM 1 at 524.8 ps and RAM 0 at 571.9 ps (29.8 and 32.9 ps of slew at their buffers; run 95 read 0.560 ns there), power-ring RAM at 427.7 ps; stage 870 s"
+105,4b24eb6,pec_top,groute,-59.3,-2063.9,-6.4,0,,4522.1,28821,"global route of run 104 with setup and hold repair, and the repair's changes routed incrementally instead of a second route from scratch: hold -6.4 ps at FF against run 88's -69.7 ps, no overflow; worst setup access_write (aclk) into snap_read_data (clk) -59.3 ps behind a 132 ps RVT delay cell, then the aclk readback -37.5 ps; stage 440 s against run 88's 11 minutes"
+106,4b24eb6,pec_top,route,,,,,0,,,"detailed route of run 105 at 8 threads by make: 8,950 violations after the first pass, 0 after the 8th; 3,167 s"
+107,4b24eb6,pec_top,eco,-287.0,-889.8,-56.7,,0,,,"ECO on run 106: 70 Vt swaps in place, 27 of them RVT delay cells of the hold repair moved to LVT on failing setup paths (hold11773 behind access_write: -106.7 to -71.8 ps); figures in flow mode, where the aresetn to s_axi_wready bound reads -287.0 ps; stages 103 s and 96 s"
+108,4b24eb6,pec_top,final,-24.6,-34.2,-56.7,,0,4522.1,28821,"extracted from run 107, SS for setup and FF for hold: against run 97's -27.6 ps and -80.0 ps; worst setup u_leg3's status readback into s_axi_rdata -24.6 ps (2 endpoints); worst hold a scan hop into u_ingress stream 4's FIFO write_data[14] -56.7 ps, whose clock arrives at 499.4 ps at FF against 227.5 ps at its launch: the flop stands at x = 51 um in the west region and hangs on the sclk register tree's leaf 17 at x = 376 um through two long-wire buffers (306 ps of slew at its clock pin at FF); the next hold misses -22.4 ps and less; GDS and the views written from it"
+109,db8277d,pec_top,cts,-117.8,-3623.4,-0.7,,,4424.0,27998,"trial in a scratch build: run 103's placement through the tree stage with the reach for far registers (clock_sink_reach 100): 5 registers moved to a leaf 3 to 11 um from them, write_data[14] of stream 4's ingress FIFO among them (205 um from its leaf before); no register left over 75 um from its leaf driver, against 206 um in run 104; not taken further"
+110,4b24eb6,pec_top,signoff,-23.5,,-55.5,,0,4522.1,28821,"whole signoff run -j 8 --record on run 108, the signoff-top step of make -j 2 signoff, into build/signoff/pec_top, 4,765 s: SIGNOFF FAIL pec_top, 25 checks passed (DRC, LVS with the leg merged, grid, equivalence, crossings, gate-level runs, mutants, levels, power 320.4 mW); ir failed only on its pending row, its drops passing at 1.323% VDD (9.26 mV at u_leg0) and 1.373% VSS (9.61 mV at u_leg1) against 1.8% (run 95: 2.527% and 2.818%); open slack (setup -23.5 ps at SS on 2 endpoints, hold -55.5 ps at FF on 26, TT met), clocks (306.0 ps at TT on 12 pins, write_data[14] of stream 4's ingress FIFO) and electrical (23 pins at SS, 0.416 ns at the clk tree's split buffers)"
+112,4b24eb6,pec_top,signoff,,,,,,,,"signoff run -j 4 --only ir on run 108 into build/signoff/pec_top_ir, with the pending row pec_top:ir removed, 909 s: ir 2 of 2 items passed, drop/VDD 1.3229% and drop/VSS 1.3733% against 1.8%; SIGNOFF PARTIAL (only ir run)"
+111,4b24eb6,both,signoff,-24.6,-34.2,-56.7,,,,,"make -j 2 signoff from a build folder that started empty (the leg's stages by run 100's make call of the same files), 19:45 to 23:13: 9 steps passed, 2 failed (signoff-top on its stale IR row, run 110; flat timing: setup -24.6 ps at SS, hold -56.7 ps at FF and -22.4 ps in shift, -7.7 ps into u_leg1 seen only flat); added IR 1.697% VDD and 1.921% VSS against 2.5%; floorplan, SLVT, scan flush and four-state steps pass at both levels"

@@ -7,26 +7,26 @@ pec_leg,core_area_um2,21210.5
 pec_leg,die_area_um2,21814.7
 pec_leg,excepted_endpoints,0
 pec_leg,exceptions,2
-pec_leg,hold_slack_ns,0.001153
+pec_leg,hold_slack_ns,0.001113
 pec_leg,period_ns,1
-pec_leg,power_mw,71.4934
-pec_leg,setup_slack_ns,0.004784
+pec_leg,power_mw,71.4928
+pec_leg,setup_slack_ns,0.004757
 pec_leg,synth_cells,45500
 pec_leg,timed_endpoints,29474
-pec_leg,wire_length_um,296442
+pec_leg,wire_length_um,296426
 pec_top,bench_cycles,34685
 pec_top,bench_latency_sclk,9
 pec_top,bench_stream_msps,102.4
-pec_top,cell_area_um2,4491.08
+pec_top,cell_area_um2,4522.07
 pec_top,core_area_um2,122867
 pec_top,die_area_um2,126102
 pec_top,excepted_endpoints,4007
 pec_top,exceptions,21
-pec_top,hold_slack_ns,-0.064402
+pec_top,hold_slack_ns,-0.055531
 pec_top,max_delays_ns,1
 pec_top,period_ns,1
-pec_top,power_mw,320.422
-pec_top,setup_slack_ns,-0.076883
+pec_top,power_mw,320.366
+pec_top,setup_slack_ns,-0.023529
 pec_top,synth_cells,20011
 pec_top,timed_endpoints,26422
-pec_top,wire_length_um,298590
+pec_top,wire_length_um,304663

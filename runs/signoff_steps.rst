@@ -80,3 +80,35 @@ three sessions of 45 to 51 s, one for each corner, with the final stage's
 files marked up to date on make's command line (``-o``), since their stage
 stamps come from the build folder in which they were made. The leg's steps
 were not run again, since its final database is that of run 52.
+
+Run 111: ``make -j 2 signoff`` from an empty build folder
+---------------------------------------------------------
+
+At commit 4b24eb6, on a machine whose build folder started empty, ``make -j
+2 signoff THREADS=4 ROUTE_THREADS=8`` built the top from its floorplan to
+its GDS and views (runs 103 to 108), signed the leg off as soon as its GDS
+was there (run 102), and then ran every step. The kit, both levels'
+synthesis and the leg's stages to its GDS and views had been made by
+``make gds-leg abstract-leg`` with the same files just before (run 100),
+so make found them up to date. It took from 19:45 to 23:13 and ended::
+
+   PASS signoff-leg in 3019 s
+   FAIL signoff-top in 4765 s     SIGNOFF FAIL pec_top: 25 passed; failed: ir
+                                  (its pending row only); open: slack, clocks,
+                                  electrical (run 110)
+   PASS floorplan-leg in 3 s      8 macros on the north edge, 8 chains
+   PASS floorplan-top in 24 s     widest channel 12.00 um, 0 instances and 0
+                                  of 29,687 routed nets in the keep-out, 452 of
+                                  452 pins on their edge, M7 the highest layer
+   PASS vt-leg in 4 s             SLVT 8.92% (4,560 of 51,134 cells)
+   PASS vt-top in 4 s             SLVT 3.62% (1,042 of 28,821 cells)
+   PASS scan-leg in 73 s          SCAN FLUSH PASS: 8 chains, 7022 flops
+   PASS scan-top in 245 s         SCAN FLUSH PASS: 40 chains, 33957 flops
+   PASS xcheck in 41 s            XCHECK PASS
+   FAIL flat in 1175 s            FLAT FAIL (runs/flat_timing.rst)
+   PASS ir in 1 s                 VDD 0.374 + 1.323 = 1.697%, VSS 0.547 +
+                                  1.373 = 1.921% (at most 2.5%)
+   9 passed, 2 failed
+
+The views of run 108 were written by the same run (the top's three
+Liberty corners and LEF, 37 to 49 s each); ``make views`` was not run.
