@@ -102,7 +102,8 @@ leg: place-leg
 # From placement to GDS, the same stages at both levels
 # $(1) level, $(2) its build folder, $(3) its functional SDC
 define route_stages
-$(1)_ROUTE_SETUP := flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl $(if $(filter pec_top,$(1)),$(LEG_VIEWS))
+$(1)_ROUTE_SETUP := flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl $(wildcard flow/$(1)/clock.tcl) \
+  $(if $(filter pec_top,$(1)),$(LEG_VIEWS))
 
 $(1)_CTS_INPUTS := $(2)/3_place.odb flow/cts.tcl flow/repair.tcl flow/clock.tcl $$($(1)_ROUTE_SETUP) $(3) $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/$(1)/cts: $$($(1)_CTS_INPUTS) FORCE
@@ -137,7 +138,8 @@ $(2)/7_route.odb: $(STAMPS)/$(1)/fill
 	@LEVEL=$(1) LEVEL_DIR=$(2) flow/run.sh $(2)/logs/7_fill.log $(OPENROAD) flow/fill.tcl
 
 # ECO on the routed database: setup repaired by Vt swaps in place, which
-# need no new wires
+# need no new wires, chosen by the resizer and then cell by cell on the
+# paths left
 $(1)_ECO_INPUTS := $(2)/7_route.odb flow/eco.tcl $$($(1)_ROUTE_SETUP) $(3) $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/$(1)/eco: $$($(1)_ECO_INPUTS) FORCE
 	@flow/stamp.sh $$@ "" $$($(1)_ECO_INPUTS)
@@ -145,6 +147,8 @@ $(STAMPS)/$(1)/eco: $$($(1)_ECO_INPUTS) FORCE
 $(2)/8_eco.odb: $(STAMPS)/$(1)/eco
 	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) ECO_PHASE=decide \
 	  flow/run.sh $(2)/logs/8_eco_decide.log $(OPENROAD) flow/eco.tcl
+	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) ECO_PHASE=refine \
+	  flow/run.sh $(2)/logs/8_eco_refine.log $(OPENROAD) flow/eco.tcl
 	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) ECO_PHASE=apply \
 	  flow/run.sh $(2)/logs/8_eco.log $(OPENROAD) flow/eco.tcl
 

@@ -294,7 +294,8 @@ proc port_root_net {clock} {
 # estimate at SS read 73 ps. Each driver of a clock net whose loads see
 # more than the limit at SS on the placement estimate is swapped for the
 # next stronger cell of its kind and Vt that the lists allow, or split in
-# two where it is the strongest already, for up to four passes.
+# two where it is the strongest already, for up to four passes (a level
+# may give clock_slew_passes).
 proc stronger_cell {master} {
   if {![regexp {^([A-Z]+)x(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fraction fast vt]} {
     return {}
@@ -374,6 +375,18 @@ proc buffer_input_pin {inst} {
   return NULL
 }
 
+# The clock input of a clock network cell: a clock gate's CLK, a buffer's
+# or inverter's A, none for anything else
+proc clock_input_pin {cell} {
+  set through [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+  foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[get_property $input lib_pin_name] eq $through} {
+      return $input
+    }
+  }
+  return ""
+}
+
 # Worst rising or falling slew at a pin, 0 where none is known
 proc pin_worst_slew {pin} {
   set worst 0.0
@@ -442,10 +455,12 @@ proc clock_network_inner_pins {} {
 # tree's own buffers and gates above the registers' nets.
 proc repair_clock_slew {limit_ps corner {inner_limit_ps ""}} {
   set total 0
-  for {set pass 0} {$pass < 4} {incr pass} {
+  set passes [expr {[info exists ::clock_slew_passes] ? $::clock_slew_passes : 4}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics -placement
     set drivers [dict create]
     set over 0
+    set waiting 0
     set checks [lmap pin [all_registers -clock_pins] {list $pin $limit_ps}]
     if {$inner_limit_ps ne ""} {
       lappend checks {*}[lmap pin [clock_network_inner_pins] {list $pin $inner_limit_ps}]
@@ -458,6 +473,18 @@ proc repair_clock_slew {limit_ps corner {inner_limit_ps ""}} {
       incr over
       foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
         set cell [get_cells -of_objects $driver]
+        # A driver whose own clock input is over the tree's limit waits:
+        # the driver above it is on the list, and the slow input, not the
+        # driver's load, may be what its pins see. Split regardless, run
+        # 108's leaf drivers under a slow net were split again and again,
+        # each twin loading the net above further (clknet_1_1_1_clk_regs
+        # with 19 BUFx24 inputs over 312 um, 0.416 ns at sign-off), and on
+        # run 109's tree twelve passes left 57 pins over, their drivers
+        # split down to single loads.
+        if {$inner_limit_ps ne "" && [pin_worst_slew [clock_input_pin $cell]] > $inner_limit_ps} {
+          incr waiting
+          continue
+        }
         dict set drivers [get_full_name $cell] $cell
       }
     }
@@ -473,8 +500,8 @@ proc repair_clock_slew {limit_ps corner {inner_limit_ps ""}} {
       replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
       incr swaps
     }
-    puts [format "clock: slew pass %d: %d clock pins over %.0f ps (registers) or %s ps (tree) at %s, %d of %d drivers made stronger or split" \
-      $pass $over $limit_ps [expr {$inner_limit_ps eq "" ? "no limit" : $inner_limit_ps}] $corner $swaps [dict size $drivers]]
+    puts [format "clock: slew pass %d: %d clock pins over %.0f ps (registers) or %s ps (tree) at %s, %d of %d drivers made stronger or split, %d under a slow input left for a later pass" \
+      $pass $over $limit_ps [expr {$inner_limit_ps eq "" ? "no limit" : $inner_limit_ps}] $corner $swaps [dict size $drivers] $waiting]
     incr total $swaps
     if {!$swaps} {
       break

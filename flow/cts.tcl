@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/$level/route_setup.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/clock.tcl
+# A level may add steps of its own to the tree (flow/LEVEL/clock.tcl): a
+# proc level_tree_repair runs after the slew repair below.
+if {[file exists $flow_dir/$level/clock.tcl]} {
+  source $flow_dir/$level/clock.tcl
+}
 require_env SDC_FUNC
 
 load_views {ss ff}
@@ -257,6 +262,9 @@ read_flow_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_slew $clock_slew_limit ss [expr {[info exists clock_tree_slew_limit] ? $clock_tree_slew_limit : ""}]
+if {[llength [info procs level_tree_repair]]} {
+  level_tree_repair
+}
 
 # SRAM clocks to the registers
 # On run 58's tree the buffer beside the nearest leaf's driver clocked the

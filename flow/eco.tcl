@@ -1,9 +1,11 @@
 # ECO on the routed and filled database: setup repair by Vt swaps in place
 #
-# Two sessions: this one (ECO_PHASE=decide) lets the resizer choose the
+# Three sessions: the first (ECO_PHASE=decide) lets the resizer choose the
 # swaps and writes them to reports/eco_swaps.txt; the second
-# (ECO_PHASE=apply) reads the routed database afresh and makes only those
-# swaps. The resizer, once it has swapped a cell, estimates the cell's nets
+# (ECO_PHASE=refine) makes them on the routed database, extracts it, tries
+# a faster Vt on each cell of the paths that still miss setup, and adds the
+# swaps that it keeps to the list; the third (ECO_PHASE=apply) reads the
+# routed database afresh and makes only the listed swaps. The resizer, once it has swapped a cell, estimates the cell's nets
 # through the global router, which reroutes them and destroys their
 # detailed wires: run 34's ECO left the 7 nets of its 2 swapped cells open,
 # as sign-off's LVS found.
@@ -51,12 +53,14 @@ set_wire_rc -clock -layer $clock_rc_layer
 # written before extraction, which drops the router's patches (sign-off
 # counted 15,698 M2 minimum-area violations on run 37's leg, written after
 # it).
-if {$phase eq "apply"} {
+if {$phase eq "apply" || $phase eq "refine"} {
   set handle [open $out/reports/eco_swaps.txt]
   set swaps [split [string trim [read $handle]] "\n"]
   close $handle
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route -start_incremental
+  if {$phase eq "apply"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+  }
   set swapped 0
   foreach line $swaps {
     if {$line eq ""} {
@@ -70,6 +74,8 @@ if {$phase eq "apply"} {
     $inst swapMaster [[ord::get_db] findMaster $new]
     incr swapped
   }
+}
+if {$phase eq "apply"} {
   # Nets named as an instance
   # A net that shares its name with an instance makes the netlist unreadable
   # (Yosys: "Failed to detect width for identifier", run 34's leg, on the
@@ -178,6 +184,119 @@ if {$phase eq "decide" && [info exists hold_delay_cells]} {
   }
   puts "eco: $faster of [dict size $tried] delay cells on failing setup paths moved to LVT"
 }
+# Faster Vt on the paths left
+# The resizer moves each cell once and prefers a size-up, which this stage
+# cannot keep: run 108's worst path (u_leg3's status readback into
+# s_axi_rdata[8], -24.6 ps at SS) kept four RVT buffers after it, one of
+# them given a size-up that was left out. Here, on the wires of the routed
+# database with the chosen swaps made, each cell on a path that still
+# misses setup at SS is tried in the next faster Vt that the lists allow
+# (RVT to LVT, LVT to SLVT), and the swap is kept where the worst setup
+# through the cell gains and the worst hold through it at FF stays at the
+# hold margin or better. Tried in the resizer's own session, after its
+# incremental route, such swaps were never kept (see above).
+# The kit's list is matched by name (no SLVT buffers, flops or delay
+# cells): the library cells' dont_use property does not show set_dont_use.
+set barred [read_list $kit/dont_use.txt]
+proc faster_vt {master} {
+  global barred
+  foreach {from to} {_R _L _L _SL} {
+    if {[regexp "${from}\$" $master]} {
+      set name [regsub "${from}\$" $master $to]
+      if {![llength [get_lib_cells -quiet */$name]]} {
+        return {}
+      }
+      foreach pattern $barred {
+        if {[string match $pattern $name]} {
+          return {}
+        }
+      }
+      return $name
+    }
+  }
+  return {}
+}
+if {$phase eq "refine"} {
+  # The paths that sign-off reads: the mode's case analysis comes back, or
+  # the scan enable's free paths (-287.0 ps on run 108) lead the list.
+  restore_mode
+  set kept [dict create]
+  set tried [dict create]
+  for {set round 1} {$round <= 10} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
+        -group_path_count 100 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        # An output port ends the path; it has no cell to swap.
+        if {![llength [get_pins -quiet [get_full_name $pin]]]} {
+          continue
+        }
+        set cells [get_cells -quiet -of_objects $pin]
+        if {![llength $cells]} {
+          continue
+        }
+        set name [get_full_name $cells]
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![dict exists $tried $name] && [faster_vt [[$inst getMaster] getName]] ne ""} {
+          dict set candidates $name [get_full_name $pin]
+        }
+      }
+    }
+    if {![dict size $candidates]} {
+      break
+    }
+    dict for {name pin} $candidates {
+      dict set tried $name 1
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set twin [faster_vt $master]
+      set setup_old [worst_through $pin max ss]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set hold_new [worst_through $pin min ff]
+      set setup_new [worst_through $pin max ss]
+      if {$hold_new < $hold_margin || $setup_new <= $setup_old} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      } else {
+        dict set kept $name $twin
+        puts [format "eco: %s %s to %s: setup %.1f to %.1f ps, hold %.1f ps" $name $master $twin \
+          $setup_old $setup_new $hold_new]
+      }
+    }
+  }
+  # The list is written again: a cell that the first session swapped keeps
+  # its master in the routed database as the old one.
+  set lines {}
+  set listed [dict create]
+  foreach line $swaps {
+    lassign $line name old new
+    if {[dict exists $kept $name]} {
+      set new [dict get $kept $name]
+    }
+    dict set listed $name 1
+    lappend lines [list $name $old $new]
+  }
+  dict for {name twin} $kept {
+    if {![dict exists $listed $name]} {
+      lappend lines [list $name [lindex [dict get $before $name] 0] $twin]
+    }
+  }
+  lassign [scene_slack ss max] setup_refined tns_refined
+  lassign [scene_slack ff min] hold_refined
+  puts [format "eco: refine: %d of %d cells on failing paths moved to a faster Vt, setup %.1f ps (TNS %.1f), hold %.1f ps" \
+    [dict size $kept] [dict size $tried] $setup_refined $tns_refined $hold_refined]
+  set handle [open $out/reports/eco_swaps.txt w]
+  foreach line $lines {
+    puts $handle $line
+  }
+  close $handle
+  file delete $spef
+  exit
+}
+
 # Repair
 # The resizer's swaps call back into the global router, which has to be
 # in its incremental mode (without it the swap stopped with a segmentation

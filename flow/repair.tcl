@@ -87,7 +87,37 @@ proc release_gate_enable_paths {} {
   return $released
 }
 
+# Hold into hardened blocks
+# Flat timing read the worst hold into a leg 12.9 ps worse than the top did
+# on the leg's views (run 111: -7.7 ps against +5.2 ps at FF, the same
+# path). A level may give its blocks' clock pins a hold uncertainty of
+# their own (block_clock_hold_uncertainty, ps), the SDC's plus that
+# allowance, so that hold repair leaves the difference at the block's
+# inputs. A clock pin is a block pin that a clock reaches.
+proc apply_block_hold_uncertainty {} {
+  if {![info exists ::block_clock_hold_uncertainty]} {
+    return
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "block_clock_hold_uncertainty is set, but no block has a clocked input pin"
+  }
+  set_clock_uncertainty -hold $::block_clock_hold_uncertainty $pins
+  puts "repair: hold uncertainty $::block_clock_hold_uncertainty ps at [llength $pins] block clock pins"
+}
+
 proc repair_hold {margin buffer_percent} {
+  apply_block_hold_uncertainty
   repair_timing -hold -hold_margin $margin -setup_margin 0 -max_buffer_percent $buffer_percent
   release_gate_enable_paths
 }

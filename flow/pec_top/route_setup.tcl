@@ -24,6 +24,10 @@ set aligned_clocks {clk aclk}
 # Hold is repaired to +10 ps at FF, as in the leg, because flat timing reads
 # a leg's hold a few ps worse than its views do.
 set hold_margin 10
+# Flat timing read the worst hold into a leg 12.9 ps worse than the top did
+# on the leg's views (run 111), so hold repair times the legs' inputs with
+# 15 ps more hold uncertainty than the SDC's 8 ps (see repair.tcl).
+set block_clock_hold_uncertainty 23
 # An SRAM on a leaf of the register tree came 150 ps after the top's flops and
 # needed about 5,500 hold buffers on its inputs (50 ps of hold each). Each
 # SRAM gets a buffer of its own, fed from the net above its nearest leaf.
@@ -86,6 +90,9 @@ set clock_slew_limit 55
 # placement estimate (Liberty's limit is 320 ps), and a slow upper net moves
 # every arrival below it between the estimate and the route.
 set clock_tree_slew_limit 150
+# Run 109's tree still had 27 pins over after four passes, and each pass
+# works a level further up, so the top allows twelve.
+set clock_slew_passes 12
 # Data slew
 # sign-off's limit is 320 ps at SS; run 24's leg had 8 pins at up to 371 ps
 # after routing, 16% over. Repair works to a slew 20% under the limit.
