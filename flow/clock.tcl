@@ -322,7 +322,11 @@ proc stronger_cell {master} {
 
 # A driver that is already the strongest of its kind gets a twin on the
 # same input net, which takes the half of its loads on the far side of the
-# loads' median along their longer spread.
+# loads' median along their longer spread. The twin stands at those loads'
+# centre, or beside the driver where a level sets clock_split_beside_driver:
+# at the top, twins out among their loads lengthened the net above, whose
+# far inputs read 389 ps of slew at global route and 0.416 ns at sign-off
+# (clknet_1_1_1_clk_regs, 19 BUFx24 inputs over 312 um, runs 105 and 110).
 proc split_clock_driver {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -357,6 +361,9 @@ proc split_clock_driver {name} {
   set far [lrange $sorted $half end]
   set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
   set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+  if {[info exists ::clock_split_beside_driver] && $::clock_split_beside_driver} {
+    lassign [box_centre [$inst getBBox]] x y
+  }
   set index 0
   while {[$block findInst ${name}_split_$index] ne "NULL"} {
     incr index

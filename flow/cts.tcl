@@ -279,7 +279,9 @@ if {[llength [info procs level_tree_repair]]} {
 # (clock_tree_slew_limit) is not taken: since run 86 the snapshot SRAMs'
 # buffers stood a level up, at their old place, on a long wire from the
 # new driver, and sign-off read 0.560 ns of slew at their inputs at SS
-# (run 95).
+# (run 95). Nor is a place where the SRAM's clock pin reads over that
+# limit: on run 115's tree (a trial) snapshot RAM 1's buffer
+# would have stood beside a driver about 250 um from the SRAM.
 if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
   set buffer_slew_limit [expr {[info exists clock_tree_slew_limit] ? $clock_tree_slew_limit : ""}]
   foreach entry $macro_clock_pins {
@@ -306,9 +308,10 @@ if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
         estimate_parasitics -placement
         set arrival [get_property $pin arrival_max_rise]
         set input_slew [pin_worst_slew [get_pins ${ram}_clock/A]]
-        puts [format "cts: %s one level up, at (%d, %d): %.1f ps, %.1f ps of slew at its buffer" \
-          $ram {*}$place $arrival $input_slew]
-        if {$buffer_slew_limit ne "" && $input_slew > $buffer_slew_limit} {
+        set pin_slew [pin_worst_slew $pin]
+        puts [format "cts: %s one level up, at (%d, %d): %.1f ps, %.1f ps of slew at its buffer, %.1f ps at the SRAM" \
+          $ram {*}$place $arrival $input_slew $pin_slew]
+        if {$buffer_slew_limit ne "" && max($input_slew, $pin_slew) > $buffer_slew_limit} {
           continue
         }
         if {abs($arrival - $target) < abs([lindex $best 0] - $target)} {
@@ -321,8 +324,8 @@ if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
     $input connect $net
     $buffer setLocation {*}$place
     estimate_parasitics -placement
-    puts [format "cts: %s on %s at %.1f ps, %.1f ps of slew at its buffer" $ram [$net getName] \
-      [get_property $pin arrival_max_rise] [pin_worst_slew [get_pins ${ram}_clock/A]]]
+    puts [format "cts: %s on %s at %.1f ps, %.1f ps of slew at its buffer, %.1f ps at the SRAM" $ram [$net getName] \
+      [get_property $pin arrival_max_rise] [pin_worst_slew [get_pins ${ram}_clock/A]] [pin_worst_slew $pin]]
   }
 }
 

@@ -93,14 +93,17 @@ proc release_gate_enable_paths {} {
 # path). A level may give its blocks' clock pins a hold uncertainty of
 # their own (block_clock_hold_uncertainty, ps), the SDC's plus that
 # allowance, so that hold repair leaves the difference at the block's
-# inputs. A clock pin is a block pin that a clock reaches.
+# inputs. A clock pin is a block pin that a clock reaches. The SRAMs are
+# blocks too, and are left out: on the trial tree of run 115 their clock
+# pins took the allowance, and hold repair put 6,321 delay cells in, three
+# in a row on a snapshot SRAM's data input (-212.0 ps of setup there).
 proc apply_block_hold_uncertainty {} {
   if {![info exists ::block_clock_hold_uncertainty]} {
     return
   }
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
       continue
     }
     foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {

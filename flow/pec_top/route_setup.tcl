@@ -90,9 +90,9 @@ set clock_slew_limit 55
 # placement estimate (Liberty's limit is 320 ps), and a slow upper net moves
 # every arrival below it between the estimate and the route.
 set clock_tree_slew_limit 150
-# Run 109's tree still had 27 pins over after four passes, and each pass
-# works a level further up, so the top allows twelve.
-set clock_slew_passes 12
+# A driver split by the slew repair gets its twin beside it (see
+# split_clock_driver in clock.tcl).
+set clock_split_beside_driver 1
 # Data slew
 # sign-off's limit is 320 ps at SS; run 24's leg had 8 pins at up to 371 ps
 # after routing, 16% over. Repair works to a slew 20% under the limit.
