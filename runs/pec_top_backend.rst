@@ -619,3 +619,47 @@ The whole sign-off of run 108 (run 110, started by ``make -j 2 signoff``,
   slew repair hangs each split on the net above, and
   ``clknet_1_1_1_clk_regs`` carries 19 BUFx24 inputs over 312 um. The
   snapshot SRAMs' clock buffers (0.560 ns in run 95) no longer miss.
+
+The ECO's third session and the tree's split twins (runs 113 to 115)
+-------------------------------------------------------------------
+
+Run 113 (scratch, commit 6bc429e's ``flow/eco.tcl`` on run 106's routed
+database with run 107's 70 swaps made): the new refine session of the ECO
+extracts the routed wires, restores the mode's case analysis, and tries
+the next faster Vt (RVT to LVT, LVT to SLVT, never a cell that the kit's
+list bars) on each cell of the paths that still miss setup at SS, keeping
+a swap that gains setup through the cell and leaves its worst hold at FF
+at the 10 ps margin or better. It kept 21 swaps on the status readback
+paths into ``s_axi_rdata`` and took the worst setup from -24.6 ps to
++3.0 ps, TNS 0, with hold unchanged at -56.7 ps (``write_data[14]``).
+A first try also moved four buffers to SLVT, which the kit's list bars
+(the library cells' ``dont_use`` property does not show ``set_dont_use``);
+the session now matches the list by name.
+
+Flat timing (run 111) read hold into ``u_leg1`` 12.9 ps worse than the top
+read it on the leg's views. A session on run 108 showed that a hold
+uncertainty set on the legs' clock pins reaches the checks at their
+inputs (+5.16 ps became -7.84 ps with 21 ps), so hold repair at the top now
+times the legs' clock pins with 23 ps, the SDC's 8 ps plus 15 ps.
+
+Run 115 (scratch, tree stage and global route of run 103's placement at
+commit 7e7c90f's flow without its last two changes): the slew repair's
+twins now stand beside the driver that they split. On the tree's database
+the upper clk net that carried 19 BUFx24 inputs over 312 um in run 108 no
+longer reads over 150 ps; two inner pins of the sclk tree read 150.9 ps.
+The global route's report lists no pin over the slew limit (run 105 listed
+14 clock pins up to 389 ps). The run showed two faults, both fixed before
+the make run: the hold allowance also reached the SRAMs' clock pins (the
+SRAMs are blocks in the database), so that hold repair put 6,321 delay
+cells in, three in a row on a snapshot SRAM's data input, and setup read
+-212.0 ps after the tree and -98.2 ps after global route; and snapshot
+RAM 1's clock buffer climbed to a driver about 250 um from the SRAM, whose
+clock pin then read 513 ps of slew on the estimate. The climb now also
+refuses a place where the SRAM's own clock pin reads over 150 ps.
+
+Tried on the way and dropped, all in scratch builds of the tree stage:
+twelve passes of the slew repair with twins among their loads (-150.4 ps
+after the tree against run 104's -117.8 ps, and 27 pins still over); and a
+repeater halfway to the far loads of each slow upper net, whose passes
+never saw the count fall (27 nets over in each of six passes, 26 repeaters
+added each time), so it was stopped.

@@ -111,3 +111,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 110,4b24eb6,pec_top,signoff,-23.5,,-55.5,,0,4522.1,28821,"whole signoff run -j 8 --record on run 108, the signoff-top step of make -j 2 signoff, into build/signoff/pec_top, 4,765 s: SIGNOFF FAIL pec_top, 25 checks passed (DRC, LVS with the leg merged, grid, equivalence, crossings, gate-level runs, mutants, levels, power 320.4 mW); ir failed only on its pending row, its drops passing at 1.323% VDD (9.26 mV at u_leg0) and 1.373% VSS (9.61 mV at u_leg1) against 1.8% (run 95: 2.527% and 2.818%); open slack (setup -23.5 ps at SS on 2 endpoints, hold -55.5 ps at FF on 26, TT met), clocks (306.0 ps at TT on 12 pins, write_data[14] of stream 4's ingress FIFO) and electrical (23 pins at SS, 0.416 ns at the clk tree's split buffers)"
 112,4b24eb6,pec_top,signoff,,,,,,,,"signoff run -j 4 --only ir on run 108 into build/signoff/pec_top_ir, with the pending row pec_top:ir removed, 909 s: ir 2 of 2 items passed, drop/VDD 1.3229% and drop/VSS 1.3733% against 1.8%; SIGNOFF PARTIAL (only ir run)"
 111,4b24eb6,both,signoff,-24.6,-34.2,-56.7,,,,,"make -j 2 signoff from a build folder that started empty (the leg's stages by run 100's make call of the same files), 19:45 to 23:13: 9 steps passed, 2 failed (signoff-top on its stale IR row, run 110; flat timing: setup -24.6 ps at SS, hold -56.7 ps at FF and -22.4 ps in shift, -7.7 ps into u_leg1 seen only flat); added IR 1.697% VDD and 1.921% VSS against 2.5%; floorplan, SLVT, scan flush and four-state steps pass at both levels"
+113,6bc429e,pec_top,eco,3.0,0.0,-56.7,,,,,"trial in a scratch session on run 106's routed database with run 107's 70 swaps: the ECO's new refine session (faster Vt cell by cell on the paths still missing setup at SS, kept where setup gains and hold stays at the margin) kept 21 swaps on the status readback paths into s_axi_rdata; flow extraction in the mode as sign-off reads it: setup -24.6 to +3.0 ps, TNS 0, hold unchanged (write_data[14])"
+115,7e7c90f,pec_top,groute,-98.2,-3095.2,-8.3,0,,4561.9,29213,"trial in a scratch build: run 103's placement through the tree stage and global route with split twins beside their drivers: no pin over the slew limit in the global route's report (run 105: 14 clock pins, up to 389 ps); the figures are spoilt by two faults fixed in commit 7e7c90f before the make run: the legs' hold allowance also reached the SRAMs' clock pins (6,321 delay cells, -212.0 ps after the tree, worst a snapshot SRAM data input), and snapshot RAM 1's clock buffer climbed to a driver 250 um from it (513 ps of slew at its clock pin on the estimate)"

@@ -95,8 +95,12 @@ set clock_tree_slew_limit 150
 set clock_split_beside_driver 1
 # Data slew
 # sign-off's limit is 320 ps at SS; run 24's leg had 8 pins at up to 371 ps
-# after routing, 16% over. Repair works to a slew 20% under the limit.
-set repair_slew_margin 20
+# after routing, 16% over. The top's inverters into u_leg0's in_rx pins,
+# 80 to 90 um from their registers, read up to 0.391 ns at sign-off (run
+# 110) and 236 to 253 ps on the placement estimate of run 115's global
+# route, under the 256 ps that a 20% margin allows, so the top's repair
+# works to a slew 40% under the limit.
+set repair_slew_margin 40
 
 # Buffer for an output port that logic drives directly
 set port_buffer_cell BUFx2_ASAP7_75t_R
