@@ -216,6 +216,24 @@ proc faster_vt {master} {
   }
   return {}
 }
+proc slower_vt {master} {
+  global barred
+  foreach {from to} {_SL _L _L _R} {
+    if {[regexp "${from}\$" $master]} {
+      set name [regsub "${from}\$" $master $to]
+      if {![llength [get_lib_cells -quiet */$name]]} {
+        return {}
+      }
+      foreach pattern $barred {
+        if {[string match $pattern $name]} {
+          return {}
+        }
+      }
+      return $name
+    }
+  }
+  return {}
+}
 if {$phase eq "refine"} {
   # The paths that sign-off reads: the mode's case analysis comes back, or
   # the scan enable's free paths (-287.0 ps on run 108) lead the list.
@@ -267,6 +285,60 @@ if {$phase eq "refine"} {
       }
     }
   }
+  set faster [dict size $kept]
+
+  # Slower Vt on the paths that miss hold
+  # Hold buffers are new cells, which this stage cannot place, but a cell
+  # on a path that misses hold at FF may take the next slower Vt (SLVT to
+  # LVT, LVT to RVT) in place. The swap is kept where the worst hold
+  # through the cell gains and the worst setup through it at SS stays at
+  # the ECO's setup margin or better.
+  set held 0
+  set hold_tried [dict create]
+  for {set round 1} {$round <= 10} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 0 \
+        -group_path_count 100 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || ![llength [get_pins -quiet [get_full_name $pin]]]} {
+          continue
+        }
+        set cells [get_cells -quiet -of_objects $pin]
+        if {![llength $cells]} {
+          continue
+        }
+        set name [get_full_name $cells]
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![dict exists $hold_tried $name] && [slower_vt [[$inst getMaster] getName]] ne ""} {
+          dict set candidates $name [get_full_name $pin]
+        }
+      }
+    }
+    if {![dict size $candidates]} {
+      break
+    }
+    dict for {name pin} $candidates {
+      dict set hold_tried $name 1
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set twin [slower_vt $master]
+      set hold_old [worst_through $pin min ff]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set hold_new [worst_through $pin min ff]
+      set setup_new [worst_through $pin max ss]
+      if {$hold_new <= $hold_old || $setup_new < $eco_setup_margin} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      } else {
+        dict set kept $name $twin
+        incr held
+        puts [format "eco: %s %s to %s: hold %.1f to %.1f ps, setup %.1f ps" $name $master $twin \
+          $hold_old $hold_new $setup_new]
+      }
+    }
+  }
+  puts "eco: refine: $held of [dict size $hold_tried] cells on failing hold paths moved to a slower Vt"
+
   # The list is written again: a cell that the first session swapped keeps
   # its master in the routed database as the old one.
   set lines {}
@@ -286,8 +358,8 @@ if {$phase eq "refine"} {
   }
   lassign [scene_slack ss max] setup_refined tns_refined
   lassign [scene_slack ff min] hold_refined
-  puts [format "eco: refine: %d of %d cells on failing paths moved to a faster Vt, setup %.1f ps (TNS %.1f), hold %.1f ps" \
-    [dict size $kept] [dict size $tried] $setup_refined $tns_refined $hold_refined]
+  puts [format "eco: refine: %d of %d cells on failing setup paths moved to a faster Vt, setup %.1f ps (TNS %.1f), hold %.1f ps" \
+    $faster [dict size $tried] $setup_refined $tns_refined $hold_refined]
   set handle [open $out/reports/eco_swaps.txt w]
   foreach line $lines {
     puts $handle $line
