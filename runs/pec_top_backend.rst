@@ -663,3 +663,20 @@ after the tree against run 104's -117.8 ps, and 27 pins still over); and a
 repeater halfway to the far loads of each slow upper net, whose passes
 never saw the count fall (27 nets over in each of six passes, 26 repeaters
 added each time), so it was stopped.
+
+A hold ECO with new cells on the routed top (run 116, stopped)
+--------------------------------------------------------------
+
+The ECO stage changes Vt only, so hold misses that need a delay cell stay
+after routing. A scratch session on run 107's routed database tried the
+usual round: extraction, fillers removed, ``global_route
+-start_incremental``, the resizer's hold repair to +5 ps (with the legs'
+23 ps allowance), every old cell locked through detailed placement (none
+moved), the wires of the 266 nets whose pins changed destroyed,
+``global_route -end_incremental`` (which stops on congestion unless
+``-allow_congestion`` is given), then ``detailed_route``. The resizer
+brought all 136 failing hold endpoints to +5.1 ps on its estimate, but the
+detailed router began again on the whole design: 368,399 violations at 30%
+of its first pass after 14 minutes and 15.5 GB, as in run 34's try in the
+leg. It was stopped. Hold that needs new cells is repaired before detailed
+routing or not at all in this flow.

@@ -113,3 +113,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 111,4b24eb6,both,signoff,-24.6,-34.2,-56.7,,,,,"make -j 2 signoff from a build folder that started empty (the leg's stages by run 100's make call of the same files), 19:45 to 23:13: 9 steps passed, 2 failed (signoff-top on its stale IR row, run 110; flat timing: setup -24.6 ps at SS, hold -56.7 ps at FF and -22.4 ps in shift, -7.7 ps into u_leg1 seen only flat); added IR 1.697% VDD and 1.921% VSS against 2.5%; floorplan, SLVT, scan flush and four-state steps pass at both levels"
 113,6bc429e,pec_top,eco,3.0,0.0,-56.7,,,,,"trial in a scratch session on run 106's routed database with run 107's 70 swaps: the ECO's new refine session (faster Vt cell by cell on the paths still missing setup at SS, kept where setup gains and hold stays at the margin) kept 21 swaps on the status readback paths into s_axi_rdata; flow extraction in the mode as sign-off reads it: setup -24.6 to +3.0 ps, TNS 0, hold unchanged (write_data[14])"
 115,7e7c90f,pec_top,groute,-98.2,-3095.2,-8.3,0,,4561.9,29213,"trial in a scratch build: run 103's placement through the tree stage and global route with split twins beside their drivers: no pin over the slew limit in the global route's report (run 105: 14 clock pins, up to 389 ps); the figures are spoilt by two faults fixed in commit 7e7c90f before the make run: the legs' hold allowance also reached the SRAMs' clock pins (6,321 delay cells, -212.0 ps after the tree, worst a snapshot SRAM data input), and snapshot RAM 1's clock buffer climbed to a driver 250 um from it (513 ps of slew at its clock pin on the estimate)"
+114,eb0f2de,pec_leg,eco,3.7,0.0,1.0,,,7329.0,51134,"the leg's tree, global route and ECO made again by make after the tree, repair and ECO files changed (calls at 6bc429e and at eb0f2de, then make -j 2 signoff): each tree and global route database equal in content to run 100's, so detailed route, fill and the final stage were not run again; the ECO's refine session found no failing setup or hold path (0 swaps); views unchanged"
+116,eb0f2de,pec_top,eco,,,,,,,,"trial in a scratch session on run 107's database: hold repair with new cells on the routed top (fillers removed, incremental global route, resizer hold repair at +5 ps with the legs' allowance, old cells locked, wires of the 266 changed nets destroyed): the resizer brought the 136 hold endpoints to +5.1 ps on the estimate, but the detailed router started again on the whole design (368,399 violations at 30% of its first pass after 14 minutes, 15.5 GB) and was stopped; no hold ECO with new cells stands"
+117,eb0f2de,pec_top,cts,-161.5,-4960.3,-2.6,,,4444.4,28084,"the top's tree stage by make -j 2 signoff on run 103's placement and the leg's unchanged views: 5 far registers moved to a nearer leaf; split twins beside their drivers; the snapshot SRAMs' clock buffers on the level below their old one (65.9 and 69.6 ps of slew at the SRAMs, 585.6 and 587.3 ps at SS, none of the places up the tree passing the new 150 ps check at the SRAM); clk's registers at 607.9 ps against the legs' 606.4 ps; hold repair with 23 ps at the 4 legs' clock pins: 5,735 delay cells; worst setup access_write (aclk) into snapshot RAM 1's address behind four RVT delay cells; stage 1,326 s"
+118,eb0f2de,pec_top,groute,-122.6,-3624.1,4.7,0,,4613.6,29128,"global route of run 117 with repair at a 40% slew margin: no overflow and no pin over the slew limit in the report (run 105: 14 clock pins up to 389 ps); hold +4.7 ps at FF (run 105: -6.4); setup led by the access_write paths; stage 589 s"
+119,eb0f2de,pec_top,route,,,,,0,,,"detailed route of run 118 at 8 threads by make, beside the leg's sign-off: 8,640 violations after the first pass, 0 at the end; 3,695 s"
+120,eb0f2de,pec_top,eco,5.4,0.0,-12.9,,0,,,"ECO on run 119 in three sessions: the resizer's swaps with 18 of 20 RVT delay cells on failing setup paths moved to LVT, then the refine session: 9 cells on the paths still failing moved to a faster Vt (setup +5.4 ps, TNS 0, in the mode as sign-off reads it) and 2 buffers to a slower Vt, 75 swaps in all; stages 116, 97 and 110 s; the two hold swaps were on paths with about 190 ps of hold, since the refine session's worst_through reads the first path group's path through a pin, not the worst"
+121,eb0f2de,pec_top,final,5.4,0.0,-12.9,,0,4613.6,29128,"extracted from run 120, SS for setup and FF for hold: setup +5.4 ps, TNS 0 (run 108: -24.6 ps); hold -12.9 ps at FF (run 108: -56.7 ps), led by scan hops between neighbouring flops whose clocks arrive up to 77 ps apart (g_leg_port[2] snap_data[20] to [21]), which need a new cell; GDS and views written from it"
+122,eb0f2de,pec_leg,signoff,4.8,0.0,1.1,,0,7329.0,51134,"whole signoff run -j 6 --record on the leg, the signoff-leg step of make -j 2 signoff, into build/signoff/pec_leg, 3,696 s beside the top's stages: SIGNOFF PASS pec_leg, 27 checks passed, the same figures as run 102 (the leg's databases are equal in content, run 114)"
