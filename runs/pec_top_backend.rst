@@ -680,3 +680,53 @@ detailed router began again on the whole design: 368,399 violations at 30%
 of its first pass after 14 minutes and 15.5 GB, as in run 34's try in the
 leg. It was stopped. Hold that needs new cells is repaired before detailed
 routing or not at all in this flow.
+
+The top rebuilt from its tree stage at eb0f2de (runs 117 to 123)
+---------------------------------------------------------------
+
+``make -j 2 signoff`` at commit eb0f2de, on the build folder of runs 100
+to 112. The leg's tree, repair and ECO files had changed, so its tree stage
+and global route ran again; both databases came out equal in content to
+run 100's, so detailed route, fill and the final stage were not run again,
+and its refine session found nothing to do (run 114). Its sign-off ran
+beside the top's stages: SIGNOFF PASS, the figures of run 102 (run 122).
+
+- Tree (run 117): five far registers moved to a nearer leaf,
+  ``write_data[14]`` among them; split twins beside their drivers; the
+  snapshot SRAMs stayed on the level below their old one, since no place
+  up the tree passed the new 150 ps check at the SRAM (65.9 and 69.6 ps at
+  their clock pins, 585.6 and 587.3 ps at SS). Hold repair with the legs'
+  23 ps put 5,735 delay cells in. Setup -161.5 ps, led by ``access_write``
+  (aclk) into snapshot RAM 1's address behind four RVT delay cells.
+- Global route with repair at the 40% slew margin (run 118): no overflow,
+  no pin over the slew limit, hold +4.7 ps at FF, setup -122.6 ps on the
+  same paths.
+- Detailed route (run 119): 8,640 violations after the first pass, none at
+  the end, 3,695 s at 8 threads beside the leg's sign-off.
+- ECO (run 120): 18 of 20 RVT delay cells on failing setup paths to LVT,
+  the resizer's swaps, then the refine session's 9 faster cells on the
+  paths still failing and 2 slower buffers; 75 swaps.
+- Final (run 121): setup +5.4 ps at SS, TNS 0; hold -12.9 ps at FF.
+
+The refine session's two hold swaps were on buffers with about 190 ps of
+hold through them: its ``worst_through`` takes the first path group's path
+through a pin (``find_timing_paths -group_path_count 1`` gives one path a
+group), not the worst one. It did no harm here, since the failing hold
+paths have no cell to slow, but it is a fault of the session to mend.
+
+The whole sign-off of run 121 (run 123, -j 8, 4,797 s): SIGNOFF FAIL
+pec_top with 26 checks passed.
+
+- electrical: passes; the check failed only on the pending row, which
+  said it missed, and the row is gone (run 110: 23 pins, 0.416 ns).
+- slack: setup met at every corner in both modes (+6.3 ps at SS); hold
+  -12.8 ps at FF on 23 of 13,018 endpoints and -0.045 ps at TT on 1, led by
+  the scan hop from ``g_leg_port[2]``'s ``snap_data[20]`` into
+  ``snap_data[21]``, whose clocks arrive 77 ps apart (403.7 and 480.2 ps at
+  FF) with the hop a direct QN to SI wire (run 110: setup -23.5 ps, hold
+  -55.5 ps on 26).
+- clocks: clock-pin slew up to 81.0 ps at TT on 9 of 5,881 pins, all sclk
+  output registers in the spine on the tree's leaf 17, a BUFx24 62 to
+  73 um west of its 10 registers (run 110: 306.0 ps on 12).
+- ir 1.373% (9.61 mV) against 1.8%; power 320.3 mW; DRC and LVS with the
+  leg merged pass.

@@ -121,3 +121,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 120,eb0f2de,pec_top,eco,5.4,0.0,-12.9,,0,,,"ECO on run 119 in three sessions: the resizer's swaps with 18 of 20 RVT delay cells on failing setup paths moved to LVT, then the refine session: 9 cells on the paths still failing moved to a faster Vt (setup +5.4 ps, TNS 0, in the mode as sign-off reads it) and 2 buffers to a slower Vt, 75 swaps in all; stages 116, 97 and 110 s; the two hold swaps were on paths with about 190 ps of hold, since the refine session's worst_through reads the first path group's path through a pin, not the worst"
 121,eb0f2de,pec_top,final,5.4,0.0,-12.9,,0,4613.6,29128,"extracted from run 120, SS for setup and FF for hold: setup +5.4 ps, TNS 0 (run 108: -24.6 ps); hold -12.9 ps at FF (run 108: -56.7 ps), led by scan hops between neighbouring flops whose clocks arrive up to 77 ps apart (g_leg_port[2] snap_data[20] to [21]), which need a new cell; GDS and views written from it"
 122,eb0f2de,pec_leg,signoff,4.8,0.0,1.1,,0,7329.0,51134,"whole signoff run -j 6 --record on the leg, the signoff-leg step of make -j 2 signoff, into build/signoff/pec_leg, 3,696 s beside the top's stages: SIGNOFF PASS pec_leg, 27 checks passed, the same figures as run 102 (the leg's databases are equal in content, run 114)"
+123,eb0f2de,pec_top,signoff,6.3,,-12.8,,0,4613.6,29128,"whole signoff run -j 8 --record on run 121, the signoff-top step of make -j 2 signoff, into build/signoff/pec_top, 4,797 s: SIGNOFF FAIL pec_top, 26 checks passed (DRC, LVS with the leg merged, grid, equivalence, crossings, gate-level runs, mutants, levels, ir 1.373% against 1.8%, power 320.3 mW); electrical passes and failed only on its pending row, now removed (run 110: 23 pins, 0.416 ns); open slack (setup met everywhere, +6.3 ps at SS; hold -12.8 ps at FF on 23 endpoints and -0.045 ps at TT on 1, scan hops such as g_leg_port[2] snap_data[20] to [21] with clocks 77 ps apart) and clocks (81.0 ps at TT on 9 sclk output registers, 62 to 73 um from their leaf driver)"

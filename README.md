@@ -10,56 +10,56 @@ hardened partition, `pec_leg`, and 35 SRAM macros.
 
 ![pec_top routed](runs/pec_top_route.png)
 
-The routed top (run 108) is above: four legs (green), the spine between
+The routed top (run 121) is above: four legs (green), the spine between
 them, the west region with the SRAMs and the keep-out (purple). The routed
 leg (run 52) is in `runs/pec_leg_route.png`.
 
 **The leg is signed off: `signoff run` on it ends SIGNOFF PASS (runs 56, 64,
-93 and 102). The top, and so the design, is not.**
+93, 102 and 122). The top, and so the design, is not.**
 
 The leg (runs 46 to 52, rebuilt as run 100) meets timing: +4.8 ps setup at
-SS and +1.1 ps hold at FF in sign-off. Its whole sign-off was run again on
-the feed points of the top's new grid (run 102, SIGNOFF PASS, 27 checks
-passed, DRC, LVS, gate-level runs and mutants among them), and its IR drop
-is 0.374% VDD and 0.547% VSS (`runs/pec_leg_signoff.rst`).
+SS and +1.1 ps hold at FF in sign-off. Its whole sign-off passes on the
+feed points of the top's grid (runs 102 and 122, 27 checks passed, DRC,
+LVS, gate-level runs and mutants among them), and its IR drop is 0.374% VDD
+and 0.547% VSS (`runs/pec_leg_signoff.rst`).
 
-This session's machine started with an empty build folder, and `make -j 2
-signoff` at commit 4b24eb6 rebuilt the top from its floorplan to GDS on the
-leg's final views (the leg's stages by an earlier make call of the same
-files), with every stage run through make, and ran the sign-off of both
-levels and the project's steps (runs 100 to 111). Three changes went in
-first. The top's repair after global route is now routed incrementally
-instead of every net again: hold after the stage reads -6.4 ps at FF
-against -69.7 ps (runs 88 and 105). The SRAMs' clock buffers refuse a tree
-level whose input slew is over 150 ps. The power grid has a VSS M7 strap
-on each column of legs' middle, where the analysis feeds the legs' straps,
-M7 pairs every 2.096 um, M8 each rail every 6.25 um and more M9 straps,
-found on floorplans with a what-if of our own before the run (run 99).
+`make -j 2 signoff` at commit eb0f2de rebuilt what the session's flow
+changes touched, every stage through make: the leg's tree and global route
+came out equal in content to run 100's, so its later stages were not run
+again (run 114), and the top was built from its tree stage to GDS (runs 117
+to 121). The changes (`runs/pec_top_backend.rst`):
 
-The top routed with no violation and reads -24.6 ps setup at SS and -56.7
-ps hold at FF on its final database (run 108, against -27.6 and -80.0 ps in
-run 97). Its whole sign-off (run 110) ends SIGNOFF FAIL with 25 checks
-passed (DRC, LVS with the leg merged, the grid, equivalence, crossings,
-gate-level runs, mutants, levels, power 320.4 mW among them). IR now meets
-the top's 1.8%: 1.323% VDD and 1.373% VSS (run 95: 2.527% and 2.818%); the
-check failed only because the pending row still said it missed, and the
-row is gone. Open are slack (setup -23.5 ps at SS on 2 endpoints, hold
--55.5 ps at FF on 26, TT met), clocks (clock-pin slew up to 306.0 ps at TT
-on 12 pins) and electrical (slew on 23 pins at SS, worst 0.416 ns at the
-inputs of the clk tree's split buffers). The hold and clock-pin misses are
-led by one register that the tree builder hung on a leaf 205 um away; the
-tree stage now moves such registers (commit db8277d, tried through the tree
-stage only, run 109), which has not been routed or signed off. The
-electrical miss comes from the tree stage's slew repair, which hangs every
-split buffer on the net above (`runs/pec_top_backend.rst`). The misses are
-listed in `signoff/pending`. The project's floorplan, SLVT, scan-flush and
-four-state steps pass in the same `make signoff` run, and the two levels'
-IR drops add to 1.697% VDD and 1.921% VSS against 2.5%; flat timing fails
-on the top's misses and on a -7.7 ps hold miss into a leg that only it
-sees (`runs/signoff_steps.rst`, `runs/flat_timing.rst`). The correlation record, made
-on run 24's leg, misses its limits; the fitted layer table is used by every
-stage's estimate. Known weaknesses are in the test plan
+- The ECO has a refine session that tries a faster Vt, cell by cell, on
+  the paths still missing setup after the resizer's swaps, and a slower Vt
+  on paths missing hold, in place on the routed wires (run 113 on run 106's
+  routed top: -24.6 to +3.0 ps).
+- The tree stage's slew repair puts a split driver's twin beside the
+  driver at the top, and an SRAM's clock buffer no longer climbs to a place
+  where the SRAM's own clock pin reads over 150 ps; a register hung on a
+  leaf over 100 um away moves to a nearer leaf (commit db8277d).
+- Hold repair at the top gives the legs' clock pins 23 ps of hold
+  uncertainty, since flat timing read hold into a leg 12.9 ps worse than
+  the views (run 111); the top's repair works to a slew 40% under the limit.
+
+The top routed with no violation and reads +5.4 ps setup at SS and -12.9
+ps hold at FF on its final database (run 121, against -24.6 and -56.7 ps in
+run 108). Its whole sign-off (run 123) ends SIGNOFF FAIL with 26 checks
+passed (DRC, LVS with the leg merged, the grid, IR at 1.373% against 1.8%,
+equivalence, crossings, gate-level runs, mutants, levels, power 320.3 mW
+among them). Electrical now passes, and failed only because its pending row
+still said it missed; the row is gone. Setup is met at every corner. Open
+are slack (hold -12.8 ps at FF on 23 of 13,018 endpoints and -0.045 ps at TT
+on 1, scan hops between neighbouring flops whose clocks arrive up to 77 ps
+apart, which need new cells that the routed-database ECO cannot place: a
+try made the router start again on every net, run 116) and clocks
+(clock-pin slew up to 81.0 ps at TT on 9 sclk output registers, 62 to 73
+um from their leaf driver). The misses are listed in `signoff/pending`.
+The project's steps of the same `make signoff` run are in
+`runs/signoff_steps.rst` and `runs/flat_timing.rst`. The correlation
+record, made on run 24's leg, misses its limits; the fitted layer table is
+used by every stage's estimate. Known weaknesses are in the test plan
 (`doc/verification.rst`).
+
 
 ## Targets
 
@@ -74,7 +74,7 @@ CI figures come from `make ci` in a clean clone of the commit named
 | core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +31.8 ps | 8683c5b, run 46 |
 | core clock, leg after the clock tree and after global route | 1.0 GHz | +13.6 ps, -6.5 ps | 8683c5b, runs 47 and 48 |
 | core clock, leg routed, before and after the ECO's Vt swaps (flow's extraction) | 1.0 GHz | -39.8 ps, then +3.8 ps, TNS 0 | 8683c5b, run 51 |
-| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS; setup +4.8 ps, hold +1.1 ps (run 93: +1.2 ps) | 0996556, run 56; 613a651, run 64; 8e0259f, run 93; 4b24eb6, run 102 |
+| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS; setup +4.8 ps, hold +1.1 ps (run 93: +1.2 ps) | 0996556, run 56; 613a651, run 64; 8e0259f, run 93; 4b24eb6, run 102; eb0f2de, run 122 |
 | router violations, leg | 0 | 0 (7th iteration), routing check passes | 8683c5b, runs 50 and 55 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +62.1 ps | 385ae7d, run 70 (as run 57); 8e0259f, run 85 |
 | the same after the top's clock tree | | -114.1 ps; -83.0 ps with the SRAMs' clock on their best level | 385ae7d, run 71; c98b9df, run 86 |
@@ -87,19 +87,21 @@ CI figures come from `make ci` in a clean clone of the commit named
 | the same after the ECO's delay cells in LVT | | -27.6 ps setup, -80.0 ps hold; sign-off's slack check: -27.7 ps setup, -64.4 ps hold at FF | 5c875ba, runs 96 to 98 |
 | the same rebuilt by make with the repair's changes routed incrementally after global route: after global route | | -59.3 ps setup, -6.4 ps hold at FF, no overflow | 4b24eb6, run 105 |
 | the same routed and extracted, after 70 Vt swaps | | -24.6 ps setup, -56.7 ps hold | 4b24eb6, runs 106 to 108 |
-| core clock, top, `signoff run` | 1.0 GHz | SIGNOFF FAIL (only IR's pending row, which no longer applies): setup -23.5 ps at SS, hold -55.5 ps at FF, TT met; 25 checks pass, DRC and LVS among them (run 95: -76.9 ps, -64.4 ps) | 4b24eb6, run 110 |
+| the same rebuilt by make from the tree stage, split twins beside their drivers and the legs' hold allowance: after global route | | -122.6 ps setup, +4.7 ps hold at FF, no overflow, no slew miss | eb0f2de, run 118 |
+| the same routed and extracted, after 75 Vt swaps (resizer, then the refine session) | | +5.4 ps setup, TNS 0; -12.9 ps hold | eb0f2de, runs 119 to 121 |
+| core clock, top, `signoff run` | 1.0 GHz | SIGNOFF FAIL (electrical only on its pending row, which no longer applies): setup met at every corner (+6.3 ps at SS), hold -12.8 ps at FF on 23 endpoints and -0.045 ps at TT on 1; 26 checks pass, DRC, LVS and electrical among them (run 110: -23.5 ps setup, -55.5 ps hold) | eb0f2de, run 123 |
 | flat timing, top with four legs | 1.0 GHz | FLAT FAIL: setup -24.6 ps at SS, hold -56.7 ps at FF (into a leg -7.7 ps, views optimistic by 12.9 ps); inside the legs +3.7 ps and +1.7 ps | 4b24eb6 on runs 100 and 108 (run 111), `runs/flat_timing.rst` |
-| router violations, top | 0 | 0 | 87413e7, run 74; 322bcbf, run 80; c98b9df, run 90; 4b24eb6, run 106 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | leg +1.1 ps in sign-off; top -0.9 ps after the tree, -6.4 ps after global route, -56.7 ps routed (flow), -55.5 ps in sign-off | runs 102, 104, 105, 108, 110 |
+| router violations, top | 0 | 0 | 87413e7, run 74; 322bcbf, run 80; c98b9df, run 90; 4b24eb6, run 106; eb0f2de, run 119 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | leg +1.1 ps in sign-off; top -2.6 ps after the tree, +4.7 ps after global route, -12.9 ps routed (flow), -12.8 ps in sign-off | runs 122, 117, 118, 121, 123 |
 | partition utilization | 52% | 51.7% after placement with scan flops, 54.9% routed | runs 46, 52 and 100, floorplan check |
-| channels between partitions | at most 12 um | 12 um on the routed top | runs 92 and 108, floorplan check |
-| keep-out W/6 x H/3 at 3%, 6% | no cell, macro or route inside | no cell, macro or route of the 29,687 routed nets; blockages on M1 to M7 | run 108, floorplan check |
-| SLVT share | at most 25% of cells | leg 8.92%, top 3.62% on the final databases | runs 100 and 108, SLVT check |
-| scan chains | 8 in the leg, 40 at the top | 8 of 877 to 878 flops, 40 at the top; every chain of both levels flushed in the final netlists (33,957 flops) | runs 100 and 108, floorplan check and scan flush |
+| channels between partitions | at most 12 um | 12 um on the routed top | runs 92, 108 and 121, floorplan check |
+| keep-out W/6 x H/3 at 3%, 6% | no cell, macro or route inside | no cell, macro or route of the 29,995 routed nets; blockages on M1 to M7 | run 121, floorplan check |
+| SLVT share | at most 25% of cells | leg 8.92%, top 3.58% on the final databases | runs 100 and 121, SLVT check |
+| scan chains | 8 in the leg, 40 at the top | 8 of 877 to 878 flops, 40 at the top; every chain of both levels flushed in the final netlists (33,957 flops) | runs 100 and 121, floorplan check and scan flush |
 | static IR drop, leg alone | at most 0.7% per rail | VDD 0.374%, VSS 0.547%, fed at the top's 1,911 and 1,890 via points (run 93: 0.418%, 0.553% at 945 a rail) | 4b24eb6, run 102 |
 | static IR drop, top alone and both levels added | top 1.8%, both at most 2.5% per rail | top VDD 1.323%, VSS 1.373% (run 95: 2.527%, 2.818%); added VDD 1.697%, VSS 1.921% | 4b24eb6, runs 102, 110, 111 and 112, `scripts/check_ir.py` |
 | capacitance and delay correlation | 10% per layer, 5% on 500 paths | not met with the fitted table: M2 +85.5%, M4 -23.2%; 14 of 500 paths over 5% (worst -9.1%) | run 24, `runs/pec_leg_correlation.rst` |
-| power at the specification's workload, leg and top | | leg 71.5 mW, top 320.4 mW | runs 102 and 110 |
+| power at the specification's workload, leg and top | | leg 71.5 mW, top 320.3 mW | runs 122 and 123 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 5a8078c, CI bench |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 5a8078c, CI bench |
 | leg cells (synthesis) | 54,000 (27,000 planned) | 45,500 | 8683c5b, run 55 |
