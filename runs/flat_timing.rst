@@ -174,3 +174,26 @@ the views are again optimistic for hold at FF, by 12.9 ps (views +5.2 ps,
 flat -7.7 ps): flat timing finds a hold miss of -7.7 ps from
 ``g_leg_port[1].u_port.leg_cfg_move_threshold[4]`` into ``u_leg1``'s
 input register that the top on the leg's views does not. FLAT FAIL.
+
+Run 124: the top rebuilt from its tree stage (run 121)
+------------------------------------------------------
+
+``make -j 2 signoff`` at commit eb0f2de ran flat timing on the leg of run
+100 (its databases unchanged, run 114) and the top of run 121, in 935 s::
+
+   mode   corner parasitics setup WNS    setup TNS  count  hold WNS     hold TNS  count  time s peak MB
+   func   ss     spef             3.7          0.0      0      19.5          0.0      0  485.01    3339
+   func   ff     spef           353.1          0.0      0     -12.9       -117.9     24  548.82    3409
+   func   tt     spef           234.0          0.0      0      -0.2         -0.2      1  516.38    3377
+   shift  ss     spef           112.2          0.0      0      22.5          0.0      0  430.83    3126
+   shift  ff     spef           506.9          0.0      0     -12.9        -72.8     11  412.11    3184
+   shift  tt     spef           362.4          0.0      0      -0.2         -0.2      1  383.53    3157
+
+Setup is met everywhere; the worst, +3.7 ps at SS, is inside each leg, and
+the top's own worst is +5.4 ps, as the top reads it on the leg's views.
+Into the legs the views are still optimistic for hold at FF, by 13.1 ps
+(views +17.6 ps, flat +4.5 ps), but the top's hold repair now leaves 15 ps
+more at the legs' clock pins, so the flat reading is met: the -7.7 ps miss
+of run 111 is gone. The hold misses left are the top's own scan hops
+(-12.9 ps at FF, -0.2 ps at TT), which sign-off reads too (run 123). FLAT
+FAIL on those alone.

@@ -122,3 +122,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 121,eb0f2de,pec_top,final,5.4,0.0,-12.9,,0,4613.6,29128,"extracted from run 120, SS for setup and FF for hold: setup +5.4 ps, TNS 0 (run 108: -24.6 ps); hold -12.9 ps at FF (run 108: -56.7 ps), led by scan hops between neighbouring flops whose clocks arrive up to 77 ps apart (g_leg_port[2] snap_data[20] to [21]), which need a new cell; GDS and views written from it"
 122,eb0f2de,pec_leg,signoff,4.8,0.0,1.1,,0,7329.0,51134,"whole signoff run -j 6 --record on the leg, the signoff-leg step of make -j 2 signoff, into build/signoff/pec_leg, 3,696 s beside the top's stages: SIGNOFF PASS pec_leg, 27 checks passed, the same figures as run 102 (the leg's databases are equal in content, run 114)"
 123,eb0f2de,pec_top,signoff,6.3,,-12.8,,0,4613.6,29128,"whole signoff run -j 8 --record on run 121, the signoff-top step of make -j 2 signoff, into build/signoff/pec_top, 4,797 s: SIGNOFF FAIL pec_top, 26 checks passed (DRC, LVS with the leg merged, grid, equivalence, crossings, gate-level runs, mutants, levels, ir 1.373% against 1.8%, power 320.3 mW); electrical passes and failed only on its pending row, now removed (run 110: 23 pins, 0.416 ns); open slack (setup met everywhere, +6.3 ps at SS; hold -12.8 ps at FF on 23 endpoints and -0.045 ps at TT on 1, scan hops such as g_leg_port[2] snap_data[20] to [21] with clocks 77 ps apart) and clocks (81.0 ps at TT on 9 sclk output registers, 62 to 73 um from their leaf driver)"
+124,eb0f2de,both,signoff,3.7,0.0,-12.9,,,,,"flat timing by make -j 2 signoff on the leg of run 100 and the top of run 121, 935 s: setup met in every mode and corner (+3.7 ps inside the legs, +5.4 ps the top's own); hold into the legs +4.5 ps flat against +17.6 ps on the views (run 111: -7.7 ps); hold -12.9 ps at FF and -0.2 ps at TT on the top's own scan hops; FLAT FAIL on those"
+125,eb0f2de,both,signoff,6.3,,-12.8,,,,,"make -j 2 signoff at eb0f2de on the build folder of runs 100 to 112, 01:32 to 05:34: 9 steps passed, 2 failed (signoff-top, run 123; flat, run 124); floorplan, SLVT (top 3.58%), scan flush, four-state and added IR (VDD 1.696%, VSS 1.921%) pass"

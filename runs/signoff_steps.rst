@@ -112,3 +112,33 @@ so make found them up to date. It took from 19:45 to 23:13 and ended::
 
 The views of run 108 were written by the same run (the top's three
 Liberty corners and LEF, 37 to 49 s each); ``make views`` was not run.
+
+Run 125: ``make -j 2 signoff`` at eb0f2de
+-----------------------------------------
+
+On the build folder of runs 100 to 112, the leg's tree and global route
+ran again to equal databases (run 114) and the top was built from its tree
+stage (runs 117 to 121); the leg's sign-off ran beside the top's detailed
+route. It took from 01:32 to 05:34 and ended::
+
+   PASS signoff-leg in 3696 s     SIGNOFF PASS pec_leg (run 122)
+   FAIL signoff-top in 4807 s     SIGNOFF FAIL pec_top: 26 passed; failed:
+                                  electrical (its pending row only); open:
+                                  slack, clocks (run 123)
+   PASS floorplan-leg in 4 s
+   PASS floorplan-top in 16 s     widest channel 12.00 um, 0 instances and 0
+                                  of 29,995 routed nets in the keep-out, 452 of
+                                  452 pins on their edge, M7 the highest layer
+   PASS vt-leg in 4 s             SLVT 8.92% (4,560 of 51,134 cells)
+   PASS vt-top in 2 s             SLVT 3.58% (1,042 of 29,128 cells)
+   PASS scan-leg in 66 s
+   PASS scan-top in 258 s         SCAN FLUSH PASS: 40 chains, 33957 flops
+   PASS xcheck in 43 s
+   FAIL flat in 935 s             FLAT FAIL on the top's scan hops only
+                                  (runs/flat_timing.rst, run 124)
+   PASS ir in 1 s                 VDD 0.374 + 1.322 = 1.696%, VSS 0.547 +
+                                  1.373 = 1.921% (at most 2.5%)
+   9 passed, 2 failed
+
+The top's views were written by the same run (38 to 45 s a corner);
+``make views`` was not run.

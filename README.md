@@ -90,7 +90,7 @@ CI figures come from `make ci` in a clean clone of the commit named
 | the same rebuilt by make from the tree stage, split twins beside their drivers and the legs' hold allowance: after global route | | -122.6 ps setup, +4.7 ps hold at FF, no overflow, no slew miss | eb0f2de, run 118 |
 | the same routed and extracted, after 75 Vt swaps (resizer, then the refine session) | | +5.4 ps setup, TNS 0; -12.9 ps hold | eb0f2de, runs 119 to 121 |
 | core clock, top, `signoff run` | 1.0 GHz | SIGNOFF FAIL (electrical only on its pending row, which no longer applies): setup met at every corner (+6.3 ps at SS), hold -12.8 ps at FF on 23 endpoints and -0.045 ps at TT on 1; 26 checks pass, DRC, LVS and electrical among them (run 110: -23.5 ps setup, -55.5 ps hold) | eb0f2de, run 123 |
-| flat timing, top with four legs | 1.0 GHz | FLAT FAIL: setup -24.6 ps at SS, hold -56.7 ps at FF (into a leg -7.7 ps, views optimistic by 12.9 ps); inside the legs +3.7 ps and +1.7 ps | 4b24eb6 on runs 100 and 108 (run 111), `runs/flat_timing.rst` |
+| flat timing, top with four legs | 1.0 GHz | FLAT FAIL on the top's own scan hops only: setup met (+3.7 ps inside the legs, +5.4 ps the top's own), hold -12.9 ps at FF; into the legs +4.5 ps (views optimistic by 13.1 ps, run 111: -7.7 ps) | eb0f2de on runs 100 and 121 (run 124), `runs/flat_timing.rst` |
 | router violations, top | 0 | 0 | 87413e7, run 74; 322bcbf, run 80; c98b9df, run 90; 4b24eb6, run 106; eb0f2de, run 119 |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +1.1 ps in sign-off; top -2.6 ps after the tree, +4.7 ps after global route, -12.9 ps routed (flow), -12.8 ps in sign-off | runs 122, 117, 118, 121, 123 |
 | partition utilization | 52% | 51.7% after placement with scan flops, 54.9% routed | runs 46, 52 and 100, floorplan check |
@@ -99,7 +99,7 @@ CI figures come from `make ci` in a clean clone of the commit named
 | SLVT share | at most 25% of cells | leg 8.92%, top 3.58% on the final databases | runs 100 and 121, SLVT check |
 | scan chains | 8 in the leg, 40 at the top | 8 of 877 to 878 flops, 40 at the top; every chain of both levels flushed in the final netlists (33,957 flops) | runs 100 and 121, floorplan check and scan flush |
 | static IR drop, leg alone | at most 0.7% per rail | VDD 0.374%, VSS 0.547%, fed at the top's 1,911 and 1,890 via points (run 93: 0.418%, 0.553% at 945 a rail) | 4b24eb6, run 102 |
-| static IR drop, top alone and both levels added | top 1.8%, both at most 2.5% per rail | top VDD 1.323%, VSS 1.373% (run 95: 2.527%, 2.818%); added VDD 1.697%, VSS 1.921% | 4b24eb6, runs 102, 110, 111 and 112, `scripts/check_ir.py` |
+| static IR drop, top alone and both levels added | top 1.8%, both at most 2.5% per rail | top VDD 1.322%, VSS 1.373% (run 95: 2.527%, 2.818%); added VDD 1.696%, VSS 1.921% | 4b24eb6, runs 102, 110 to 112; eb0f2de, runs 122, 123 and 125, `scripts/check_ir.py` |
 | capacitance and delay correlation | 10% per layer, 5% on 500 paths | not met with the fitted table: M2 +85.5%, M4 -23.2%; 14 of 500 paths over 5% (worst -9.1%) | run 24, `runs/pec_leg_correlation.rst` |
 | power at the specification's workload, leg and top | | leg 71.5 mW, top 320.3 mW | runs 122 and 123 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 5a8078c, CI bench |
@@ -142,7 +142,7 @@ the bump plan. In a clean clone of f4554fa with an empty HOME it ended with
 stage targets in `flow/README.rst` take them further, `make -j 2 signoff`
 builds both levels to GDS and runs `signoff` and the project's own checks
 (with `-j 2` the leg's sign-off runs while the top is built; about three
-and a half hours after the leg on 15 cores, run 111), and
+and a half hours after the leg on 15 cores, runs 111 and 125), and
 `make views` gathers the hand-off views. `python3 model/make_cases.py`
 writes the bench cases again.
 
