@@ -244,3 +244,9 @@ Known weaknesses
   they show moves and their rules rather than full convergence.
 * SNAPSHOT words before the first capture since power-up are undefined, and
   no run reads them.
+* The ECO's refine session judges each Vt swap by the worst path through
+  the cell's output pin as ``worst_through`` in ``flow/eco.tcl`` finds it,
+  which takes the first path group's path, not the worst of all groups. In
+  run 120 it kept two hold swaps on buffers with about 190 ps of hold
+  through them; no failing path was made worse, but a swap can be judged
+  on the wrong path (``runs/pec_top_backend.rst``).

@@ -198,9 +198,10 @@ if {$phase eq "decide" && [info exists hold_delay_cells]} {
 # The kit's list is matched by name (no SLVT buffers, flops or delay
 # cells): the library cells' dont_use property does not show set_dont_use.
 set barred [read_list $kit/dont_use.txt]
-proc faster_vt {master} {
+# The next Vt along a list of steps, or none where the kit's list bars it
+proc next_vt {master steps} {
   global barred
-  foreach {from to} {_R _L _L _SL} {
+  foreach {from to} $steps {
     if {[regexp "${from}\$" $master]} {
       set name [regsub "${from}\$" $master $to]
       if {![llength [get_lib_cells -quiet */$name]]} {
@@ -216,23 +217,38 @@ proc faster_vt {master} {
   }
   return {}
 }
+proc faster_vt {master} {
+  return [next_vt $master {_R _L _L _SL}]
+}
 proc slower_vt {master} {
-  global barred
-  foreach {from to} {_SL _L _L _R} {
-    if {[regexp "${from}\$" $master]} {
-      set name [regsub "${from}\$" $master $to]
-      if {![llength [get_lib_cells -quiet */$name]]} {
-        return {}
+  return [next_vt $master {_SL _L _L _R}]
+}
+
+# The cells on the paths that miss a check in a scene, each with its output
+# pin, that are not yet tried and have a next Vt (vt_step: faster_vt or
+# slower_vt). An output port ends a path and has no cell to swap.
+proc swap_candidates {delay scene tried vt_step} {
+  set block [ord::get_db_block]
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+      -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || ![llength [get_pins -quiet [get_full_name $pin]]]} {
+        continue
       }
-      foreach pattern $barred {
-        if {[string match $pattern $name]} {
-          return {}
-        }
+      set cells [get_cells -quiet -of_objects $pin]
+      if {![llength $cells]} {
+        continue
       }
-      return $name
+      set name [get_full_name $cells]
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![dict exists $tried $name] && [$vt_step [[$inst getMaster] getName]] ne ""} {
+        dict set candidates $name [get_full_name $pin]
+      }
     }
   }
-  return {}
+  return $candidates
 }
 if {$phase eq "refine"} {
   # The paths that sign-off reads: the mode's case analysis comes back, or
@@ -241,29 +257,7 @@ if {$phase eq "refine"} {
   set kept [dict create]
   set tried [dict create]
   for {set round 1} {$round <= 10} {incr round} {
-    set candidates [dict create]
-    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
-        -group_path_count 100 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        # An output port ends the path; it has no cell to swap.
-        if {![llength [get_pins -quiet [get_full_name $pin]]]} {
-          continue
-        }
-        set cells [get_cells -quiet -of_objects $pin]
-        if {![llength $cells]} {
-          continue
-        }
-        set name [get_full_name $cells]
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && ![dict exists $tried $name] && [faster_vt [[$inst getMaster] getName]] ne ""} {
-          dict set candidates $name [get_full_name $pin]
-        }
-      }
-    }
+    set candidates [swap_candidates max ss $tried faster_vt]
     if {![dict size $candidates]} {
       break
     }
@@ -296,25 +290,7 @@ if {$phase eq "refine"} {
   set held 0
   set hold_tried [dict create]
   for {set round 1} {$round <= 10} {incr round} {
-    set candidates [dict create]
-    foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 0 \
-        -group_path_count 100 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || ![llength [get_pins -quiet [get_full_name $pin]]]} {
-          continue
-        }
-        set cells [get_cells -quiet -of_objects $pin]
-        if {![llength $cells]} {
-          continue
-        }
-        set name [get_full_name $cells]
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && ![dict exists $hold_tried $name] && [slower_vt [[$inst getMaster] getName]] ne ""} {
-          dict set candidates $name [get_full_name $pin]
-        }
-      }
-    }
+    set candidates [swap_candidates min ff $hold_tried slower_vt]
     if {![dict size $candidates]} {
       break
     }
