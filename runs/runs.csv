@@ -124,3 +124,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 123,eb0f2de,pec_top,signoff,6.3,,-12.8,,0,4613.6,29128,"whole signoff run -j 8 --record on run 121, the signoff-top step of make -j 2 signoff, into build/signoff/pec_top, 4,797 s: SIGNOFF FAIL pec_top, 26 checks passed (DRC, LVS with the leg merged, grid, equivalence, crossings, gate-level runs, mutants, levels, ir 1.373% against 1.8%, power 320.3 mW); electrical passes and failed only on its pending row, now removed (run 110: 23 pins, 0.416 ns); open slack (setup met everywhere, +6.3 ps at SS; hold -12.8 ps at FF on 23 endpoints and -0.045 ps at TT on 1, scan hops such as g_leg_port[2] snap_data[20] to [21] with clocks 77 ps apart) and clocks (81.0 ps at TT on 9 sclk output registers, 62 to 73 um from their leaf driver)"
 124,eb0f2de,both,signoff,3.7,0.0,-12.9,,,,,"flat timing by make -j 2 signoff on the leg of run 100 and the top of run 121, 935 s: setup met in every mode and corner (+3.7 ps inside the legs, +5.4 ps the top's own); hold into the legs +4.5 ps flat against +17.6 ps on the views (run 111: -7.7 ps); hold -12.9 ps at FF and -0.2 ps at TT on the top's own scan hops; FLAT FAIL on those"
 125,eb0f2de,both,signoff,6.3,,-12.8,,,,,"make -j 2 signoff at eb0f2de on the build folder of runs 100 to 112, 01:32 to 05:34: 9 steps passed, 2 failed (signoff-top, run 123; flat, run 124); floorplan, SLVT (top 3.58%), scan flush, four-state and added IR (VDD 1.696%, VSS 1.921%) pass"
+126,b4f5f30,both,eco,5.4,0.0,-12.9,,,,,"make eco-top final-top final-leg after the ECO's candidate search was made one procedure: both levels' ECO stages ran again and wrote databases equal in content to runs 114 and 120, so neither final stage ran; the figures of runs 121 to 125 stand for this commit"

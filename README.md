@@ -27,7 +27,8 @@ and 0.547% VSS (`runs/pec_leg_signoff.rst`).
 changes touched, every stage through make: the leg's tree and global route
 came out equal in content to run 100's, so its later stages were not run
 again (run 114), and the top was built from its tree stage to GDS (runs 117
-to 121). The changes (`runs/pec_top_backend.rst`):
+to 121); a later refactor of the ECO (b4f5f30) made the same databases
+(run 126). The changes (`runs/pec_top_backend.rst`):
 
 - The ECO has a refine session that tries a faster Vt, cell by cell, on
   the paths still missing setup after the resizer's swaps, and a slower Vt
