@@ -1,5 +1,5 @@
 // Fixed-width product of a 15-bit coefficient magnitude and a 12-bit sample magnitude.
-// Every kept partial-product row is a multiple of 2^11, so we sum the rows divided by 2^11,
+// Every kept partial-product row is a multiple of 2^11, so the rows are summed divided by 2^11,
 // with the rounding constant as a carry-in, and halve the result: M = (T + 2^11) >> 12.
 // The first stage compresses the rows to two, the second adds them.
 module pec_fw_multiplier (

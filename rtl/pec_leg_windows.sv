@@ -196,7 +196,7 @@ module pec_leg_windows
 
   // ownership
   // A window reaches into this group when it starts in it, or starts past the first lag
-  // of the group before. We compare groups rather than subtract lags, for speed, and
+  // of the group before. Groups are compared rather than lags subtracted, for speed, and
   // previous_group steps with the frame so it always equals group - 1.
   // The tracker reads the owned lags in cycles 1 to 7 only, so they are registered at the
   // end of cycle 0, once the frame's group and windows are settled. The snapshot needs

@@ -33,7 +33,7 @@ proc scan_flops_by_clock {ports} {
           if {[dict exists $owner $name]} {
             error "$name is clocked by both [dict get $owner $name] and $port"
           }
-          # We stop on a falling-edge flop, since it would need a lockup
+          # A falling-edge flop stops the script, since it would need a lockup
           # latch or a place of its own in the chain. The RTL has none.
           if {$inverted} {
             error "$name is clocked by an inverted $port"
