@@ -1,7 +1,7 @@
 # Landing checks, run as 'make ci' (the Makefile includes this file)
 
 CI_OUT := build/ci
-CI_WAVE1 := function-leg function-top flow xcheck xcheck-bad bumps bumps-bad
+CI_WAVE1 := function-leg function-top flow xcheck xcheck-bad bumps bumps-bad margins-bad
 CI_WAVE2 := early-leg early-top floorplan-leg floorplan-bad vt-leg vt-bad ir-bad scan-leg scan-bad
 CI_STEPS := $(CI_WAVE1) $(CI_WAVE2)
 CI_SIGNOFF := signoff run -j 4
@@ -110,6 +110,15 @@ ci-step-ir-bad:
 	cat $(CI_OUT)/ir_bad.txt; \
 	if [ $$status -eq 0 ]; then echo "expected a failure, and the check passed"; exit 1; fi; \
 	grep -q "^FAIL sum_VDD" $(CI_OUT)/ir_bad.txt || { echo "expected FAIL sum_VDD"; exit 1; }
+
+# Stage margins of hand-written stage figures whose clock tree stage is
+# 54.8 ps under sign-off with its margin applied
+ci-step-margins-bad:
+	@python3 scripts/stage_margins.py pec_leg tests/cases/stage_margins_bad tests/cases/stage_margins_bad/report.json \
+	  > $(CI_OUT)/margins_bad.txt 2>&1; status=$$?; \
+	cat $(CI_OUT)/margins_bad.txt; \
+	if [ $$status -eq 0 ]; then echo "expected a failure, and the check passed"; exit 1; fi; \
+	grep -q "^cts .* FAIL$$" $(CI_OUT)/margins_bad.txt || { echo "expected FAIL on cts"; exit 1; }
 
 # Every chain of the placed leg flushed in a gate simulation, and the same
 # leg with one scan input cut, which must fail on chain 3

@@ -3,7 +3,7 @@
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STEPS := signoff-top floorplan-leg floorplan-top vt-leg vt-top \
-  scan-leg scan-top xcheck flat ir correlation
+  scan-leg scan-top xcheck flat ir correlation margins-leg margins-top
 # The leg's sign-off needs only the leg. It runs as soon as the leg's GDS is
 # there, so that with 'make -j 2 signoff' it goes on while the top is built;
 # its jobs leave room for the top's detailed route (8 threads) on 15 cores.
@@ -82,6 +82,14 @@ signoff-step-ir:
 # layer table (runs/pec_leg_correlation.rst)
 signoff-step-correlation:
 	scripts/correlate.sh --out $(SIGNOFF_OUT)/correlation
+
+# Each stage's setup slack less its written margin, against each level's
+# sign-off figure (within 20 ps)
+signoff-step-margins-leg:
+	python3 scripts/stage_margins.py pec_leg $(LEG) $(SIGNOFF_OUT)/pec_leg/report.json
+
+signoff-step-margins-top:
+	python3 scripts/stage_margins.py pec_top $(TOP) $(SIGNOFF_OUT)/pec_top/report.json
 
 # Hand-off views of the top
 TOP_VIEW_INPUTS := $(pec_top_FINAL) flow/abstract.tcl flow/pec_top/setup.tcl $(LEG_VIEWS) $(TOP_SDC) \
