@@ -30,13 +30,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
 set place_options {}
-# Setup is repaired to +50 ps here, with ideal clocks. From placement to
-# sign-off the tree, its hold cells and the routed wires took 57.6 ps
-# (+62.1 ps placed in runs 85 and 103, +4.5 ps signed off in run 149), and
-# the specification wants each stage's slack less its margin within 20 ps
-# of sign-off's. Placement has read +62.1 ps after repair at a margin of 0,
-# so no path is under +50 ps for the repair to work on.
-set place_setup_margin 50
+set place_setup_margin 0
 # Over the legs the top routes on M7 alone, which runs north to south, so a
 # signal between a leg's pins and the west region runs along the spine or
 # round the legs. Run 43's final database had nets of up to 558 um on one
