@@ -281,14 +281,47 @@ detailed router makes with short M1 and M2 access wires. Neither a stub
 count nor a run with smaller gcells was made. M4 reads low because the
 detailed router puts more wire there than the global route planned.
 
+Run 155: the estimate's M2 and M4 measured
+------------------------------------------
+
+The leg rebuilt by ``make -j 2 signoff`` at 4c6a3f2 on a new machine came
+out equal to run 100 at every stage figure (placement +31.8 ps, tree
++13.6 ps, global route -6.5 ps, final +3.7 ps and hold +1.0 ps). On its
+``6_groute.odb`` two figures were read in a scratch session:
+
+* The global router's own wire by layer (``report_wire_length
+  -global_route -summary``, as the stage's report prints it): M2 95,884 um,
+  M3 90,342, M4 55,024, M5 17,018 and M6 31,288 um. Against the detailed
+  router's wire (run 140's table above), the global route plans 20% more
+  M2, 6% less M3 and 23% less M4.
+* The stub from each pin to the centre of its gcell, as the estimate's
+  source draws it: the gcells are 0.57 um square, and over the 178,292
+  pins of the 51,325 signal and clock nets the distance from the centre of
+  the pin's shapes to its gcell's centre adds up to 50,764 um (0.285 um a
+  pin). The estimate's own pin position was not read; the centre of the
+  pin's shapes stands in for it.
+
+Together, 95,884 um of routed M2 and 50,764 um of stubs make 146,648 um,
+the 148,000 um that run 153's fitted capacitance implies. So about three
+quarters of M2's excess is the stubs and a quarter the global router's
+layer choice, and M4's shortfall is the layer choice alone. A layer table
+cannot take the stubs out: they carry M2's capacitance per micron, and a
+lower M2 value makes the long M2 wires too fast (the trial tables above).
+The installed OpenROAD has no setting for the gcell size or the stub's
+layer (``global_route`` and ``estimate_parasitics`` were read with
+``help``), so the capacitance limit on M2 is not met by this flow's
+estimate, and M4's would need the global router's layer choice to move
+towards the detailed router's, which was not tried.
+
 Not checked
 -----------
 
 * M7 has no wire in the leg, so its capacitance is not judged and keeps the
   platform's value. It can only be checked on the top.
-* The fitted table has not been run in the flow. Placement and the clock
-  tree, which use the wire defaults, were not correlated, and nor was hold
-  or the FF corner.
+* Placement and the clock tree read the fitted table too
+  (``set_layer_parasitics`` in every stage), but only the global route's
+  estimate is correlated here; hold and the FF corner were not
+  correlated.
 * The fit and the check use the same run, so the fitted values are judged
   on the data they came from.
 * A path is found again through the same pins, and the estimate's worse

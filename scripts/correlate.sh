@@ -11,7 +11,8 @@ usage: scripts/correlate.sh [options]
   --out DIR            results folder (build/rc/correlate)
 Paths come from LEG_DIR (build/pec_leg), KIT_DIR (build/kit), and FINAL_DB, SPEF,
 ESTIMATE_DB and SDC, which default to the leg's 6_final.odb, 6_final.spef,
-6_groute.odb and constraints/pec_leg_func.sdc.
+6_groute.odb and constraints/pec_leg_func.sdc. CORR_LIBS lists the Liberty at
+SS of a level's hardened blocks (the leg's, for the top).
 TEXT
 }
 

@@ -46,6 +46,16 @@ proc launch_arrival {first_pin first_arrival} {
   error "no register clock pin beside $first_pin"
 }
 
+# The kit's views at SS, and a level's hardened blocks' views (CORR_LIBS, the
+# top's copies of the leg)
+proc read_level_timing_views {kit} {
+  read_timing_views $kit ss
+  foreach lib [env_or CORR_LIBS {}] {
+    require_file $lib
+    read_liberty -corner ss $lib
+  }
+}
+
 proc pin_or_port {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin]} {
@@ -92,7 +102,7 @@ if {$step eq "extraction"} {
   file delete $extraction_file
 
   read_physical_views $kit
-  read_timing_views $kit ss
+  read_level_timing_views $kit
   read_db $database
   read_signoff_constraints $sdc $out/extraction_sdc.log
   read_spef $spef
@@ -243,7 +253,7 @@ if {![llength $extraction_paths]} {
 }
 
 read_physical_views $kit
-read_timing_views $kit ss
+read_level_timing_views $kit
 read_db $database
 read_signoff_constraints $sdc $out/estimate_sdc.log
 
