@@ -13,7 +13,7 @@ levels added together and the correlation of the flow with sign-off.
 
 The bench, the model and its cases, the four-state reset check, the
 floorplan check, the scan shift simulation, the SLVT share, flat timing,
-the added IR drop and the correlation record exist, and ``make signoff``
+the added IR drop, the correlation record and the stage margin check exist, and ``make signoff``
 runs each of them after the two sign-off runs. The last section gives what
 has been run.
 
@@ -212,8 +212,20 @@ demonstration in which a known fault makes it fail.
        500 worst setup paths (5%). Placement and global routing use the
        layer R and C fitted to the block's own sign-off extraction
        (``scripts/fit_layer_rc.tcl``).
-     - none written: the check is seen to fail on the leg itself, on its
-       M2 and M4 capacitance (runs 140 and 153)
+     - ``tests/cases/rc_bad``: the fitted table with M3's capacitance
+       halved (run 24's record: M3 from -2.4% to -51.2%, CORRELATION
+       FAIL). It needs the routed leg, so CI does not run it; the check
+       also fails on the leg itself, on its M2 and M4 capacitance (runs
+       140 and 153)
+   * - stage margins
+     - ``scripts/stage_margins.py`` reads each stage's worst setup slack at
+       SS (placement, tree, global route, the ECO's sessions and the final
+       stage's own extraction), takes off the margin that the level's
+       settings write for it, and compares the result with sign-off's
+       setup slack at SS in the function mode (20 ps, the specification's
+       target on the final run).
+     - ``tests/cases/stage_margins_bad``: hand-written figures whose tree
+       stage is 54.8 ps under sign-off with its margin applied
 
 What has been run
 -----------------
@@ -260,8 +272,8 @@ Known weaknesses
   groups, and looked cells up by names that the database escapes, so that
   it never tried a flop (run 120 kept two hold swaps on buffers with about
   190 ps of hold through them). Both are mended from run 128 on.
-* The correlation record has no bad-input case of its own; it is seen to
-  fail only on the leg's real data.
+* The correlation record's bad input (``tests/cases/rc_bad``) needs the
+  routed leg, so CI does not run it; it was run by hand on run 24's leg.
 * The ECO times with the flow's copy of the SDC, whose input budgets are
   not sign-off's: in run 128 it read -8.0 ps of hold at FF from rx_valid[0]
   into u_ingress.port_valid[2], where sign-off's run 123 lists no hold miss

@@ -20,7 +20,7 @@ import sys
 
 LIMIT_PS = 20.0
 # Setup slack in the function mode at SS, as the stages time it
-FIGURE = "setup_slack_func_ss_ns"
+FIGURE = "setup_slack_func_SS_ns"
 
 # stage, metrics file, key, margin variable (None: no margin)
 STAGES = (
@@ -65,16 +65,20 @@ def settings(flow, level):
     return values
 
 
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise Unusable(f"{where} is {text!r}, not a number")
+    if not math.isfinite(value):
+        raise Unusable(f"{where} is {text!r}, not a number")
+    return value
+
+
 def margin(values, name, level):
     if name not in values:
         raise Unusable(f"{level} sets no {name}")
-    try:
-        value = float(values[name])
-    except ValueError:
-        raise Unusable(f"{name} is {values[name]!r}, not a number of ps")
-    if not math.isfinite(value):
-        raise Unusable(f"{name} is {values[name]!r}, not a number of ps")
-    return value
+    return number(values[name], f"{level}'s {name}")
 
 
 def metric(path, key):
@@ -89,13 +93,7 @@ def metric(path, key):
             found.append(fields[1])
     if len(found) != 1:
         raise Unusable(f"{path} has {len(found)} lines of {key}, expected 1")
-    try:
-        value = float(found[0])
-    except ValueError:
-        raise Unusable(f"{path}: {key} is {found[0]!r}, not a number")
-    if not math.isfinite(value):
-        raise Unusable(f"{path}: {key} is {found[0]!r}, not a number")
-    return value
+    return number(found[0], f"{path}: {key}")
 
 
 def extracted(path, level):
