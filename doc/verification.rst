@@ -219,11 +219,13 @@ demonstration in which a known fault makes it fail.
        140 and 153)
    * - stage margins
      - ``scripts/stage_margins.py`` reads each stage's worst setup slack at
-       SS (placement, tree, global route, the ECO's sessions and the final
-       stage's own extraction), takes off the margin that the level's
-       settings write for it, and compares the result with sign-off's
-       setup slack at SS in the function mode (20 ps, the specification's
-       target on the final run).
+       SS in sign-off's mode (placement, tree, global route, and the ECO's
+       database as the final stage times it on its own extraction), takes
+       off the margin that the level's settings write for it, and compares
+       the result with sign-off's setup slack at SS in the function mode
+       (20 ps, the specification's target on the final run). The ECO's own
+       sessions time the flow's mode, with the scan enable free, so their
+       figures are not read.
      - ``tests/cases/stage_margins_bad``: hand-written figures whose tree
        stage is 54.8 ps under sign-off with its margin applied
 
