@@ -253,6 +253,13 @@ the added IR check passed when run again after the top's sign-off (run
 CORRELATION FAIL on capacitance. Both levels' sign-off ends SIGNOFF PASS
 (runs 147 and 149).
 
+From an empty build folder, ``make -j 2 signoff`` at 56b072c (run 166,
+restarted once, ``runs/signoff_steps.rst``) ran every step: both sign-off
+runs pass (runs 157 and 164), and so do the floorplan, SLVT, scan flush,
+four-state, flat timing, added IR and the leg's stage margins; the
+correlation record (the leg's M2 and M4 capacitance) and the top's stage
+margins (placement, tree and global route) fail.
+
 Known weaknesses
 ----------------
 

@@ -210,3 +210,48 @@ database, and the top's ECO, final stage, GDS and views ran (runs 145 and
 The correlation step was added to ``make signoff`` after this run and run
 by itself (run 153). The top's views were written by the same run (47 to
 48 s a corner); ``make views`` was not run.
+
+Run 166: ``make -j 2 signoff`` from an empty build folder
+---------------------------------------------------------
+
+On a new machine with an empty build folder, ``make -j 2 signoff
+THREADS=4 ROUTE_THREADS=8`` built both levels and ran every step. The first
+invocation (from 03:13) built the leg and was stopped at the top's tree
+stage, when the top's placement margin had changed the placed top; the
+second, at 56b072c with that margin back, ran from 04:05 to 06:33 and built
+the top, with the leg's stages up to date (``runs/pec_top_backend.rst``).
+It ended::
+
+   PASS signoff-leg in 1628 s     SIGNOFF PASS pec_leg (run 157)
+   PASS signoff-top in 2610 s     SIGNOFF PASS pec_top, 29 checks (run 164)
+   PASS floorplan-leg in 3 s
+   PASS floorplan-top in 13 s     widest channel 12.00 um, 0 of 31,031 routed
+                                  nets in the keep-out, 452 of 452 pins on
+                                  their edge, M7 the highest layer
+   PASS vt-leg in 3 s             SLVT 8.92% (4,560 of 51,134 cells)
+   PASS vt-top in 3 s             SLVT 3.44% (1,037 of 30,164 cells)
+   PASS scan-leg in 45 s          SCAN FLUSH PASS: 8 chains, 7022 flops
+   PASS scan-top in 168 s         SCAN FLUSH PASS: 40 chains, 33957 flops
+   PASS xcheck in 21 s
+   PASS flat in 541 s             FLAT PASS, run 150's figures: setup +3.7 ps
+                                  inside the legs, +3.8 ps the top's own;
+                                  hold at FF +1.7 ps inside the legs, +8.2 ps
+                                  into them, +5.5 ps the top's own
+   PASS ir in 1 s                 VDD 0.374 + 1.323 = 1.697%, VSS 0.547 +
+                                  1.373 = 1.921% (at most 2.5%)
+   FAIL correlation in 166 s      M2 +85.2%, M4 -22.2% (run 140's figures);
+                                  delay 0 of 500 paths over 5%
+   PASS margins-leg in 0 s        placement +7.0, tree -1.2, global route
+                                  -11.3, ECO -6.1, final -1.1 ps off
+                                  sign-off's +4.8 ps
+   FAIL margins-top in 1 s        placement +57.6, tree -176.0, global route
+                                  -117.5 ps off sign-off's +4.5 ps; ECO
+                                  -5.7, final -0.7 ps
+   12 passed, 2 failed
+
+This is the first ``make signoff`` in which every step ran in one
+invocation and both sign-off runs passed. The two failures are the
+specification's correlation targets, which the flow does not meet
+(``runs/pec_leg_correlation.rst``; the top's stage margins in
+``runs/pec_top_backend.rst``). ``make views`` was not run; the top's
+views were written by the same make (22 to 29 s a corner).

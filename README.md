@@ -15,10 +15,14 @@ them, the west region with the SRAMs and the keep-out (purple). The routed
 leg (run 52) is in `runs/pec_leg_route.png`.
 
 **Both levels are signed off: `signoff run` ends SIGNOFF PASS on the leg
-(runs 56, 64, 93, 102, 122, 130, 141 and 147) and on the top (run 149, 29
-checks passed), and `signoff/pending` is empty.** What is still open is
-outside the sign-off command: the correlation record misses its capacitance
-limit on M2 and M4, and the cell counts stand above the plan's (below).
+(runs 56, 64, 93, 102, 122, 130, 141, 147 and 157) and on the top (runs 149
+and 164, 29 checks passed), and `signoff/pending` is empty.** Both were
+rebuilt from an empty build folder on a new machine by `make -j 2 signoff`
+at 56b072c (runs 155 to 166), with every stage figure equal to the last
+build's. What is still open is outside the sign-off command: two of the
+specification's correlation targets (the capacitance per layer, and the
+top's stage margins) are not met, and the cell counts stand above the
+plan's (below).
 
 The leg (runs 46 to 52, rebuilt as run 100) meets timing: +4.8 ps setup at
 SS and +1.1 ps hold at FF in sign-off. Its whole sign-off passes on the
@@ -62,20 +66,31 @@ FF inside each leg, +8.2 ps into the legs, +5.5 ps on the top's own hops),
 and floorplan, SLVT (top 3.44%), scan flush (40 chains, 33,957 flops),
 four-state and added IR (VDD 1.697%, VSS 1.921%) pass.
 
+`make -j 2 signoff` from an empty build folder (run 166, restarted once
+at 56b072c) passed 12 of its 14 steps, both sign-off runs among them, and
+failed the two correlation steps below (`runs/signoff_steps.rst`).
+
 Open:
 
-- The correlation record (`runs/pec_leg_correlation.rst`; runs 140 and
-  153, the second by the new `correlation` step of `make signoff`) meets the delay limit on all 500
-  paths and misses the capacitance limit on M2 (+85.2%) and M4 (-22.2%):
-  the global route puts about 1.85 times the M2 wire that the detailed
-  router does. The fitted layer table is used by every stage's estimate.
-  Until the limit is met, `make signoff` ends with this step failed.
+- The correlation record (`runs/pec_leg_correlation.rst`; runs 140, 153
+  and 166) meets the delay limit on all 500 paths of the leg and misses the
+  capacitance limit on M2 (+85.2%) and M4 (-22.2%). Of the estimate's
+  146,600 um of M2, 95,900 um is the global route's own M2 (the router
+  puts 79,800 um there) and 50,800 um the stubs that the estimate draws
+  from each pin to its gcell's centre (run 155's reading); no layer table
+  can take the stubs out, and the installed OpenROAD has no setting for
+  them. On the top, run by hand (run 165), every layer misses and 31 of
+  500 paths are over 5%.
+- Stage margins (`scripts/stage_margins.py`, a step of `make signoff`):
+  the leg's stages are within 20 ps of its sign-off slack, the top's
+  placement (+62.1 ps), tree (-161.5 ps) and global route (-113.0 ps) are
+  not. The tree's and global route's worst paths carry RVT hold delay cells
+  that only the ECO takes to LVT; done at the tree stage in a scratch
+  session (run 156) the swaps reached +0.2 ps there, not yet tried in the
+  flow (`runs/pec_top_backend.rst`).
 - The leg has 45,500 cells at synthesis against the plan's 27,000 (the
   locked bar is 54,000), and the top's own logic 20,011 against 14,000
   (bar 28,000), with LANES at 4.
-- No `make signoff` has yet run from a clean build folder at one commit
-  with every step passing; the figures above come from runs 145 to 152 of
-  one build folder.
 
 Known weaknesses are in the test plan (`doc/verification.rst`).
 
@@ -93,7 +108,7 @@ CI figures come from `make ci` in a clean clone of the commit named
 | core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +31.8 ps | 8683c5b, run 46 |
 | core clock, leg after the clock tree and after global route | 1.0 GHz | +13.6 ps, -6.5 ps | 8683c5b, runs 47 and 48 |
 | core clock, leg routed, before and after the ECO's Vt swaps (flow's extraction) | 1.0 GHz | -39.8 ps, then +3.8 ps, TNS 0 | 8683c5b, run 51 |
-| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS; setup +4.8 ps, hold +1.1 ps (run 93: +1.2 ps) | 0996556, run 56; 613a651, run 64; 8e0259f, run 93; 4b24eb6, run 102; eb0f2de, run 122; 9c0b5a2, run 130 |
+| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS; setup +4.8 ps, hold +1.1 ps (run 93: +1.2 ps) | 0996556, run 56; 613a651, run 64; 8e0259f, run 93; 4b24eb6, run 102; eb0f2de, run 122; 9c0b5a2, run 130; 4c6a3f2, run 157 (rebuilt from an empty build folder) |
 | router violations, leg | 0 | 0 (7th iteration), routing check passes | 8683c5b, runs 50 and 55 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +62.1 ps | 385ae7d, run 70 (as run 57); 8e0259f, run 85 |
 | the same after the top's clock tree | | -114.1 ps; -83.0 ps with the SRAMs' clock on their best level | 385ae7d, run 71; c98b9df, run 86 |
@@ -111,7 +126,7 @@ CI figures come from `make ci` in a clean clone of the commit named
 | the same rebuilt by make with the tree's reach at 50 um and hold repaired to +15 ps after global route: after global route | | -113.0 ps setup, +9.4 ps hold at FF, no overflow | 9c0b5a2, run 132 |
 | the same routed and extracted, after 189 Vt swaps (31 launch flops to RVT) | | +5.3 ps setup, TNS 0 | 9c0b5a2, runs 133 to 135 |
 | the same with the ECO's patch (187 hold delay cells, 3 spaced `scan_in` nets) and the whole top routed again from its guides | | +3.8 ps setup, TNS 0; +5.5 ps hold at FF; 0 router violations | 32ed3c1, runs 145 and 146 |
-| core clock, top, `signoff run` | 1.0 GHz | SIGNOFF PASS, 29 checks: setup +4.5 ps at SS, hold +5.8 ps at FF, both modes, every corner; DRC and LVS pass (run 136 at 9c0b5a2: FAIL, hold -7.0 ps at FF on 5 endpoints, one data slew of 0.3546 ns at SS) | 32ed3c1, run 149 |
+| core clock, top, `signoff run` | 1.0 GHz | SIGNOFF PASS, 29 checks: setup +4.5 ps at SS, hold +5.8 ps at FF, both modes, every corner; DRC and LVS pass (run 136 at 9c0b5a2: FAIL, hold -7.0 ps at FF on 5 endpoints, one data slew of 0.3546 ns at SS) | 32ed3c1, run 149; 56b072c, run 164 (rebuilt from an empty build folder) |
 | flat timing, top with four legs | 1.0 GHz | FLAT PASS: setup and hold met in every mode and corner; setup +3.7 ps inside the legs, +3.8 ps the top's own; hold at FF +1.7 ps inside the legs, +8.2 ps into them (views +21.0 ps), +5.5 ps the top's own (run 137: -7.5 and -1.7 ps) | 32ed3c1 on runs 100 and 146 (run 150), `runs/flat_timing.rst` |
 | router violations, top | 0 | 0 | 87413e7, run 74; 322bcbf, run 80; c98b9df, run 90; 4b24eb6, run 106; eb0f2de, run 119; 9c0b5a2, run 133; 32ed3c1, run 145 |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +1.1 ps in sign-off; top -2.6 ps after the tree, +9.4 ps after global route, -11.1 ps routed (flow, on input ports that sign-off does not list), +5.5 ps after the ECO's patch and route, +5.8 ps in sign-off (run 136: -7.0 ps) | runs 130, 131, 132, 135, 146, 149 |
@@ -123,7 +138,9 @@ CI figures come from `make ci` in a clean clone of the commit named
 | scan chains | 8 in the leg, 40 at the top | 8 of 877 to 878 flops, 40 at the top; every chain of both levels flushed in the final netlists (33,957 flops) | runs 100 and 146, floorplan check and scan flush (run 151) |
 | static IR drop, leg alone | at most 0.7% per rail | VDD 0.374%, VSS 0.547%, fed at the top's 1,911 and 1,890 via points (run 93: 0.418%, 0.553% at 945 a rail) | 4b24eb6, run 102 |
 | static IR drop, top alone and both levels added | top 1.8%, both at most 2.5% per rail | top VDD 1.323%, VSS 1.373% (run 95: 2.527%, 2.818%); added VDD 1.697%, VSS 1.921% | 4b24eb6, runs 102, 110 to 112; eb0f2de, runs 122, 123 and 125; 9c0b5a2, runs 130, 136 and 138, `scripts/check_ir.py`; 32ed3c1, runs 149 and 152 |
-| capacitance and delay correlation | 10% per layer, 5% on 500 paths | not met: capacitance M2 +85.2%, M4 -22.2% (M3, M5, M6 within 2.4%); delay met, 0 of 500 paths over 5% (worst +4.72%) | run 140 (e8759f2, leg of run 100); run 153 (32ed3c1, the correlation step of `make signoff`), `runs/pec_leg_correlation.rst` |
+| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: capacitance M2 +85.2%, M4 -22.2% (M3, M5, M6 within 2.4%); delay met, 0 of 500 paths over 5% (worst +4.72%) | run 140 (e8759f2, leg of run 100); run 153 (32ed3c1); run 166 (56b072c, leg of run 155), `runs/pec_leg_correlation.rst` |
+| capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +38.2%, M3 +15.2%, M4 -21.0%, M5 +25.6%, M6 -22.2%, M7 +49.1% (235 um of wire); 31 of 500 paths over 5% (worst +13.12%) | 56b072c, run 165 (by hand), `runs/pec_top_backend.rst` |
+| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: met at every stage (-11.3 to +7.0 ps off); top: placement +57.6, tree -176.0, global route -117.5 ps off (not met), ECO -5.7, final -0.7 ps | 56b072c, run 166, `scripts/stage_margins.py` |
 | power at the specification's workload, leg and top | | leg 71.5 mW, top 320.3 mW | runs 147 and 149 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 5a8078c, CI bench |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 5a8078c, CI bench |
@@ -164,8 +181,9 @@ the bump plan. In a clean clone of 82dfabd with an empty HOME it ended with
 16 passed, 0 failed in 2,096 s (`runs/ci_82dfabd.rst`; earlier ones in `runs/ci_*.rst`). `make leg top` builds both levels through placement, the
 stage targets in `flow/README.rst` take them further, `make -j 2 signoff`
 builds both levels to GDS and runs `signoff` and the project's own checks
-(with `-j 2` the leg's sign-off runs while the top is built; about three
-and a half hours after the leg on 15 cores, runs 111, 125 and 138), and
+(with `-j 2` the leg's sign-off runs while the top is built; from an
+empty build folder on 15 cores, 42 minutes for the leg and about two and a
+half hours more for the top, its sign-off and the steps, runs 155 to 166), and
 `make views` gathers the hand-off views. `python3 model/make_cases.py`
 writes the bench cases again.
 
