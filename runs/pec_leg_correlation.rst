@@ -313,11 +313,18 @@ layer (``global_route`` and ``estimate_parasitics`` were read with
 estimate, and M4's would need the global router's layer choice to move
 towards the detailed router's, which was not tried.
 
+The correlation step of ``make signoff`` on that rebuilt leg (run 166,
+166 s) gave run 140's figures to the last digit: M2 +85.2% and M4 -22.2%,
+delay worst +4.72% with no path over 5%, CORRELATION FAIL. The same script
+on the top, by hand (run 165), is recorded in ``runs/pec_top_backend.rst``:
+every layer misses there, and 31 of 500 paths.
+
 Not checked
 -----------
 
 * M7 has no wire in the leg, so its capacitance is not judged and keeps the
-  platform's value. It can only be checked on the top.
+  platform's value. On the top it carries 235 um (run 165), too little to
+  fit.
 * Placement and the clock tree read the fitted table too
   (``set_layer_parasitics`` in every stage), but only the global route's
   estimate is correlated here; hold and the FF corner were not
