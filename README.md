@@ -177,8 +177,9 @@ It runs the bench, coverage and mutants at both levels, the four-state reset
 check, the leg through global placement, the early sign-off of both levels,
 and the project's floorplan, SLVT, scan-flush and added-IR checks, each with
 its failing demonstration, and the check of the top's feed points against
-the bump plan. In a clean clone of 82dfabd with an empty HOME it ended with
-16 passed, 0 failed in 2,096 s (`runs/ci_82dfabd.rst`; earlier ones in `runs/ci_*.rst`). `make leg top` builds both levels through placement, the
+the bump plan, and the stage margin check's failing demonstration. In a
+clean clone of 1103e31 with an empty HOME it ended with 17 passed, 0 failed
+in about 1,320 s (`runs/ci_1103e31.rst`; earlier ones in `runs/ci_*.rst`). `make leg top` builds both levels through placement, the
 stage targets in `flow/README.rst` take them further, `make -j 2 signoff`
 builds both levels to GDS and runs `signoff` and the project's own checks
 (with `-j 2` the leg's sign-off runs while the top is built; from an
