@@ -105,7 +105,7 @@ define route_stages
 $(1)_ROUTE_SETUP := flow/$(1)/setup.tcl flow/$(1)/route_setup.tcl $(wildcard flow/$(1)/clock.tcl) \
   $(if $(filter pec_top,$(1)),$(LEG_VIEWS))
 
-$(1)_CTS_INPUTS := $(2)/3_place.odb flow/cts.tcl flow/repair.tcl flow/clock.tcl $$($(1)_ROUTE_SETUP) $(3) $(SIGNOFF_SDC) $(SESSION)
+$(1)_CTS_INPUTS := $(2)/3_place.odb flow/cts.tcl flow/repair.tcl flow/vt.tcl flow/clock.tcl $$($(1)_ROUTE_SETUP) $(3) $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/$(1)/cts: $$($(1)_CTS_INPUTS) FORCE
 	@flow/stamp.sh $$@ "" $$($(1)_CTS_INPUTS)
 
@@ -113,7 +113,7 @@ $(2)/5_cts.odb: $(STAMPS)/$(1)/cts
 	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) \
 	  flow/run.sh $(2)/logs/5_cts.log $(OPENROAD) flow/cts.tcl
 
-$(1)_GROUTE_INPUTS := $(2)/5_cts.odb flow/groute.tcl flow/repair.tcl flow/clock.tcl $$($(1)_ROUTE_SETUP) $(3) $(SIGNOFF_SDC) $(SESSION)
+$(1)_GROUTE_INPUTS := $(2)/5_cts.odb flow/groute.tcl flow/repair.tcl flow/vt.tcl flow/clock.tcl $$($(1)_ROUTE_SETUP) $(3) $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/$(1)/groute: $$($(1)_GROUTE_INPUTS) FORCE
 	@flow/stamp.sh $$@ "" $$($(1)_GROUTE_INPUTS)
 
@@ -141,7 +141,7 @@ $(2)/7_route.odb: $(STAMPS)/$(1)/fill
 # need no new wires, chosen by the resizer and then cell by cell on the
 # paths left; then, where a level asks for it (flow/LEVEL/eco_setup.tcl),
 # hold delay cells and spaced port nets, routed incrementally
-$(1)_ECO_INPUTS := $(2)/7_route.odb flow/eco.tcl flow/eco_patch.tcl flow/repair.tcl flow/fillers.tcl \
+$(1)_ECO_INPUTS := $(2)/7_route.odb flow/eco.tcl flow/eco_patch.tcl flow/repair.tcl flow/vt.tcl flow/fillers.tcl \
   $$($(1)_ROUTE_SETUP) $(wildcard flow/$(1)/eco_setup.tcl) $(3) $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/$(1)/eco: $$($(1)_ECO_INPUTS) FORCE
 	@flow/stamp.sh $$@ "threads $(ROUTE_THREADS)" $$($(1)_ECO_INPUTS)

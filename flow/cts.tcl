@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/$level/route_setup.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/vt.tcl
 source $flow_dir/clock.tcl
 # A level may add steps of its own to the tree (flow/LEVEL/clock.tcl): a
 # proc level_tree_repair runs after the slew repair below.
@@ -402,6 +403,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 log_time "detailed placement"
+
+# A level may give setup back by Vt swaps after hold repair (flow/vt.tcl),
+# once the repair's cells are legal: timed before detailed placement, the
+# swaps took the top's tree stage to +11.8 ps, and it read -58.8 ps after it
+if {[info exists stage_vt_recovery] && $stage_vt_recovery} {
+  estimate_parasitics -placement
+  recover_setup_by_vt $hold_margin -placement cts
+  log_time "Vt recovery"
+}
 
 write_stage 5_cts
 

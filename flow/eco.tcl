@@ -27,6 +27,7 @@
 # repaired there, not here.
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/$level/route_setup.tcl
+source $flow_dir/vt.tcl
 require_env SDC_FUNC ECO_PHASE
 set phase $::env(ECO_PHASE)
 
@@ -126,70 +127,8 @@ foreach inst [$block getInsts] {
 # at FF stays at the hold margin or better. This runs ahead of the
 # resizer and of the incremental route that it needs; tried after them,
 # it kept no swap, for a reason that was not found.
-# The worst slack of the paths through a pin, over every path group: the
-# timer hands out one path a group, in no order of slack.
-proc worst_through {pin delay scene} {
-  set worst 1e9
-  foreach path [find_timing_paths -through [get_pins $pin] -path_delay $delay -scenes $scene \
-      -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 if {$phase eq "decide" && [info exists hold_delay_cells]} {
-  # The output pins of the RVT delay cells on failing paths are gathered
-  # first, since a swap invalidates the paths that the timer has handed
-  # out, and the search is repeated, since a faster path uncovers the next
-  # one into the same endpoint (in run 96 launch_ref[23]'s delay cell,
-  # behind launch_ref[13]'s).
-  set faster 0
-  set tried [dict create]
-  for {set round 1} {$round <= 10} {incr round} {
-    set candidates [dict create]
-    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
-        -group_path_count 1000 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set name [get_full_name [get_cells -of_objects $pin]]
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && ![dict exists $tried $name]
-            && [regexp {^HB\d+xp67_ASAP7_75t_R$} [[$inst getMaster] getName]]} {
-          dict set candidates $name [get_full_name $pin]
-        }
-      }
-    }
-    if {![dict size $candidates]} {
-      break
-    }
-    dict for {name pin} $candidates {
-      dict set tried $name 1
-      set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
-      set twin [[ord::get_db] findMaster [regsub {_R$} $master _L]]
-      if {$twin eq "NULL"} {
-        continue
-      }
-      set setup_old [worst_through $pin max ss]
-      $inst swapMaster $twin
-      set hold_new [worst_through $pin min ff]
-      set setup_new [worst_through $pin max ss]
-      if {$hold_new < $hold_margin || $setup_new <= $setup_old} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-      } else {
-        incr faster
-        # The resizer below would otherwise change the cell again.
-        set_dont_touch [get_cells $name]
-        puts [format "eco: %s to LVT: setup %.1f to %.1f ps, hold %.1f ps" $name $setup_old $setup_new $hold_new]
-      }
-    }
-  }
-  puts "eco: $faster of [dict size $tried] delay cells on failing setup paths moved to LVT"
+  delay_cells_to_lvt $hold_margin 1 eco
 }
 # Faster Vt on the paths left
 # The resizer moves each cell once and prefers a size-up, which this stage
@@ -217,146 +156,6 @@ set freed_vt {}
 if {$scan_chains && $phase eq "refine"} {
   set freed_vt {SDFHx*_ASAP7_75t_R}
   unset_dont_use [get_lib_cells */SDFHx*_ASAP7_75t_R]
-}
-# The next Vt along a list of steps, or none where the kit's list bars it
-# and the stage has not freed it
-proc next_vt {master steps} {
-  global barred freed_vt
-  foreach {from to} $steps {
-    if {[regexp "${from}\$" $master]} {
-      set name [regsub "${from}\$" $master $to]
-      if {![llength [get_lib_cells -quiet */$name]]} {
-        return {}
-      }
-      set free 0
-      foreach pattern $freed_vt {
-        if {[string match $pattern $name]} {
-          set free 1
-        }
-      }
-      foreach pattern $barred {
-        if {!$free && [string match $pattern $name]} {
-          return {}
-        }
-      }
-      return $name
-    }
-  }
-  return {}
-}
-proc faster_vt {master} {
-  return [next_vt $master {_R _L _L _SL}]
-}
-proc slower_vt {master} {
-  return [next_vt $master {_SL _L _L _R}]
-}
-
-# The cells on the paths that miss a check in a scene, each with its output
-# pin, that are not yet tried and have a next Vt (vt_step: faster_vt or
-# slower_vt). An output port ends a path and has no cell to swap. Up to
-# run 126 the cells were looked up by their timer names, which the
-# database does not know where a name has brackets, so no flop was tried.
-proc swap_candidates {delay scene tried vt_step} {
-  set block [ord::get_db_block]
-  set candidates [dict create]
-  foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
-      -group_path_count 100 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || ![llength [get_pins -quiet [get_full_name $pin]]]} {
-        continue
-      }
-      set cells [get_cells -quiet -of_objects $pin]
-      if {![llength $cells]} {
-        continue
-      }
-      # The database escapes the brackets of a name (a flop's, as
-      # snap_data\[20\]), so a cell is found by its timer object, and
-      # keyed by its database name.
-      set inst [sta::sta_to_db_inst $cells]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set name [$inst getName]
-      if {![dict exists $tried $name] && [$vt_step [[$inst getMaster] getName]] ne ""} {
-        dict set candidates $name [get_full_name $pin]
-      }
-    }
-  }
-  return $candidates
-}
-# The worst slack into the data inputs of the cell that drives a pin, where
-# the cell is a register (its own checks as an endpoint); 1e9 for any other
-proc worst_into {pin delay scene} {
-  set worst 1e9
-  set cell [get_cells -of_objects [get_pins $pin]]
-  if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
-    return $worst
-  }
-  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $input lib_pin_name] eq "CLK"} {
-      continue
-    }
-    foreach path [find_timing_paths -to $input -path_delay $delay -scenes $scene \
-        -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if {$slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-# Each cell on the paths that miss one check (gain: {max ss} for setup,
-# {min ff} for hold) takes its next Vt (vt_step), and keeps it where the
-# worst slack of that check through the cell's output gains, the worst
-# slack of the other check (guard) through it stays at guard_margin or
-# better, and neither check into the cell's own inputs, where it is a
-# register, falls below both its old value and zero: an RVT flop has
-# longer setup and hold times than its LVT twin. The search is repeated,
-# since a mended path uncovers the next one into the same endpoint (in run
-# 96 launch_ref[23]'s delay cell, behind launch_ref[13]'s). Returns the
-# kept swaps, each cell's database name to its new master.
-proc try_vt_swaps {gain guard guard_margin vt_step} {
-  lassign $gain gain_delay gain_scene
-  lassign $guard guard_delay guard_scene
-  set block [ord::get_db_block]
-  set kept [dict create]
-  set tried [dict create]
-  for {set round 1} {$round <= 10} {incr round} {
-    set candidates [swap_candidates $gain_delay $gain_scene $tried $vt_step]
-    if {![dict size $candidates]} {
-      break
-    }
-    dict for {name pin} $candidates {
-      dict set tried $name 1
-      set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
-      set twin [$vt_step $master]
-      set gain_old [worst_through $pin $gain_delay $gain_scene]
-      set into_old [list [worst_into $pin $gain_delay $gain_scene] [worst_into $pin $guard_delay $guard_scene]]
-      $inst swapMaster [[ord::get_db] findMaster $twin]
-      set gain_new [worst_through $pin $gain_delay $gain_scene]
-      set guard_new [worst_through $pin $guard_delay $guard_scene]
-      set into_new [list [worst_into $pin $gain_delay $gain_scene] [worst_into $pin $guard_delay $guard_scene]]
-      set into_worse 0
-      foreach old $into_old new $into_new {
-        if {$new < 0 && $new < $old} {
-          set into_worse 1
-        }
-      }
-      if {$gain_new <= $gain_old || $guard_new < $guard_margin || $into_worse} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-      } else {
-        dict set kept $name $twin
-        puts [format "eco: %s %s to %s: %s slack %.1f to %.1f ps, %s slack %.1f ps" $name $master $twin \
-          $gain_delay $gain_old $gain_new $guard_delay $guard_new]
-      }
-    }
-  }
-  puts "eco: refine: [dict size $kept] of [dict size $tried] cells on paths that miss $gain_delay at $gain_scene moved by $vt_step"
-  return $kept
 }
 
 if {$phase eq "refine"} {

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/$level/route_setup.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/vt.tcl
 source $flow_dir/clock.tcl
 require_env SDC_FUNC
 
@@ -151,6 +152,13 @@ if {![info exists groute_repair] || $groute_repair} {
   }
 } else {
   puts "groute: no repair at this level (groute_repair 0)"
+}
+
+# A level may give setup back by Vt swaps after hold repair (flow/vt.tcl),
+# on the last global route's estimate
+if {[info exists stage_vt_recovery] && $stage_vt_recovery} {
+  estimate_parasitics -global_routing
+  recover_setup_by_vt [expr {[info exists groute_hold_margin] ? $groute_hold_margin : $hold_margin}] -global_routing groute
 }
 
 # Antennas

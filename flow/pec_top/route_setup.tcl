@@ -28,6 +28,12 @@ set aligned_clocks {clk aclk}
 # Hold is repaired to +10 ps at FF, as in the leg, because flat timing reads
 # a leg's hold a few ps worse than its views do.
 set hold_margin 10
+# Setup is given back by Vt swaps after each hold repair of the tree and
+# global route stages (flow/vt.tcl): hold repair's RVT delay cells on
+# access_write's paths left the tree at -161.5 ps and the global route at
+# -113.0 ps (runs 131 and 132), which only the ECO mended, so neither stage's
+# slack spoke for the routed top's.
+set stage_vt_recovery 1
 # Flat timing read the worst hold into a leg 12.9 ps worse than the top did
 # on the leg's views (run 111), so hold repair times the legs' inputs with
 # 15 ps more hold uncertainty than the SDC's 8 ps (see repair.tcl).

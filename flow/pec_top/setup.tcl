@@ -30,7 +30,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
 set place_options {}
-set place_setup_margin 0
+# Setup is repaired to +50 ps here, with ideal clocks: from placement to
+# sign-off the tree, its hold cells and the routed wires took 57.6 ps (+62.1
+# ps placed, +4.5 ps signed off, runs 158 and 164), and the specification
+# wants each stage's slack less its margin within 20 ps of sign-off's.
+set place_setup_margin 50
 # Over the legs the top routes on M7 alone, which runs north to south, so a
 # signal between a leg's pins and the west region runs along the spine or
 # round the legs. Run 43's final database had nets of up to 558 um on one
