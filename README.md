@@ -16,13 +16,16 @@ leg (run 52) is in `runs/pec_leg_route.png`.
 
 **Both levels are signed off: `signoff run` ends SIGNOFF PASS on the leg
 (runs 56, 64, 93, 102, 122, 130, 141, 147 and 157) and on the top (runs 149
-and 164, 29 checks passed), and `signoff/pending` is empty.** Both were
-rebuilt from an empty build folder on a new machine by `make -j 2 signoff`
-at 56b072c (runs 155 to 166), with every stage figure equal to the last
-build's. What is still open is outside the sign-off command: two of the
-specification's correlation targets (the capacitance per layer, and the
-top's stage margins) are not met, and the cell counts stand above the
-plan's (below).
+and 164, 29 checks passed; run 168 on the flow as committed now), and
+`signoff/pending` is empty.** Both were rebuilt from an empty build folder
+on a new machine by `make -j 2 signoff` at 56b072c (runs 155 to 166), with
+every stage figure equal to the last build's. The top's flow then gained
+Vt swaps after the hold repair of its tree and global route stages, so
+that every stage's setup slack, less its margin, is within 20 ps of
+sign-off's (run 167); that top, built in a scratch build on run 155's leg,
+signs off as run 168 (setup +2.1 ps, hold +7.4 ps). What is still open is
+outside the sign-off command: the correlation target on capacitance per
+layer is not met, and the cell counts stand above the plan's (below).
 
 The leg (runs 46 to 52, rebuilt as run 100) meets timing: +4.8 ps setup at
 SS and +1.1 ps hold at FF in sign-off. Its whole sign-off passes on the
@@ -82,12 +85,14 @@ Open:
   them. On the top, run by hand (run 165), every layer misses and 31 of
   500 paths are over 5%.
 - Stage margins (`scripts/stage_margins.py`, a step of `make signoff`):
-  the leg's stages are within 20 ps of its sign-off slack, the top's
-  placement (+62.1 ps), tree (-161.5 ps) and global route (-113.0 ps) are
-  not. The tree's and global route's worst paths carry RVT hold delay cells
-  that only the ECO takes to LVT; done at the tree stage in a scratch
-  session (run 156) the swaps reached +0.2 ps there, not yet tried in the
-  flow (`runs/pec_top_backend.rst`).
+  met at every stage of both levels, the top's on run 167 against run
+  168's sign-off (placement +10.0, tree -11.9, global route +4.9, ECO
+  -6.0, final -1.0 ps off). Run 166's `make signoff` on the earlier flow
+  failed this step at the top. No `make signoff` has run from an empty
+  build folder on the flow as committed now: the leg's stages would run
+  again (their inputs include `flow/vt.tcl`, and the ECO's procedures
+  moved there unchanged) and are expected, not shown, to give run 155's
+  leg.
 - The leg has 45,500 cells at synthesis against the plan's 27,000 (the
   locked bar is 54,000), and the top's own logic 20,011 against 14,000
   (bar 28,000), with LANES at 4.
@@ -140,7 +145,8 @@ CI figures come from `make ci` in a clean clone of the commit named
 | static IR drop, top alone and both levels added | top 1.8%, both at most 2.5% per rail | top VDD 1.323%, VSS 1.373% (run 95: 2.527%, 2.818%); added VDD 1.697%, VSS 1.921% | 4b24eb6, runs 102, 110 to 112; eb0f2de, runs 122, 123 and 125; 9c0b5a2, runs 130, 136 and 138, `scripts/check_ir.py`; 32ed3c1, runs 149 and 152 |
 | capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: capacitance M2 +85.2%, M4 -22.2% (M3, M5, M6 within 2.4%); delay met, 0 of 500 paths over 5% (worst +4.72%) | run 140 (e8759f2, leg of run 100); run 153 (32ed3c1); run 166 (56b072c, leg of run 155), `runs/pec_leg_correlation.rst` |
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +38.2%, M3 +15.2%, M4 -21.0%, M5 +25.6%, M6 -22.2%, M7 +49.1% (235 um of wire); 31 of 500 paths over 5% (worst +13.12%) | 56b072c, run 165 (by hand), `runs/pec_top_backend.rst` |
-| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: met at every stage (-11.3 to +7.0 ps off); top: placement +57.6, tree -176.0, global route -117.5 ps off (not met), ECO -5.7, final -0.7 ps | 56b072c, run 166, `scripts/stage_margins.py` |
+| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: met at every stage (-11.3 to +7.0 ps off); top: met with Vt swaps after hold repair, placement +10.0, tree -11.9, global route +4.9, ECO -6.0, final -1.0 ps off (run 166 on the earlier flow: placement +57.6, tree -176.0, global route -117.5 ps, not met) | 56b072c, run 166; 70a3a27, runs 167 and 168, `scripts/stage_margins.py` |
+| core clock, top with Vt swaps after the tree's and global route's hold repair | 1.0 GHz | tree +0.2 ps, global route +7.0 ps, final +1.1 ps setup, +7.5 ps hold; `signoff run`: SIGNOFF PASS, setup +2.1 ps at SS, hold +7.4 ps at FF | 70a3a27, runs 167 and 168 (scratch build) |
 | power at the specification's workload, leg and top | | leg 71.5 mW, top 320.3 mW | runs 147 and 149 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 5a8078c, CI bench |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 5a8078c, CI bench |
