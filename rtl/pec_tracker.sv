@@ -420,17 +420,26 @@ module pec_tracker
     return s2 + k2 + inject;
   endfunction
 
+  // The pair strobes are frame_cycle[6:3] in registers of their own, loaded from the
+  // same next-cycle strobes, so that the select of the pair sums does not share the
+  // frame strobes' fan-out.
+  logic [3:0] pair_strobe;
+
+  (* keep *) always_ff @(posedge clk) begin
+    pair_strobe <= frame_cycle_next[6:3];
+  end
+
   always_comb begin
     sum_pair = '0;
-    for (int c = 3; c < 7; c++) begin
-      if (frame_cycle[c]) begin
-        sum_pair = 2'(c - 3);
+    for (int c = 0; c < 4; c++) begin
+      if (pair_strobe[c]) begin
+        sum_pair = 2'(c);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|frame_cycle[6:3]) begin
+    if (|pair_strobe) begin
       window <= {pair_magnitude({activity[{sum_pair, 1'b1}], activity[{sum_pair, 1'b0}]},
                                 {owned[{sum_pair, 1'b1}], owned[{sum_pair, 1'b0}]}),
                  window[3:1]};
