@@ -173,6 +173,17 @@ if {$phase eq "refine"} {
   set slower [try_vt_swaps {min ff} {max ss} $eco_setup_margin slower_vt]
   set kept [dict merge $kept $slower]
 
+  # Data slew
+  # A level may set eco_slew_limit (ps at SS): the driver of each net of 8
+  # loads or more that still reads a slew over it at a load takes its next
+  # faster Vt (see swap_slow_drivers). The limit lies under sign-off's, so
+  # that the final stage's own extraction keeps some room.
+  set slew_kept [dict create]
+  if {[info exists eco_slew_limit]} {
+    set slew_kept [swap_slow_drivers $eco_slew_limit $hold_margin 8]
+    set kept [dict merge $kept $slew_kept]
+  }
+
   # The list is written again: a cell that the first session swapped keeps
   # its master in the routed database as the old one.
   set lines {}
@@ -192,8 +203,8 @@ if {$phase eq "refine"} {
   }
   lassign [scene_slack ss max] setup_refined tns_refined
   lassign [scene_slack ff min] hold_refined
-  puts [format "eco: refine: %d cells to a faster Vt and %d to a slower one, setup %.1f ps (TNS %.1f), hold %.1f ps" \
-    $faster [dict size $slower] $setup_refined $tns_refined $hold_refined]
+  puts [format "eco: refine: %d cells to a faster Vt and %d to a slower one, %d drivers for slew, setup %.1f ps (TNS %.1f), hold %.1f ps" \
+    $faster [dict size $slower] [dict size $slew_kept] $setup_refined $tns_refined $hold_refined]
   set handle [open $out/reports/eco_swaps.txt w]
   foreach line $lines {
     puts $handle $line

@@ -21,6 +21,7 @@ source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/$level/route_setup.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/fillers.tcl
+source $flow_dir/vt.tcl
 require_env SDC_FUNC ECO_PATCH_PHASE
 
 set eco_setup $flow_dir/$level/eco_setup.tcl
@@ -86,16 +87,6 @@ puts [format "eco patch: before: setup %.1f ps (TNS %.1f), hold %.1f ps, %d endp
   $setup_before $tns_before $hold_before $hold_ends $eco_hold_margin]
 
 # Input ports' nets whose loads read a slew at SS over the level's limit
-proc worst_load_slew {sta_net} {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
 set slow_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

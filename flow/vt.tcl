@@ -2,11 +2,28 @@
 # estimate: a swap through the database leaves the swapped cell's nets
 # without their estimate, and the timer then sees them without wire (run
 # 156: -58.8 ps read as +13.6 ps). Extracted parasitics read from SPEF stay.
+# Only the swapped cell's nets are estimated again: a swap moves no pin and
+# no wire, and on the leg's tree (make at 5128b4b) a swap with its nets
+# estimated again read the same slack through the cell as a whole estimate
+# (+11.672 ps), in 0.4 s against 18 s. A net that the timer does not find
+# by its database name gets the whole estimate.
 set vt_after_swap_command {}
-proc vt_after_swap {} {
+proc vt_after_swap {inst} {
   global vt_after_swap_command
-  if {$vt_after_swap_command ne ""} {
-    uplevel #0 $vt_after_swap_command
+  if {$vt_after_swap_command eq ""} {
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      uplevel #0 $vt_after_swap_command
+      return
+    }
+    est::estimate_parasitic_net $sta_net
   }
 }
 
@@ -78,12 +95,12 @@ proc delay_cells_to_lvt {hold_margin hold_touch label} {
       }
       set setup_old [worst_through $pin max ss]
       $inst swapMaster $twin
-      vt_after_swap
+      vt_after_swap $inst
       set hold_new [worst_through $pin min ff]
       set setup_new [worst_through $pin max ss]
       if {$hold_new < $hold_margin || $setup_new <= $setup_old} {
         $inst swapMaster [[ord::get_db] findMaster $master]
-        vt_after_swap
+        vt_after_swap $inst
       } else {
         incr faster
         # The resizer below would otherwise change the cell again.
@@ -217,7 +234,7 @@ proc try_vt_swaps {gain guard guard_margin vt_step} {
       set gain_old [worst_through $pin $gain_delay $gain_scene]
       set into_old [list [worst_into $pin $gain_delay $gain_scene] [worst_into $pin $guard_delay $guard_scene]]
       $inst swapMaster [[ord::get_db] findMaster $twin]
-      vt_after_swap
+      vt_after_swap $inst
       set gain_new [worst_through $pin $gain_delay $gain_scene]
       set guard_new [worst_through $pin $guard_delay $guard_scene]
       set into_new [list [worst_into $pin $gain_delay $gain_scene] [worst_into $pin $guard_delay $guard_scene]]
@@ -229,7 +246,7 @@ proc try_vt_swaps {gain guard guard_margin vt_step} {
       }
       if {$gain_new <= $gain_old || $guard_new < $guard_margin || $into_worse} {
         $inst swapMaster [[ord::get_db] findMaster $master]
-        vt_after_swap
+        vt_after_swap $inst
       } else {
         dict set kept $name $twin
         puts [format "vt: %s %s to %s: %s slack %.1f to %.1f ps, %s slack %.1f ps" $name $master $twin \
@@ -263,4 +280,70 @@ proc recover_setup_by_vt {hold_margin estimate label} {
   set kept [try_vt_swaps {max ss} {min ff} $hold_margin faster_vt]
   set vt_after_swap_command {}
   puts "$label: setup given back by $delay_cells delay cells to LVT and [dict size $kept] faster cells: [placement_metrics ss ff]"
+}
+
+# The worst slew at a net's loads
+proc worst_load_slew {sta_net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Drivers of nets whose loads read a slew over a limit (ps) take their next
+# faster Vt, which drives harder in the same outline, where the worst hold
+# through the driver at FF stays at hold_margin or better and the slew
+# falls. Only nets of at least min_loads loads are looked at. Returns the
+# kept swaps, each cell's database name to its new master, and prints each
+# net that stays over the limit.
+proc swap_slow_drivers {limit hold_margin min_loads} {
+  set block [ord::get_db_block]
+  set kept [dict create]
+  set over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $min_loads + 1} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} {
+      continue
+    }
+    set slew [worst_load_slew $sta_net]
+    if {$slew <= $limit} {
+      continue
+    }
+    incr over
+    set twin {}
+    set pin [lindex [get_pins -quiet -of_objects $sta_net -filter "direction == output"] 0]
+    if {[llength $pin]} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      set twin [faster_vt $master]
+      set pin [get_full_name $pin]
+    }
+    if {$twin eq ""} {
+      puts [format "vt: %s reads %.1f ps at a load, and its driver has no faster Vt" [$net getName] $slew]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    vt_after_swap $inst
+    set slew_new [worst_load_slew $sta_net]
+    set hold_new [worst_through $pin min ff]
+    if {$slew_new >= $slew || $hold_new < $hold_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      vt_after_swap $inst
+      puts [format "vt: %s reads %.1f ps at a load; %s to %s read %.1f ps and hold %.1f ps, not kept" \
+        [$net getName] $slew [$inst getName] $twin $slew_new $hold_new]
+    } else {
+      dict set kept [$inst getName] $twin
+      puts [format "vt: %s %s to %s: slew %.1f to %.1f ps at a load, hold %.1f ps" \
+        [$inst getName] $master $twin $slew $slew_new $hold_new]
+    }
+  }
+  puts "vt: $over nets over $limit ps at a load, [dict size $kept] drivers moved to a faster Vt"
+  return $kept
 }

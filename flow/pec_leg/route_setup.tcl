@@ -13,10 +13,11 @@ set cts_setup_margin 10
 set hold_margin 10
 
 # Global route
-# No extra setup margin here. On ASAP7 detailed routing has come out better
-# than the global route's estimate, so repair at this stage only has to
-# reach zero.
-set groute_setup_margin 0
+# Setup is repaired to +10 ps ahead of hold repair. With no margin (run
+# 172) the 1,062 hold buffers that followed left -21.5 ps, and the routed
+# leg read -24.2 ps before its ECO (run 174), so the repair has to leave
+# room for both.
+set groute_setup_margin 10
 set groute_layer_adjustment 0.25
 set antenna_iterations 3
 
@@ -39,8 +40,12 @@ set eco_setup_margin 5
 set clock_slew_limit 55
 # Data slew
 # sign-off's limit is 320 ps at SS; run 24's leg had 8 pins at up to 371 ps
-# after routing, 16% over. Repair works to a slew 20% under the limit.
-set repair_slew_margin 20
+# after routing, 16% over. Repair works to a slew 30% under the limit: at
+# 20% under it, a placement buffer's 54 loads read 322.8 ps on the routed
+# leg of run 175 (run 176). The ECO then takes the driver of any net still
+# over eco_slew_limit (ps, at SS, on the extraction) to a faster Vt.
+set repair_slew_margin 30
+set eco_slew_limit 300
 
 # Buffer for an output port that logic drives directly
 set port_buffer_cell BUFx2_ASAP7_75t_R
