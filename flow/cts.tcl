@@ -283,8 +283,63 @@ if {[llength [info procs level_tree_repair]]} {
 # (run 95). Nor is a place where the SRAM's clock pin reads over that
 # limit: on run 115's tree (a trial) snapshot RAM 1's buffer
 # would have stood beside a driver about 250 um from the SRAM.
+# A level may also set sram_repeater_distance (um): a buffer that stays at
+# its place then gets a third trial on each level, with repeaters on the
+# wire from the new driver at about that distance. On the top of the make
+# at 5128b4b, the snapshot SRAMs' buffers read 442 to 536 ps at their old
+# place two to six levels up, near the target, but each with 161 to 332 ps
+# of slew at its input from a wire of 200 um or more, so the climb kept
+# them at 633 and 636 ps, 37 ps after the registers' mean once the legs
+# were balanced; their inputs then needed up to 193 ps of hold at FF, and
+# the tree stage ended at -48.7 ps after 7,962 hold buffers. With one
+# repeater each they read 517 and 523 ps, and the stage ended at +3.6 ps
+# after 6,555 (runs 179 and 180, scratch trees on the placement of run
+# 178).
+proc sram_clock_repeaters {ram net input from to master distance_um} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count [expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / ($distance_um * $dbu))}]
+  set repeaters {}
+  set loads [list $input]
+  # The repeaters stand along an L from the driver, first across in x and
+  # then in y: on the top the tree's upper drivers stand in the channel
+  # between the legs, and points on the straight line fell on the legs,
+  # from where they moved next to the SRAM (one repeater took the slew at
+  # the buffer from 294 to 260 ps only).
+  set across [expr {abs($to_x - $from_x)}]
+  set length [expr {$across + abs($to_y - $from_y)}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set along [expr {$length * double($index) / ($count + 1)}]
+    if {$along <= $across} {
+      set x [expr {$from_x + ($to_x >= $from_x ? $along : -$along)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y >= $from_y ? $along - $across : $across - $along)}]
+    }
+    lassign [free_point $x $y $to_x $to_y] x y
+    set repeater [clock_buffer $master ${ram}_clock_repeater_$index $net $loads $x $y]
+    set loads [list [$repeater findITerm A]]
+    lappend repeaters $repeater
+  }
+  return $repeaters
+}
+proc remove_sram_repeaters {repeaters net input} {
+  $input disconnect
+  $input connect $net
+  foreach repeater $repeaters {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+}
 if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
   set buffer_slew_limit [expr {[info exists clock_tree_slew_limit] ? $clock_tree_slew_limit : ""}]
+  set trials {0}
+  if {[info exists sram_repeater_distance]} {
+    set trials {0 1}
+  }
   foreach entry $macro_clock_pins {
     lassign $entry iterm clock_net clock_name
     set ram [[$iterm getInst] getName]
@@ -293,7 +348,7 @@ if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
     set pin [get_pins $ram/[[$iterm getMTerm] getName]]
     set target [expr {[mean_clock_arrival $clock_name ss] - $sram_clock_lead}]
     set arrival [get_property $pin arrival_max_rise]
-    set best [list $arrival [$input getNet] [$buffer getLocation]]
+    set best [list $arrival [$input getNet] [$buffer getLocation] {}]
     puts [format "cts: %s clocked at %.1f ps at SS, target %.1f ps" $ram $arrival $target]
     for {set level 0} {$level < 6 && $arrival > $target} {incr level} {
       set driver [[$input getNet] getFirstOutput]
@@ -301,32 +356,54 @@ if {[info exists sram_clock_lead] && [info exists sram_clock_buffer]} {
         break
       }
       set above [[[$driver getInst] findITerm A] getNet]
+      set from [[$driver getInst] getLocation]
       set stays [$buffer getLocation]
       $input disconnect
       $input connect $above
-      foreach place [list [[$driver getInst] getLocation] $stays] {
+      foreach {place repeated} [list $from 0 $stays 0 $stays 1] {
+        if {$repeated && [lsearch $trials 1] < 0} {
+          continue
+        }
         $buffer setLocation {*}$place
+        set repeaters {}
+        if {$repeated} {
+          set repeaters [sram_clock_repeaters $ram $above $input $from $place $sram_clock_buffer $sram_repeater_distance]
+          if {![llength $repeaters]} {
+            continue
+          }
+        }
         estimate_parasitics -placement
         set arrival [get_property $pin arrival_max_rise]
         set input_slew [pin_worst_slew [get_pins ${ram}_clock/A]]
+        foreach repeater $repeaters {
+          set input_slew [expr {max($input_slew, [pin_worst_slew [get_pins [$repeater getName]/A]])}]
+        }
         set pin_slew [pin_worst_slew $pin]
-        puts [format "cts: %s one level up, at (%d, %d): %.1f ps, %.1f ps of slew at its buffer, %.1f ps at the SRAM" \
-          $ram {*}$place $arrival $input_slew $pin_slew]
+        puts [format "cts: %s one level up, at (%d, %d)%s: %.1f ps, %.1f ps of slew at its buffer, %.1f ps at the SRAM" \
+          $ram {*}$place [expr {$repeated ? " with [llength $repeaters] repeaters" : ""}] $arrival $input_slew $pin_slew]
+        if {$repeated} {
+          remove_sram_repeaters $repeaters $above $input
+        }
         if {$buffer_slew_limit ne "" && max($input_slew, $pin_slew) > $buffer_slew_limit} {
           continue
         }
         if {abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-          set best [list $arrival $above $place]
+          set best [list $arrival $above $place [expr {$repeated ? $from : {}}]]
         }
       }
     }
-    lassign $best arrival net place
+    lassign $best arrival net place from
     $input disconnect
     $input connect $net
     $buffer setLocation {*}$place
+    set repeaters {}
+    if {[llength $from]} {
+      set repeaters [sram_clock_repeaters $ram $net $input $from $place $sram_clock_buffer $sram_repeater_distance]
+    }
     estimate_parasitics -placement
-    puts [format "cts: %s on %s at %.1f ps, %.1f ps of slew at its buffer, %.1f ps at the SRAM" $ram [$net getName] \
-      [get_property $pin arrival_max_rise] [pin_worst_slew [get_pins ${ram}_clock/A]] [pin_worst_slew $pin]]
+    puts [format "cts: %s on %s at %.1f ps with %d repeaters, %.1f ps of slew at its buffer, %.1f ps at the SRAM" $ram \
+      [$net getName] [get_property $pin arrival_max_rise] [llength $repeaters] [pin_worst_slew [get_pins ${ram}_clock/A]] \
+      [pin_worst_slew $pin]]
   }
 }
 

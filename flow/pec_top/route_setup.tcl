@@ -45,6 +45,10 @@ set sram_clock_buffer BUFx12_ASAP7_75t_L
 # The SRAMs' inputs need about 50 ps of hold at every corner, so they are
 # clocked 30 ps ahead of their clock's registers.
 set sram_clock_lead 30
+# Where the buffer at the SRAM would read too much slew at its input from a
+# new driver far away, repeaters about every 100 um are tried (see the tree
+# stage).
+set sram_repeater_distance 100
 # The sclk inputs, the snapshot SRAMs and about 5,900 scan hops need hold
 # buffers, more than 20% of the top's instances (RSZ-0060 at 4,897, and
 # still at 14,692 with 60%).
