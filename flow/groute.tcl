@@ -91,6 +91,17 @@ if {![info exists groute_repair] || $groute_repair} {
   # A level may repair hold here to a margin of its own (groute_hold_margin,
   # ps), above the tree stage's hold_margin.
   set groute_margin [expr {[info exists groute_hold_margin] ? $groute_hold_margin : $hold_margin}]
+  # A level may repair hold on the placement's estimate (groute_hold_estimate
+  # placement). On the global route's parasitics every delay cell starts an
+  # incremental maze route of its nets: on the top's global route of run
+  # 180's tree, 2,043 endpoints under the margin, hold repair was still
+  # running after an hour. The incremental route is opened first, so that
+  # the delay cells' nets are routed once, after legalization, below.
+  set hold_on_placement [expr {[info exists groute_hold_estimate] && $groute_hold_estimate eq "placement"}]
+  if {$hold_on_placement} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+  }
   if {![info exists groute_hold_repair] || $groute_hold_repair} {
     repair_hold $groute_margin $buffer_percent
   } else {
@@ -108,11 +119,16 @@ if {![info exists groute_repair] || $groute_repair} {
   # that the legalizer moves are routed again, as the kit's flow does.
   set second_route [expr {[info exists groute_second_route] ? $groute_second_route : "scratch"}]
   if {$second_route eq "incremental"} {
-    global_route -start_incremental
+    if {!$hold_on_placement} {
+      global_route -start_incremental
+    }
     detailed_placement
     tee -file $out/reports/groute.log -append -quiet [list global_route -end_incremental -verbose \
       -congestion_report_file $out/reports/groute_congestion_repair.rpt]
   } elseif {$second_route eq "scratch"} {
+    if {$hold_on_placement} {
+      error "groute: groute_hold_estimate placement needs groute_second_route incremental"
+    }
     detailed_placement
     log_time "repair"
     tee -file $out/reports/groute.log -append -quiet [list global_route -verbose \

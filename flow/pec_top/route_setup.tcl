@@ -143,6 +143,9 @@ set groute_hold_repair 1
 # on M4 and one on M6 (clkbuf_3_6_0's leaves 54 and 62), and the ECO's
 # RVT launch flops give back about 8 ps of such a miss (run 128).
 set groute_hold_margin 15
+# Hold is repaired on the placement's estimate, and the delay cells are
+# routed once with the other changes (see the global route stage).
+set groute_hold_estimate placement
 # Run 88's second global route undid that repair (see groute.tcl). A last
 # repair on the second route, with each change routed incrementally as the
 # resizer makes it, was tried twice (runs 89 and 94): its hold repair was
