@@ -205,8 +205,9 @@ time for more, and the mutant run has not been repeated with them.
      - clk stuck at 1 in the gate of entry 11 of the adj input FIFO
      - None, see Known weaknesses.
 
-The leg's sign-off run of the same layout (run 176, whose bench was the one
-before the tests above) left two survivors of its own, both unanswered:
+The leg's sign-off runs left two survivors of their own, both unanswered;
+run 188 (the layout at 88a1f40, with the bench of the tests above) drew the
+same two:
 
 .. list-table::
    :header-rows: 1
@@ -220,12 +221,13 @@ before the tests above) left two survivors of its own, both unanswered:
        lane's coefficient in a shift
      - None yet. The shifted coefficients of the shift case have bit 5 at
        0 in tap 6, so a shift case with that bit set is needed.
-   * - ``pec_leg_windows.sv:334``
+   * - ``pec_leg_windows.sv:338``
      - bit 3 of the upper-half flags stuck at 1 in the snapshot's choice of
        window for a shift's shared lags
-     - Not checked. The second shift of the shift case (20 to 24) may catch
-       it, since it is the same split as the survivor at line 332, but no
-       mutant run has been made with it.
+     - None. The leg's sign-off runs its bench without the shift and
+       step_return cases (see Known weaknesses), so the second shift of
+       the shift case, which may catch it, is not run against the leg's
+       mutants.
 
 Some faults matter too much to leave to the draw, so each is planted as a
 patch and must fail the run named.
@@ -362,6 +364,13 @@ margins (placement, tree and global route) fail.
 
 Known weaknesses
 ----------------
+
+* The leg's sign-off bench runs ten of the twelve cases: its design file
+  lists neither shift nor step_return, which the top's lists. The leg's
+  coverage, mutants and gate simulation therefore do not see them; in run
+  188 its lines were 99.76% (``pec_leg_windows.sv`` lines 221 and 222, a
+  shift decided in the sweep's last group off a boundary, not reached) and the survivor at
+  ``pec_leg_windows.sv:338`` stood unanswered.
 
 * The test_mode bypass of the srst_n synchronizer shows at the ports only
   when sclk runs at the clk period, so port_resets checks it at that ratio,

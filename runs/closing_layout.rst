@@ -1,0 +1,145 @@
+Layout that closes the leg, and the top's tree and global route
+================================================================
+
+The layout of the mended design (``runs/mended_layout.rst``) left the leg
+at -9.5 ps of setup and 0.3228 ns of data slew in sign-off, and the top in
+a tree stage whose Vt recovery had run for over an hour. This record covers
+the changes that followed, the scratch runs that tried them on the top, and
+the layout of both levels by ``make -j 2 signoff THREADS=4
+ROUTE_THREADS=8`` from an empty build folder, started at 01:10 at 88a1f40.
+
+The leg's changes (9a472fe, 88a1f40)
+------------------------------------
+
+- ``pec_tracker``: the select of the pair sums comes from four registers of
+  its own (``pair_strobe``), loaded from ``frame_cycle_next[6:3]`` as
+  ``frame_cycle`` is, so it holds the same value in every cycle. Run 175's
+  worst path started at ``u_tracker.frame_cycle[5]``, whose 14 loads and a
+  42-load buffer took 150 ps before the pair mux. The bench passed 17 of 17
+  with the change (747 s of sign-off's bench item, by hand).
+- Global route: setup is repaired to +10 ps ahead of hold repair
+  (``groute_setup_margin``), where run 172 reached 0 and fell to -21.5 ps
+  after 1,062 hold buffers.
+- Data slew: repair works to 30% under the limit, and the ECO's refine
+  session takes the driver of any net of 8 loads or more still over 300 ps
+  at a load (``eco_slew_limit``) to a faster Vt. On run 175's routed leg, by
+  hand, it moved ``place4129`` (54 loads) from RVT to LVT, 324.8 to 293.7 ps.
+- Vt swaps at the tree and global route estimate only the swapped cell's
+  nets again. On the leg's tree of the make at 5128b4b, by hand, a swap so
+  read +11.672 ps through the cell, as a whole estimate did, in 0.4 s
+  against 18 s.
+
+The leg of the make (runs 182 to 188)
+-------------------------------------
+
+::
+
+   run  stage    setup    hold    cells   notes
+   182  place    +57.3   -38.5   46,729   synthesis 48,303 cells, utilization 53.2%
+   183  cts      +16.3    +7.4   54,023   6,129 hold buffers, 567 s
+   184  groute    +6.4    +5.3   54,190   150 hold buffers, no overflow, 266 s
+   185  route                             16,531 violations, 0 at the 7th pass, 3,520 s
+   186  eco       +7.5    -0.2            8 Vt swaps (-1.6 ps and -7.5 ps hold before)
+   187  final     +7.5    -0.2   54,190   utilization 56.7%
+
+The worst setup path of run 175 is gone: the pair strobes start the pair
+mux, and the tracker's worst paths after global route are those of
+``refresh_select`` into the activities, at +6.4 ps. The tree's hold repair
+ended this time (6,129 buffers; run 171 stopped at 81 with RSZ-0064). The
+ECO chose one faster Vt for setup and seven slower ones for hold, and left
+-0.2 ps of hold at FF on ``u_tracker.g_retire[4].retire_r[20]`` into
+``u_coeff_bank0``'s ``wd_in[20]``, a path whose cells are all RVT already.
+No net read over 300 ps at a load, so the slew step moved nothing.
+
+The leg's tree stage run again
+------------------------------
+
+The tree stage's script (d277b15) and the global route's (a7a4df3) gained
+branches that only the top takes, after the leg had passed both stages. A
+restart of the make (to drop the leg's two met rows from
+``signoff/pending``, see below) therefore ran the leg's tree stage again.
+Its tree database (``5_cts_tree.odb``) came out byte for byte the same, and
+its final database differed in 3 bytes: one hold buffer of the repair,
+``hold8875``, of another master and 0.5 um to the side, with the same
+figures (+16.3 ps, +7.4 ps, 54,023 cells). Every later stage would have run
+again from it, about two hours, so the make was stopped, the first run's
+tree and global route databases were put back, and their stamps rewritten
+for the current scripts; the leg's databases from run 184 on are those of
+the first run. The leg's stages are therefore of 88a1f40, and a make at a
+later commit builds them again, with the one buffer's difference from here
+on, since the hold repair at four threads did not repeat exactly.
+
+The top: its tree and global route in scratch (runs 179 to 181)
+---------------------------------------------------------------
+
+On run 178's placement (the top of the make at 5128b4b, with the leg views
+of run 175), in scratch folders outside the build:
+
+::
+
+   run  flow      stage    setup    hold   hold buffers  notes
+   179  88a1f40   cts      -48.7    -5.4   7,962         Vt recovery 3.5 min (782 delay cells to LVT, 174 faster cells)
+   180  d277b15   cts       +3.6    -3.4   6,555         snapshot SRAMs clocked at 517 and 523 ps (633 and 636 before)
+   181  a7a4df3   groute    +0.7   -21.4   1,308 more    611 s, no overflow, utilization 80.5%
+
+The make at 5128b4b had run the tree's Vt recovery for over 80 minutes
+with 330 swaps, each followed by a whole estimate and a full timing update.
+With the per-net estimate the same recovery took 3.5 minutes (run 179).
+
+Run 179's worst paths were the snapshot SRAMs' write data: its launching
+flops clocked at 711 ps, the SRAM at 645 ps, three delay cells for hold at
+FF, and -48.7 ps of setup. The climb of the SRAMs' clock buffers had found
+places two to six levels up the tree that read 442 to 536 ps, near the
+target, but each with 161 to 332 ps of slew at the buffer's input from a
+wire of 200 um or more, and so kept them at 633 and 636 ps, 35 to 37 ps
+after the registers' mean once the legs were balanced. The tree stage now
+tries each such place with repeaters about every 100 um along an L from the
+driver (a first trial along the straight line put them on the legs, from
+where they moved next to the SRAM, and left 260 ps of slew). With one
+repeater each the SRAMs read 517 and 523 ps, hold repair needed 6,555
+buffers and the stage ended at +3.6 ps (run 180).
+
+The global route's hold repair on that tree was still running after an
+hour: on the global route's parasitics, each delay cell started an
+incremental maze route of its nets (a stack of the process showed
+``RepairHold::makeHoldDelay`` in ``GlobalRouter::updateDirtyRoutes``). The
+stage now repairs hold on the placement's estimate, with the incremental
+route opened first, so that the delay cells' nets are routed once after
+legalization (``groute_hold_estimate placement``). The whole stage then
+took 611 s (run 181), and read -21.4 ps of hold at FF on the global route's
+parasitics (an sclk scan hop whose clocks differ by 161 ps), which the
+ECO's patch mends with delay cells on the extraction.
+
+The leg's sign-off (run 188)
+----------------------------
+
+The first try of the make's signoff-leg step ran on ``signoff/pending``
+as it stood, with rows for the leg's setup and data slew, and failed on
+those rows only::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row pec_leg:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row pec_leg:slack: remove the row
+
+The rows were taken out, the make was stopped during the top's route and
+started again, and the step ran in full on the same leg::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS pec_leg: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup reads +7.958 ps at SS and hold +0.052 ps at FF, both estimates, since
+they rest on the derived SRAM views. Lines are 99.76% (lines 221 and 222 of
+``pec_leg_windows.sv`` not reached) and branches 98.83%, mutants 28 of 30
+and 20 of 20 in control; the two survivors are those of run 176 (test plan,
+Mutants). The leg's bench in sign-off runs ten of the twelve cases: its
+design file lists neither shift nor step_return, a gap now listed in the
+test plan. IR reads 0.411%, power 72.187 mW.
+
+The project's leg steps, run by hand at 05:02 on the same databases
+(``make signoff-step-NAME``), pass: floorplan (utilization 53.2% at
+placement, 8 chains of 899 to 900 flops), SLVT (10.38%, 5,626 of 54,190
+cells) and scan flush (8 chains, 7,194 flops).
