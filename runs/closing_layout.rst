@@ -143,3 +143,36 @@ The project's leg steps, run by hand at 05:02 on the same databases
 (``make signoff-step-NAME``), pass: floorplan (utilization 53.2% at
 placement, 8 chains of 899 to 900 flops), SLVT (10.38%, 5,626 of 54,190
 cells) and scan flush (8 chains, 7,194 flops).
+
+The leg's stage margins and correlation (runs 192 and 193)
+----------------------------------------------------------
+
+Both steps of ``make signoff`` were run by hand on the leg at 05:32 while
+the top was in its ECO (``make signoff-step-margins-leg`` and
+``signoff-step-correlation-leg``). Both fail::
+
+   stage       slack_ps  margin_ps  applied_ps   off_ps  verdict (limit 20 ps)
+   place          +57.3       20.0       +37.3    +29.3  FAIL
+   cts            +16.3       10.0        +6.3     -1.7  pass
+   groute          +6.4       10.0        -3.6    -11.6  pass
+   eco             +7.5        5.0        +2.5     -5.5  pass
+   final           +7.5        0.0        +7.5     -0.5  pass
+
+The pair strobes took the placement's worst path (run 175's
+``frame_cycle[5]`` into ``window[71]``) away, so the placement now reads
++57.3 ps against +24.7 ps, while its margin stayed at 20 ps; the stages
+after it are within 11.6 ps.
+
+::
+
+   M2         84325.7       0.1755      27169.0     14788.1   +83.7%  FAIL
+   M3        103189.8       0.1563      15993.2     16173.8    -1.1%  pass
+   M4         76725.4       0.1857      10666.9     14337.1   -25.6%  FAIL
+   M5         18222.7       0.1465       2764.1      2707.7    +2.1%  pass
+   M6         34231.1       0.1881       6289.6      6490.0    -3.1%  pass
+   mean absolute error 1.47%, worst -7.16%, over 5%: 13
+
+The capacitance misses are those of the earlier legs; 13 of the 500 worst
+setup paths now differ by more than 5% (worst -7.16%, ``rst_n`` into
+``g_reflection[2].u_lane.prefetch[7]``). Both misses stand in
+``signoff/pending``.
