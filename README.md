@@ -34,15 +34,16 @@ Open (the misses stand in `signoff/pending` with their figures):
 
 - The top is not laid out to GDS or signed off on the current design. No
   check of it has run, so it has no row in `signoff/pending`.
-- Correlation, leg: capacitance M2 +87.6% and M4 -25.9% against 10%, and 4
-  of 500 paths over 5% (worst +7.58%), on the leg of run 175; not measured
-  on the leg of run 187 yet. The M2 excess is the estimate's stubs from
-  each pin to its gcell's centre, which no layer table or installed setting
-  removes.
+- Correlation, leg: capacitance M2 +83.7% and M4 -25.6% against 10%, and
+  13 of 500 paths over 5% (worst -7.16%), on the leg of run 187 (run 193).
+  The M2 excess is the estimate's stubs from each pin to its gcell's
+  centre, which no layer table or installed setting removes.
 - Correlation, top: not run on the current layout; on the layout before the
   mends (run 165) every layer from M2 to M7 missed and 31 of 500 paths were
   over 5%. `make signoff` runs it (step correlation-top).
-- Stage margins: not measured on this layout at either level.
+- Stage margins, leg: the placement's +57.3 ps less its 20 ps margin is
+  29.3 ps above sign-off's +8.0 ps (limit 20 ps); the later stages are
+  within 11.6 ps (run 192). The top's are not measured on this layout.
 - The leg's sign-off bench runs ten of the bench's twelve cases (its design
   file lists neither shift nor step_return), so its coverage and mutants do
   not see them (test plan, Known weaknesses).
@@ -81,9 +82,9 @@ the other records under `runs/`.
 | SLVT share | at most 25% of cells | leg 10.38% (5,626 of 54,190) | 88a1f40, run 187, SLVT check by hand |
 | clock gates | LVT, drive x4 and up | ICGx4_ASAP7_75t_L: 75 in the leg, 164 at the top | 5128b4b, runs 170 and 178 |
 | scan chains | 8 in the leg, 40 at the top | leg 8 of 899 to 900 flops, flushed (7,194 flops, by hand); top not flushed on this layout | run 187, scan flush |
-| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not measured on this layout; on the leg of run 175: M2 +87.6%, M4 -25.9%, 4 of 500 paths over 5% | 5128b4b, run 177 |
+| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.7%, M4 -25.6% (M3, M5, M6 within 3.1%); 13 of 500 paths over 5% (worst -7.16%) | 88a1f40, run 193 |
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not measured on the current layout; before the mends every layer and 31 of 500 paths missed | 56b072c, run 165 |
-| each stage's setup slack less its margin, against sign-off's | within 20 ps | not measured on this layout | - |
+| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: not met at placement (+29.3 ps off), tree to final -11.6 to -0.5 ps off; top: not measured on this layout | 88a1f40, run 192 |
 | power at the specification's workload |  | leg 72.2 mW (estimate: SRAM power from typical views) | 88a1f40, run 188 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
