@@ -176,3 +176,31 @@ The capacitance misses are those of the earlier legs; 13 of the 500 worst
 setup paths now differ by more than 5% (worst -7.16%, ``rst_n`` into
 ``g_reflection[2].u_lane.prefetch[7]``). Both misses stand in
 ``signoff/pending``.
+
+The top of the make: route, ECO and final (runs 194 to 196)
+-----------------------------------------------------------
+
+::
+
+   run  stage    setup    hold    cells   notes
+   194  route                             10,663 violations, 0 at the 7th pass, 3,709 s
+   195  eco     +10.7    -46.4            249 Vt swaps (29 chosen, 11 faster and 209 slower after), then the patch
+   195  patch  -147.2     -9.3   36,046   1,138 cells added, 4 scan_in nets spaced, the whole top routed again: 0 violations at the 7th pass, 5,261 s
+   196  final  -147.2     -9.3   36,046   utilization 80.5%
+
+(setup in sign-off's mode at SS, hold at FF.) The ECO's Vt swaps left
++10.7 ps of setup and -46.4 ps of hold, with 1,022 endpoints under the
++10 ps hold margin. The patch's hold repair on the extraction (it ended at
+-6.0 ps on ``u_snapshot.u_snap_ram0.u_ram/ce_in``, RSZ-0064) put RVT delay
+cells of 106 to 180 ps on nets that also start setup paths, and nothing
+after it gives setup back: the top's worst path runs from
+``access_write`` (aclk) through two of them and a chain of 14 buffers into
+``s_axi_rdata[6]`` at -147.2 ps, and 2,801 ps of TNS follow. This is the
+family of paths that the tree and global route stages' Vt recovery
+handles (runs 131 and 132); the patch has no such step. The patch's hold
+repair also ran the global router's maze route for each delay cell, as
+the global route stage's did (a stack of the process showed
+``RepairHold::makeHoldDelay`` in ``GlobalRouter::updateDirtyRoutes``),
+and neither placement estimates nor extracted parasitics read again after
+the incremental route was opened stopped that, in scratch sessions on the
+ECO's database; the patch session took 88 minutes.

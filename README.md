@@ -21,19 +21,24 @@ was written.
 tree and global route scripts of d277b15 and a7a4df3, whose changes take
 branches that only the top sets. The leg is built to GDS and its `signoff
 run` ends **SIGNOFF PASS pec_leg**, 27 checks passed: setup +7.96 ps at SS,
-hold +0.05 ps at FF, both estimates (run 188). The top was in its ECO
-stage when this was written: it has no sign-off on this design, and the
-make's own steps (flat timing, added IR, correlation of the top, stage
-margins) have not run. The leg's databases from its global route on are
-those of the make's first pass: a restart of the make ran the leg's tree
-stage again, which gave one hold buffer of another master and place, and
-the first databases were put back rather than route the leg again
-(`runs/closing_layout.rst`, section The leg's tree stage run again).
+hold +0.05 ps at FF, both estimates (run 188). The top is routed clean, but
+its ECO patch's hold repair left setup at -147.2 ps at SS and hold at
+-9.3 ps at FF in the flow's final stage (run 196), so the top does not
+close; its `signoff run` was still to come when this was written, and the
+make's own steps for the top (flat timing, added IR, correlation of the
+top, stage margins of the top) have not run. The leg's databases from its
+global route on are those of the make's first pass: a restart of the make
+ran the leg's tree stage again, which gave one hold buffer of another
+master and place, and the first databases were put back rather than route
+the leg again (`runs/closing_layout.rst`, section The leg's tree stage run
+again).
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top is not laid out to GDS or signed off on the current design. No
-  check of it has run, so it has no row in `signoff/pending`.
+- Top setup: -147.2 ps at SS, TNS -2,801 ps, after the ECO patch's hold
+  repair (1,138 cells) put RVT delay cells of 106 to 180 ps on nets that
+  also start setup paths; the patch has no setup recovery after its hold
+  repair. Hold -9.3 ps at FF (run 196).
 - Correlation, leg: capacitance M2 +83.7% and M4 -25.6% against 10%, and
   13 of 500 paths over 5% (worst -7.16%), on the leg of run 187 (run 193).
   The M2 excess is the estimate's stubs from each pin to its gcell's
@@ -74,7 +79,8 @@ the other records under `runs/`.
 | router violations, leg | 0 | 0 at the 7th pass, routing check passes | 88a1f40, runs 185 and 188 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +52.6 ps | 88a1f40, run 189 |
 | the top after its tree and global route | 1.0 GHz | +1.6 ps, +5.4 ps (hold -6.2 ps, -57.3 ps on the global route's parasitics, for the ECO's patch) | d277b15 and a7a4df3, runs 190 and 191 |
-| the top routed, after its ECO; `signoff run` of the top | 1.0 GHz | not measured yet (the top was in its ECO when this was written) | - |
+| the top routed, after its ECO's Vt swaps and after its patch | 1.0 GHz | +10.7 ps (hold -46.4 ps), then -147.2 ps, TNS -2,801 ps (hold -9.3 ps) | a7a4df3, runs 195 and 196 |
+| `signoff run` of the top | 1.0 GHz | not run when this was written | - |
 | flat timing, static IR added over both levels | 1.0 GHz; 2.5% per rail | not run on the current layout | - |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +0.05 ps in sign-off (estimate) | 88a1f40, run 188 |
 | static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 88a1f40, run 188 |
