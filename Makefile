@@ -137,6 +137,10 @@ $(STAMPS)/$(1)/fill: $$($(1)_FILL_INPUTS) FORCE
 $(2)/7_route.odb: $(STAMPS)/$(1)/fill
 	@LEVEL=$(1) LEVEL_DIR=$(2) flow/run.sh $(2)/logs/7_fill.log $(OPENROAD) flow/fill.tcl
 
+# Levels whose patched database gives setup and hold back by Vt swaps in
+# place (flow/eco_recover.tcl), the last sessions of the ECO stage
+ECO_RECOVER_LEVELS := pec_top
+
 # ECO on the routed database: setup repaired by Vt swaps in place, which
 # need no new wires, chosen by the resizer and then cell by cell on the
 # paths left; then, where a level asks for it (flow/LEVEL/eco_setup.tcl),
@@ -157,6 +161,10 @@ $(2)/8_eco.odb: $(STAMPS)/$(1)/eco
 	  flow/run.sh $(2)/logs/8_eco_patch_extract.log $(OPENROAD) flow/eco_patch.tcl
 	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) ECO_PATCH_PHASE=patch THREADS=$(ROUTE_THREADS) \
 	  flow/run.sh $(2)/logs/8_eco_patch.log $(OPENROAD) flow/eco_patch.tcl
+	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) RECOVER_PHASE=decide ECO_RECOVER=$$(if $$(filter $(1),$(ECO_RECOVER_LEVELS)),1,0) \
+	  flow/run.sh $(2)/logs/8_eco_recover_decide.log $(OPENROAD) flow/eco_recover.tcl
+	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) RECOVER_PHASE=apply ECO_RECOVER=$$(if $$(filter $(1),$(ECO_RECOVER_LEVELS)),1,0) \
+	  flow/run.sh $(2)/logs/8_eco_recover.log $(OPENROAD) flow/eco_recover.tcl
 
 # Final database and extracted timing, one session for each corner
 $(1)_FINAL := $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef
