@@ -69,7 +69,9 @@
       "+test=registers",
       "+test=axi",
       "+test=streams",
-      "+test=port_resets"
+      "+test=port_resets",
+      "+test=shift",
+      "+test=step_return +gaps=0"
     ]
   },
   "spec": "doc/specification.rst",

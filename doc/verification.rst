@@ -205,9 +205,10 @@ time for more, and the mutant run has not been repeated with them.
      - clk stuck at 1 in the gate of entry 11 of the adj input FIFO
      - None, see Known weaknesses.
 
-The leg's sign-off runs left two survivors of their own, both unanswered;
-run 188 (the layout at 88a1f40, with the bench of the tests above) drew the
-same two:
+The leg's sign-off runs left two survivors of their own; run 188 (the
+layout at 88a1f40) drew the same two, with a bench that lacked the shift
+and step_return cases. With both cases in the leg's design file, the leg's
+function checks (run 198) caught the second and left the first:
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +225,8 @@ same two:
    * - ``pec_leg_windows.sv:338``
      - bit 3 of the upper-half flags stuck at 1 in the snapshot's choice of
        window for a shift's shared lags
-     - None. The leg's sign-off runs its bench without the shift and
-       step_return cases (see Known weaknesses), so the second shift of
-       the shift case, which may catch it, is not run against the leg's
-       mutants.
+     - The shift case, now in the leg's bench: run 198 drew the mutant
+       and caught it.
 
 Some faults matter too much to leave to the draw, so each is planted as a
 patch and must fail the run named.
@@ -365,13 +364,13 @@ margins (placement, tree and global route) fail.
 Known weaknesses
 ----------------
 
-* The leg's sign-off bench runs ten of the twelve cases: its design file
-  lists neither shift nor step_return, which the top's lists. The leg's
-  coverage, mutants and gate simulation therefore do not see them; in run
-  188 its lines were 99.76% (``pec_leg_windows.sv`` lines 221 and 222, a
-  shift decided in the sweep's last group off a boundary, not reached) and the survivor at
-  ``pec_leg_windows.sv:338`` stood unanswered.
-
+* Lines 221 and 222 of ``pec_leg_windows.sv`` (a shift decided in the
+  sweep's last group off a boundary) are reached by no case, the shift
+  case included (run 198: lines 99.76%).
+* The leg's full sign-off of the current layout (run 188) ran its bench
+  with ten of the twelve cases, before shift and step_return were added to
+  its design file; its bench, coverage and mutants were run again with the
+  twelve (run 198), and the rest of its checks were not.
 * The test_mode bypass of the srst_n synchronizer shows at the ports only
   when sclk runs at the clk period, so port_resets checks it at that ratio,
   which is a test condition and not the functional one.
