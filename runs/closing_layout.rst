@@ -204,3 +204,25 @@ the global route stage's did (a stack of the process showed
 and neither placement estimates nor extracted parasitics read again after
 the incremental route was opened stopped that, in scratch sessions on the
 ECO's database; the patch session took 88 minutes.
+
+Setup and hold given back on the patched top (run 197)
+------------------------------------------------------
+
+The ECO stage gained two last sessions (5a6ec02, ``flow/eco_recover.tcl``),
+run at the levels that the Makefile names (``ECO_RECOVER_LEVELS``, the
+top): on the extraction of the patched database they take each delay cell
+on a path that misses setup to LVT, each other cell on such a path to its
+next faster Vt where hold through it stays at the patch's margin, and each
+cell on a path that misses hold to its next slower Vt where setup through
+it stays at the ECO's margin; a second session makes the listed swaps in
+place on the database read afresh. The make had passed the ECO stage, so
+both sessions were run by hand with the make's commands on run 195's
+database, and the make then ran the final stage, the GDS and the views::
+
+   eco recover: before: setup -147.2 ps (TNS -2801.2), hold -9.3 ps
+   eco recover: 23 of 32 delay cells on failing setup paths moved to LVT
+   eco recover: 23 delay cells to LVT, 104 cells to a faster Vt, 3 to a slower one; setup 2.0 ps (TNS 0.0), hold -0.5 ps
+
+The final stage reads +2.0 ps at SS and -0.5 ps at FF. The ECO stage's
+stamp lists the new script since the commit after these runs, so a make
+on this build folder runs the ECO stage of both levels again.
