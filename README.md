@@ -10,48 +10,50 @@ hardened partition, `pec_leg`, and 35 SRAM macros.
 
 ![pec_top routed](runs/pec_top_route.png)
 
-The routed top above is of the layout before the current design (run 146):
-four legs (green), the spine between them, the west region with the SRAMs
-and the keep-out (purple). The current layout's top was not routed when this
-was written.
+The routed top above is of the current layout (run 197): four legs
+(green), the spine between them, the west region with the SRAMs and the
+keep-out (purple).
 
 **The block is not signed off.** The current design was laid out by one
 `make -j 2 signoff` from an empty build folder, started at 88a1f40 (runs
-182 and later, `runs/closing_layout.rst`); the top's stages run with the
-tree and global route scripts of d277b15 and a7a4df3, whose changes take
+182 to 196, `runs/closing_layout.rst`); the top's stages ran with the tree
+and global route scripts of d277b15 and a7a4df3, whose changes take
 branches that only the top sets. The leg is built to GDS and its `signoff
 run` ends **SIGNOFF PASS pec_leg**, 27 checks passed: setup +7.96 ps at SS,
-hold +0.05 ps at FF, both estimates (run 188). The top is routed clean, but
-its ECO patch's hold repair left setup at -147.2 ps at SS and hold at
--9.3 ps at FF in the flow's final stage (run 196), so the top does not
-close; its `signoff run` was still to come when this was written, and the
-make's own steps for the top (flat timing, added IR, correlation of the
-top, stage margins of the top) have not run. The leg's databases from its
-global route on are those of the make's first pass: a restart of the make
-ran the leg's tree stage again, which gave one hold buffer of another
-master and place, and the first databases were put back rather than route
-the leg again (`runs/closing_layout.rst`, section The leg's tree stage run
-again).
+hold +0.05 ps at FF, both estimates (run 188). The top routed clean, but
+its ECO patch's hold repair left setup at -147.2 ps (run 196); two
+sessions added to the ECO stage (5a6ec02) gave it back by Vt swaps in
+place, run by hand with the make's commands since the make had passed the
+stage, and the top's final stage reads +2.0 ps at SS and -0.5 ps of hold
+at FF (run 197). The top's `signoff run` and the make's steps for it
+(flat timing, added IR, correlation, stage margins) were then run by hand,
+side by side, rather than by the make's sequential tally; their results
+are below as they came. Two more departures from one clean make are
+recorded: the make was restarted after the leg's two met rows left
+`signoff/pending`, and a restart ran the leg's tree stage again, which gave
+one hold buffer of another master and place, so the first databases were
+put back rather than route the leg again (`runs/closing_layout.rst`).
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- Top setup: -147.2 ps at SS, TNS -2,801 ps, after the ECO patch's hold
-  repair (1,138 cells) put RVT delay cells of 106 to 180 ps on nets that
-  also start setup paths; the patch has no setup recovery after its hold
-  repair. Hold -9.3 ps at FF (run 196).
+- The top's sign-off on this layout was still running when this was
+  written; hold reads -0.5 ps at FF in the flow's final stage.
 - Correlation, leg: capacitance M2 +83.7% and M4 -25.6% against 10%, and
   13 of 500 paths over 5% (worst -7.16%), on the leg of run 187 (run 193).
   The M2 excess is the estimate's stubs from each pin to its gcell's
   centre, which no layer table or installed setting removes.
-- Correlation, top: not run on the current layout; on the layout before the
-  mends (run 165) every layer from M2 to M7 missed and 31 of 500 paths were
-  over 5%. `make signoff` runs it (step correlation-top).
+- Correlation, top: not yet measured on the current layout; on the layout
+  before the mends (run 165) every layer from M2 to M7 missed and 31 of
+  500 paths were over 5%.
 - Stage margins, leg: the placement's +57.3 ps less its 20 ps margin is
   29.3 ps above sign-off's +8.0 ps (limit 20 ps); the later stages are
-  within 11.6 ps (run 192). The top's are not measured on this layout.
-- The leg's sign-off bench runs ten of the bench's twelve cases (its design
-  file lists neither shift nor step_return), so its coverage and mutants do
-  not see them (test plan, Known weaknesses).
+  within 11.6 ps (run 192). The top's are not yet measured on this layout.
+- The leg's full sign-off (run 188) ran its bench with ten of the twelve
+  cases; with shift and step_return added to its design file its bench,
+  coverage and mutants were run again (run 198: 29 of 30 mutants), and its
+  other checks were not.
+- The ECO patch's hold repair runs the global router's maze route for each
+  delay cell (88 minutes on the top, run 195).
 - Size: the leg has 48,303 cells at synthesis against the plan's 27,000
   (the locked bar is 54,000), and the top's own logic 24,812 against 14,000
   (bar 28,000).
@@ -79,8 +81,8 @@ the other records under `runs/`.
 | router violations, leg | 0 | 0 at the 7th pass, routing check passes | 88a1f40, runs 185 and 188 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +52.6 ps | 88a1f40, run 189 |
 | the top after its tree and global route | 1.0 GHz | +1.6 ps, +5.4 ps (hold -6.2 ps, -57.3 ps on the global route's parasitics, for the ECO's patch) | d277b15 and a7a4df3, runs 190 and 191 |
-| the top routed, after its ECO's Vt swaps and after its patch | 1.0 GHz | +10.7 ps (hold -46.4 ps), then -147.2 ps, TNS -2,801 ps (hold -9.3 ps) | a7a4df3, runs 195 and 196 |
-| `signoff run` of the top | 1.0 GHz | not run when this was written | - |
+| the top routed, after its ECO's Vt swaps, its patch and its recover sessions | 1.0 GHz | +10.7 ps (hold -46.4 ps), -147.2 ps (hold -9.3 ps), then +2.0 ps (hold -0.5 ps) in the final stage | a7a4df3 and 5a6ec02, runs 195 to 197 |
+| `signoff run` of the top | 1.0 GHz | running when this was written | - |
 | flat timing, static IR added over both levels | 1.0 GHz; 2.5% per rail | not run on the current layout | - |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +0.05 ps in sign-off (estimate) | 88a1f40, run 188 |
 | static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 88a1f40, run 188 |
@@ -100,7 +102,7 @@ the other records under `runs/`.
 | top's own cells (synthesis) | 28,000 (14,000 planned) | 24,812 | 88a1f40, run 189 |
 | RTL lines and branches covered | 90% | leg 99.76%, 98.83% (run 188); top 99.7%, 98.8% (eba50c8, by hand) | run 188; eba50c8 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | eba50c8, function checks by hand |
-| mutants caught, leg | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | 88a1f40, run 188 |
+| mutants caught, leg | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) with ten cases; 96.7% (29 of 30), 100% with twelve | 88a1f40, run 188; 5a6ec02, run 198 |
 
 The die is 502.2 x 251.1 um, larger than the first estimate of 460 x 230 um,
 because the leg's outline follows its measured area with the scan flops in
