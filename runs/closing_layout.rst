@@ -226,3 +226,49 @@ database, and the make then ran the final stage, the GDS and the views::
 The final stage reads +2.0 ps at SS and -0.5 ps at FF. The ECO stage's
 stamp lists the new script since the commit after these runs, so a make
 on this build folder runs the ECO stage of both levels again.
+
+The top's sign-off and the make's steps, by hand (runs 199 to 203)
+------------------------------------------------------------------
+
+After the views, the top's ``signoff run`` and the make's steps were run
+by hand side by side (``make signoff-step-NAME``, each into
+``build/signoff/logs``), since the make's tally runs them one after the
+other and would not have ended within the session; the leg's verdict is
+that of run 188. The added IR and the top's stage margins read the top's
+report and ran after it.
+
+The top's sign-off (run 199) fails on its clocks only among the checks
+that had ended when this was written::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  clocks       17 of 22 items passed
+           fail port_skew/func/SS/clk: 0.074029 ns (at most 0.05), g_leg_port[3].u_port.leg_cfg_dwell[0]$_DFF_P_/CLK at 0.5663, mean 0.6403; 8 of 8 port registers over
+           fail slew/func/TT: 68.898 ps (at most 60), reg_hold_level[2]$_SDFFE_PN0P_/CLK; 16 of 7160 pins over
+
+LVS, equivalence, crossings, placement, grid, bench (17 of 17), coverage,
+power, IR, routing and gate simulation pass. The clock misses are the
+tree's: clk's eight port registers (the legs' configuration registers in
+the ports) sit 74 ps before clk's mean at SS, and 16 register clock pins
+read up to 68.9 ps of slew at TT.
+
+Flat timing over both netlists (run 200) meets every group but one: hold
+-0.5 ps at FF on ``u_axi.read_address[13]`` into
+``u_snapshot.u_snap_ram0.u_ram/ce_in`` in both modes, the top's own path
+that its final stage also reads at -0.5 ps; the top's sign-off on the
+leg's views passes it. Inside the legs hold reads +0.4 ps at FF.
+
+The top's correlation (run 201) misses every layer and 80 of 500 paths::
+
+   M2         85409.9       0.1784      21711.0     15183.3   +43.0%  FAIL
+   M3         87423.1       0.1356      13933.5     12227.1   +14.0%  FAIL
+   M4         95203.2       0.2164      15785.6     20093.1   -21.4%  FAIL
+   M5         18167.9       0.1157       2851.6      2146.2   +32.9%  FAIL
+   M6         42617.7       0.2384       7879.6     10129.9   -22.2%  FAIL
+   M7           129.9       0.1870         18.0        24.1   -25.3%  FAIL
+   mean absolute error 2.33%, worst -11.13%, over 5%: 80
+
+The top's floorplan (channels at most 12 um, keep-out clear, 40 chains),
+SLVT share (2.91%), scan flush (40 chains, 35,924 flops) and the four-state
+check pass, as do the leg's floorplan, SLVT and scan flush run again on
+the same leg.

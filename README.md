@@ -25,29 +25,37 @@ its ECO patch's hold repair left setup at -147.2 ps (run 196); two
 sessions added to the ECO stage (5a6ec02) gave it back by Vt swaps in
 place, run by hand with the make's commands since the make had passed the
 stage, and the top's final stage reads +2.0 ps at SS and -0.5 ps of hold
-at FF (run 197). The top's `signoff run` and the make's steps for it
-(flat timing, added IR, correlation, stage margins) were then run by hand,
-side by side, rather than by the make's sequential tally; their results
-are below as they came. Two more departures from one clean make are
-recorded: the make was restarted after the leg's two met rows left
-`signoff/pending`, and a restart ran the leg's tree stage again, which gave
-one hold buffer of another master and place, so the first databases were
-put back rather than route the leg again (`runs/closing_layout.rst`).
+at FF (run 197). The top's `signoff run` and the make's steps were then
+run by hand, side by side, rather than by the make's sequential tally
+(runs 199 to 203). The top's sign-off fails on its clocks (port skew 74 ps against 50,
+clock slew 68.9 ps against 60 at TT on 16 pins) with timing, electrical,
+LVS, equivalence, bench, coverage, power and IR passed; flat timing finds
+-0.5 ps of hold at FF on one of the top's own paths; the correlation of
+both levels and the leg's stage margins miss. Two more departures from one
+clean make are recorded: the make was restarted after the leg's two met
+rows left `signoff/pending`, and a restart ran the leg's tree stage again,
+which gave one hold buffer of another master and place, so the first
+databases were put back rather than route the leg again
+(`runs/closing_layout.rst`).
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top's sign-off on this layout was still running when this was
-  written; hold reads -0.5 ps at FF in the flow's final stage.
+- Top clocks: clk's port registers spread 74.0 ps at SS (64.9 at TT,
+  59.8 at FF) against 50 ps, and 16 of 7,160 clock pins read up to
+  68.9 ps of slew at TT against 60 ps (`reg_hold_level[2]`) (run 199).
+- Flat timing: hold -0.5 ps at FF on `u_axi.read_address[13]` into the
+  snapshot SRAM's `ce_in`, a path of the top's own that the top's sign-off
+  on the leg's views passes (run 200).
 - Correlation, leg: capacitance M2 +83.7% and M4 -25.6% against 10%, and
   13 of 500 paths over 5% (worst -7.16%), on the leg of run 187 (run 193).
   The M2 excess is the estimate's stubs from each pin to its gcell's
   centre, which no layer table or installed setting removes.
-- Correlation, top: not yet measured on the current layout; on the layout
-  before the mends (run 165) every layer from M2 to M7 missed and 31 of
-  500 paths were over 5%.
+- Correlation, top: every layer from M2 to M7 misses (M2 +43.0% to M5
+  +32.9%, M4 -21.4%, M6 -22.2%, M7 -25.3%), and 80 of 500 paths are over
+  5% (worst -11.13%) (run 201).
 - Stage margins, leg: the placement's +57.3 ps less its 20 ps margin is
   29.3 ps above sign-off's +8.0 ps (limit 20 ps); the later stages are
-  within 11.6 ps (run 192). The top's are not yet measured on this layout.
+  within 11.6 ps (run 192).
 - The leg's full sign-off (run 188) ran its bench with ten of the twelve
   cases; with shift and step_return added to its design file its bench,
   coverage and mutants were run again (run 198: 29 of 30 mutants), and its
@@ -82,16 +90,16 @@ the other records under `runs/`.
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +52.6 ps | 88a1f40, run 189 |
 | the top after its tree and global route | 1.0 GHz | +1.6 ps, +5.4 ps (hold -6.2 ps, -57.3 ps on the global route's parasitics, for the ECO's patch) | d277b15 and a7a4df3, runs 190 and 191 |
 | the top routed, after its ECO's Vt swaps, its patch and its recover sessions | 1.0 GHz | +10.7 ps (hold -46.4 ps), -147.2 ps (hold -9.3 ps), then +2.0 ps (hold -0.5 ps) in the final stage | a7a4df3 and 5a6ec02, runs 195 to 197 |
-| `signoff run` of the top | 1.0 GHz | running when this was written | - |
-| flat timing, static IR added over both levels | 1.0 GHz; 2.5% per rail | not run on the current layout | - |
+| `signoff run` of the top | 1.0 GHz | SIGNOFF FAIL on clocks (port skew 74.0 ps at SS against 50, clock slew 68.9 ps at TT against 60); slack, electrical, LVS, equivalence, bench, coverage, power and IR pass | a7a4df3 and 5a6ec02, run 199 |
+| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: hold -0.5 ps at FF on one of the top's own paths, every other group met; added IR: see run 202 | runs 200 and 202 |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +0.05 ps in sign-off (estimate) | 88a1f40, run 188 |
 | static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 88a1f40, run 188 |
 | partition utilization | 52% | 53.2% after placement with scan flops, 56.7% routed | runs 182 and 187, floorplan check |
-| SLVT share | at most 25% of cells | leg 10.38% (5,626 of 54,190) | 88a1f40, run 187, SLVT check by hand |
+| SLVT share | at most 25% of cells | leg 10.38% (5,626 of 54,190), top 2.91% (1,050 of 36,046) | runs 187 and 197, SLVT check by hand |
 | clock gates | LVT, drive x4 and up | ICGx4_ASAP7_75t_L: 75 in the leg, 164 at the top | 5128b4b, runs 170 and 178 |
-| scan chains | 8 in the leg, 40 at the top | leg 8 of 899 to 900 flops, flushed (7,194 flops, by hand); top not flushed on this layout | run 187, scan flush |
+| scan chains | 8 in the leg, 40 at the top | leg 8 of 899 to 900 flops, flushed (7,194 flops); top 40 chains flushed (35,924 flops) | runs 187 and 197, scan flush by hand |
 | capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.7%, M4 -25.6% (M3, M5, M6 within 3.1%); 13 of 500 paths over 5% (worst -7.16%) | 88a1f40, run 193 |
-| capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not measured on the current layout; before the mends every layer and 31 of 500 paths missed | 56b072c, run 165 |
+| capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +43.0%, M3 +14.0%, M4 -21.4%, M5 +32.9%, M6 -22.2%, M7 -25.3%; 80 of 500 paths over 5% (worst -11.13%) | run 201 |
 | each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: not met at placement (+29.3 ps off), tree to final -11.6 to -0.5 ps off; top: not measured on this layout | 88a1f40, run 192 |
 | power at the specification's workload |  | leg 72.2 mW (estimate: SRAM power from typical views) | 88a1f40, run 188 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
