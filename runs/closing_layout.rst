@@ -227,7 +227,7 @@ The final stage reads +2.0 ps at SS and -0.5 ps at FF. The ECO stage's
 stamp lists the new script since the commit after these runs, so a make
 on this build folder runs the ECO stage of both levels again.
 
-The top's sign-off and the make's steps, by hand (runs 199 to 203)
+The top's sign-off and the make's steps, by hand (runs 199 to 201)
 ------------------------------------------------------------------
 
 After the views, the top's ``signoff run`` and the make's steps were run
@@ -247,7 +247,11 @@ that had ended when this was written::
            fail slew/func/TT: 68.898 ps (at most 60), reg_hold_level[2]$_SDFFE_PN0P_/CLK; 16 of 7160 pins over
 
 LVS, equivalence, crossings, placement, grid, bench (17 of 17), coverage,
-power, IR, routing and gate simulation pass. The clock misses are the
+power, IR, routing, RTL, gate simulation and mutants pass (the survivors
+are the two of the test plan, ``pec_clock_gate.sv:17`` and
+``pec_snapshot.sv:154``). Its DRC was still running at 08:08, so the run
+has no verdict here, and the added IR and the top's stage margins, which
+read its report, had not run. The clock misses are the
 tree's: clk's eight port registers (the legs' configuration registers in
 the ports) sit 74 ps before clk's mean at SS, and 16 register clock pins
 read up to 68.9 ps of slew at TT.

@@ -27,9 +27,10 @@ place, run by hand with the make's commands since the make had passed the
 stage, and the top's final stage reads +2.0 ps at SS and -0.5 ps of hold
 at FF (run 197). The top's `signoff run` and the make's steps were then
 run by hand, side by side, rather than by the make's sequential tally
-(runs 199 to 203). The top's sign-off fails on its clocks (port skew 74 ps against 50,
+(runs 199 to 201). The top's sign-off fails on its clocks (port skew 74 ps against 50,
 clock slew 68.9 ps against 60 at TT on 16 pins) with timing, electrical,
-LVS, equivalence, bench, coverage, power and IR passed; flat timing finds
+LVS, equivalence, bench, coverage, mutants, gate simulation, power and IR
+passed, and its DRC still running when this was written; flat timing finds
 -0.5 ps of hold at FF on one of the top's own paths; the correlation of
 both levels and the leg's stage margins miss. Two more departures from one
 clean make are recorded: the make was restarted after the leg's two met
@@ -90,8 +91,8 @@ the other records under `runs/`.
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +52.6 ps | 88a1f40, run 189 |
 | the top after its tree and global route | 1.0 GHz | +1.6 ps, +5.4 ps (hold -6.2 ps, -57.3 ps on the global route's parasitics, for the ECO's patch) | d277b15 and a7a4df3, runs 190 and 191 |
 | the top routed, after its ECO's Vt swaps, its patch and its recover sessions | 1.0 GHz | +10.7 ps (hold -46.4 ps), -147.2 ps (hold -9.3 ps), then +2.0 ps (hold -0.5 ps) in the final stage | a7a4df3 and 5a6ec02, runs 195 to 197 |
-| `signoff run` of the top | 1.0 GHz | SIGNOFF FAIL on clocks (port skew 74.0 ps at SS against 50, clock slew 68.9 ps at TT against 60); slack, electrical, LVS, equivalence, bench, coverage, power and IR pass | a7a4df3 and 5a6ec02, run 199 |
-| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: hold -0.5 ps at FF on one of the top's own paths, every other group met; added IR: see run 202 | runs 200 and 202 |
+| `signoff run` of the top | 1.0 GHz | fails on clocks (port skew 74.0 ps at SS against 50, clock slew 68.9 ps at TT against 60); slack, electrical, LVS, equivalence, bench, coverage, mutants (survivors at pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan), gate simulation, power and IR pass; DRC still running, and the added IR and the top's stage margins not run, when this was written | a7a4df3 and 5a6ec02, runs 199 and 200 |
+| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: hold -0.5 ps at FF on one of the top's own paths, every other group met; added IR: not run when this was written | run 200 |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +0.05 ps in sign-off (estimate) | 88a1f40, run 188 |
 | static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 88a1f40, run 188 |
 | partition utilization | 52% | 53.2% after placement with scan flops, 56.7% routed | runs 182 and 187, floorplan check |
@@ -100,7 +101,7 @@ the other records under `runs/`.
 | scan chains | 8 in the leg, 40 at the top | leg 8 of 899 to 900 flops, flushed (7,194 flops); top 40 chains flushed (35,924 flops) | runs 187 and 197, scan flush by hand |
 | capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.7%, M4 -25.6% (M3, M5, M6 within 3.1%); 13 of 500 paths over 5% (worst -7.16%) | 88a1f40, run 193 |
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +43.0%, M3 +14.0%, M4 -21.4%, M5 +32.9%, M6 -22.2%, M7 -25.3%; 80 of 500 paths over 5% (worst -11.13%) | run 201 |
-| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: not met at placement (+29.3 ps off), tree to final -11.6 to -0.5 ps off; top: not measured on this layout | 88a1f40, run 192 |
+| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: not met at placement (+29.3 ps off), tree to final -11.6 to -0.5 ps off; top: not run when this was written (it reads the top's sign-off report) | 88a1f40, run 192 |
 | power at the specification's workload |  | leg 72.2 mW (estimate: SRAM power from typical views) | 88a1f40, run 188 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
