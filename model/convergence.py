@@ -55,7 +55,10 @@ def plants(name, length):
 def draw(kind, gap, seed, length):
     """Per-leg schedules of a drawn three or jump plant. With a gap, every leg
     has two reflections that many lags apart, on a jump plant the far
-    reflection and the one that jumps."""
+    reflection and the one that jumps. A chain has every leg's three
+    reflections each 6 to 9 lags after the one before. A close plant has on
+    each leg either a pair 2 to 16 lags apart and a third reflection, or a
+    chain with steps of 6 to 10 lags."""
     rng = random.Random(seed)
 
     def gain():
@@ -66,6 +69,24 @@ def draw(kind, gap, seed, length):
 
     out = []
     for leg in range(4):
+        if kind == "chain" or (kind == "close" and rng.random() < 0.5):
+            low, high = (6, 9) if kind == "chain" else (6, 10)
+            first = rng.randint(40, 1000 - 2 * high)
+            second = first + rng.randint(low, high)
+            lags = [first, second, second + rng.randint(low, high)]
+            out.append([(0, Plant([(lag, gain()) for lag in lags], LEAKAGE[leg]))])
+            continue
+        if kind == "close":
+            gap = rng.randint(2, 16)
+            first = rng.randint(40, 1000 - gap)
+            lags = [first, first + gap]
+            while len(lags) < 3:
+                lag = rng.randint(40, 1000)
+                if apart(lag, lags, 16):
+                    lags.append(lag)
+            gap = None
+            out.append([(0, Plant([(lag, gain()) for lag in lags], LEAKAGE[leg]))])
+            continue
         if kind == "three":
             if gap:
                 first = rng.randint(40, 1000 - gap)
@@ -213,6 +234,8 @@ def drawn(args):
             for k in range(args.pairs)]
     jobs += [((("three", "jump")[k % 2], None, 200 + k), "cases", 200 + k, args.length)
              for k in range(args.free)]
+    jobs += [(("chain", None, 400 + k), "cases", 400 + k, args.length) for k in range(args.chains)]
+    jobs += [(("close", None, 500 + k), "cases", 500 + k, args.length) for k in range(args.close)]
     print(f"{args.length} samples, x and a at -12 dBFS, registers of the cases, "
           f"{args.pairs} plants with a pair and {args.free} without")
     print(f"moves: all moves and shifts, of them shifts, and those of the last {LATE} samples")
@@ -221,7 +244,7 @@ def drawn(args):
     legs = held_legs = 0
     depths = []
     late = []
-    with Pool(min(args.jobs, 4)) as pool:
+    with Pool(args.jobs) as pool:
         for ((kind, gap, seed), _, _, _), results in pool.imap(study, jobs):
             for leg, _, final, _, starts, moves, lags, held in results:
                 legs += 1
@@ -264,11 +287,15 @@ def main():
     parser.add_argument("--pairs", type=int, default=0,
                         help="drawn plants with two reflections 6 to 8 lags apart on every leg")
     parser.add_argument("--free", type=int, default=0, help="drawn plants without a forced pair")
+    parser.add_argument("--chains", type=int, default=0,
+                        help="drawn plants with every leg's reflections in a chain")
+    parser.add_argument("--close", type=int, default=0,
+                        help="drawn plants with a close pair or a chain on each leg")
     parser.add_argument("--stuck", action="store_true", help="start every leg from a stuck state")
     args = parser.parse_args()
     if args.stuck:
         sys.exit(0 if stuck_states(args) else 1)
-    if args.pairs or args.free:
+    if args.pairs or args.free or args.chains or args.close:
         sys.exit(0 if drawn(args) else 1)
     fixed(args)
 

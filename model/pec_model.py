@@ -278,7 +278,9 @@ class Leg:
                     and 2 * w[TAPS - 1] >= cfg.hold_level and start + TAPS not in self.starts):
                 cut.append((lane, start + step if high[lane] >= low[lane] else start - step))
             elif w[0] >= max(w) and 2 * w[0] >= cfg.hold_level and start - TAPS not in self.starts:
-                peak.append((lane, start - step))
+                # a peak that would leave a narrow gap stays, since the gap could only open again
+                if not self._narrow(lane, start - step):
+                    peak.append((lane, start - step))
         requests = cut + peak
         for lane, target in requests:
             if self._clear(lane, target):
@@ -300,7 +302,43 @@ class Leg:
                 edge = not above and w[3] > max(w[:3])
                 if far > near and not edge and self._clear(other, away):
                     return (other, away), None
+        opening = self._opening(taps, energy, cfg)
+        if opening is not None:
+            return opening, None
         return None, next((lane for lane, target in cut if target > self.starts[lane]), None)
+
+    def _beside_gap(self, eligible, energy, cfg, victim):
+        """The lower lane of two that hold energy and leave a gap of 2 to 6 lags
+        between them, or the quiet victim when there are none."""
+        for lane in range(REFLECTION_LANES):
+            if lane == victim or lane not in eligible or energy[lane] < cfg.hold_level:
+                continue
+            for other in range(REFLECTION_LANES):
+                if (other not in (lane, victim) and energy[other] >= cfg.hold_level
+                        and TAPS < self.starts[other] - self.starts[lane] < 2 * TAPS):
+                    return lane
+        return victim
+
+    def _narrow(self, lane, target):
+        """Whether a window at target would leave a gap of 2 to 6 lags to another lane's."""
+        return any(TAPS < abs(target - start) < 2 * TAPS
+                   for other, start in enumerate(self.starts) if other != lane)
+
+    def _opening(self, taps, energy, cfg):
+        """A lane beside a narrow gap that no move can fill steps away from it, down
+        first, when the half it gives up holds no tap of a quarter of HOLD_LEVEL."""
+        step = TAPS // 2
+        for lane, start in enumerate(self.starts):
+            if self.dwell[lane] < cfg.dwell or energy[lane] < cfg.hold_level:
+                continue
+            w = taps[lane].tolist()
+            others = [near - start for other, near in enumerate(self.starts) if other != lane]
+            for gap_below, given, target in ((False, w[step:], start - step), (True, w[:step], start + step)):
+                narrow = any(TAPS < (-d if gap_below else d) < 2 * TAPS for d in others)
+                if (narrow and 4 * max(given) < cfg.hold_level and self._clear(lane, target)
+                        and not self._narrow(lane, target)):
+                    return lane, target
+        return None
 
     def _products(self, q2, lags, real, imag):
         """D = q(n-2) * conj(s(n-2-k)) for an array of lags k."""
@@ -467,7 +505,9 @@ class Leg:
                 eligible = [lane for lane in range(REFLECTION_LANES) if self.dwell[lane] >= cfg.dwell]
                 if eligible:
                     victim = min(eligible, key=lambda lane: (energy[lane], lane))
-                    if energy[victim] >= cfg.hold_level:
+                    if energy[victim] < cfg.hold_level:
+                        victim = self._beside_gap(eligible, energy, cfg, victim)
+                    else:
                         # a lane with no tap of half HOLD_LEVEL holds no reflection, however
                         # much noise it has picked up
                         weak = [lane for lane in eligible if 2 * held[lane].max() < cfg.hold_level]
