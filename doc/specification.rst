@@ -245,8 +245,8 @@ HOLD_LEVEL and one of these holds:
    s' = s - 4, and the window keeps what its lower half holds and leaves the
    cut reflection to a move.
 2. Otherwise, tap 0 is the largest tap (``|w[0]| >= |w[k]|`` for every k),
-   ``2 |w[0]| >= HOLD_LEVEL`` and no other lane's window starts at s - 8. The
-   target is s' = s - 4.
+   ``2 |w[0]| >= HOLD_LEVEL``, no other lane's window starts at s - 8 and the
+   target s' = s - 4 leaves no narrow gap to another lane's window.
 
 A window that meets the next one cuts nothing off at that edge, since the
 next window holds the rest of the reflection. The floor of half HOLD_LEVEL on
@@ -272,22 +272,47 @@ hold:
 The first request that finds such a lane decides that lane's shift. The
 requesting lane shifts at a later sweep end, once its target is clear.
 
+Two windows whose starts differ by 10, 12 or 14 leave a narrow gap of 2 to 6
+lags between them. No candidate fits in a narrow gap, so a reflection there
+is never covered by a move. When no request and no stepping aside can be
+decided, a lane beside a narrow gap opens it by shifting four lags away from
+it, when all of these hold:
+
+* its dwell count is at least DWELL and its E is at least HOLD_LEVEL;
+* every tap of the half that it gives up, the half towards the gap, has
+  ``4 |w[k]| < HOLD_LEVEL``;
+* its target lies in 0 to 1016, overlaps no other lane's window and leaves no
+  narrow gap to another lane's window.
+
+The lanes are taken lowest first, and each tries a shift down, away from a
+narrow gap above it, before a shift up. A gap of 2 lags would stay narrow, so
+only gaps of 4 and 6 lags open, to 8 and 10 lags, and a move can then place a
+window over what they hold.
+
 A move is decided when no shift is and both of these hold:
 
 * a legal candidate exists with A >= MOVE_THRESHOLD;
 * a victim exists. Among the reflection lanes whose dwell count is at least
-  DWELL, the one with the least E (the lowest lane on a tie) is the victim
-  when its E is below HOLD_LEVEL. Otherwise the victim is the lowest of those
-  lanes whose taps all have ``2 |w[k]| < HOLD_LEVEL``, and failing that, the
-  lowest lane with a request of the first kind whose target is s + 4.
+  DWELL, the one with the least E (the lowest lane on a tie) is the quiet
+  lane when its E is below HOLD_LEVEL. The victim is then the quiet lane,
+  unless the other two lanes both have E at least HOLD_LEVEL and leave a
+  narrow gap between them, and the lower of the two has a dwell count of at
+  least DWELL. That lower lane is then the victim. With no quiet lane the
+  victim is the lowest of the eligible lanes whose taps all have
+  ``2 |w[k]| < HOLD_LEVEL``, and failing that, the lowest lane with a request
+  of the first kind whose target is s + 4.
 
 A lane near a tap that no window covers picks up enough of its echo to rise
 above HOLD_LEVEL while it holds no reflection, and the test on its taps frees
 it. The last kind of victim frees a window that is stuck on the first tap of a
 reflection. Its coefficients wait in the bank, and a later move places a window
-over the whole reflection.
+over the whole reflection. A quiet lane means that some reflection is still
+outside every window. When a narrow gap that neither window could open lies
+between the two other lanes, the reflection may be in it, and moving the
+lower window lets later moves place two windows over the gap and the
+reflection that window held.
 
-Four examples:
+Six examples:
 
 * Lane 2 at lags 16 to 23 has learned lag 23 of a reflection at lags 23 and 24,
   and little else. Tap 7 cuts a reflection off and is the largest tap, so the
@@ -306,6 +331,18 @@ Four examples:
   covers lag 768 without losing lag 773, so the lane at 760 becomes the victim,
   and a move at a later sweep end places a window at 762, where it holds both
   taps and meets the window at 770.
+* A leg has reflections at 497, 504 and 512 and windows at 492 (lags 497 and
+  498 in taps 5 and 6) and 506 (lags 512 and 513 in taps 6 and 7). Lags 504
+  and 505 lie in the narrow gap from 500 to 505. The lower half of the window
+  at 506 holds no tap of a quarter of HOLD_LEVEL, so that lane opens the gap
+  by shifting up to 510, and a move can then place the third window at 500 or
+  502.
+* A leg has reflections at 91, 97 and 104, windows at 88 (lags 91 and 92 in
+  taps 3 and 4) and 98 (lag 98 in tap 0, lags 104 and 105 in taps 6 and 7),
+  and its third lane below HOLD_LEVEL. Lag 97 lies in the narrow gap of lags
+  96 and 97, and neither window can open it without giving up a reflection
+  tap. The lane at 88 is the victim, and a later move can place a window at
+  90 over lags 91, 92 and 97.
 
 Move sequence
 ~~~~~~~~~~~~~
@@ -1248,8 +1285,8 @@ are legs 0 to 3.
      - 34.9, 35.1, 35.6, 35.8
    * - three
      - reset
-     - 8,192, 11,776, 8,960, 9,728
-     - 37.5, 36.6, 36.7, 36.6
+     - 8,192, 11,520, 8,960, 9,728
+     - 37.5, 36.8, 36.7, 36.6
    * - three
      - cases
      - 13,056, 8,192, 11,776, 9,728
@@ -1300,6 +1337,15 @@ stay at 5 to 17 dB with one or two taps outside every window. The window that
 holds both main taps stays above HOLD_LEVEL, and a lane that takes only the
 weak tap left outside stays below it and is moved on at every sweep end.
 
+Reflections in a chain, each 6 to 9 lags after the one before, need their
+three windows close together, and a move can leave two of them 10 to 14 lags
+apart, with a reflection in the narrow gap between. Without the opening of
+narrow gaps and the victim beside one, 22 of the 96 legs of 24 chain plants
+and 8 of the 96 legs of 24 close plants ended with a tap outside every
+window, at 3.6 to 17.2 dB. The peak rule leaves a narrow gap alone, since
+the opening would shift the window straight back, and the two rules
+otherwise took turns on some legs.
+
 The tests on the taps compare them with each other and with half HOLD_LEVEL
 rather than with a share of E. While a tap lies outside every window the error
 carries its echo, and the lanes near it pick up a good part of it. A window
@@ -1315,13 +1361,19 @@ has three reflections at lags from 40 to 1000, with gains of magnitude 0.3 to
 and draws the third from 230 to 845, and halfway through the run the one at
 lag 12 jumps to a lag from 95 to 700. On a pair plant every leg has two
 reflections 6, 7 or 8 lags apart, the two of a three plant and, on a jump
-plant, the third reflection and the one that jumps. The figures come from::
+plant, the third reflection and the one that jumps. On a chain plant every
+leg's three reflections lie in a chain, each 6 to 9 lags after the one
+before. A close plant draws each leg either as a chain with steps of 6 to 10
+lags or as a pair 2 to 16 lags apart with a third reflection at least 16 lags
+from both. Chain and close plants are three plants. The figures come from::
 
     python3 model/convergence.py --pairs 24 --free 12
+    python3 model/convergence.py --chains 24 --close 24
 
-which runs 24 pair plants, alternating three and jump plants and gaps of 6, 7
-and 8 lags, and 12 plants without a pair, with the register values of the
-cases. It takes about ten minutes on four cores. Another run starts every leg
+The first runs 24 pair plants, alternating three and jump plants and gaps of
+6, 7 and 8 lags, and 12 plants without a pair, the second 24 chain plants and
+24 close plants, all with the register values of the cases. Each takes about
+ten minutes on four cores. Another run starts every leg
 from one of four stuck states, windows placed by hand that leave a tap of two
 close reflections outside, among them the last three examples under Move
 decision::
@@ -1346,18 +1398,30 @@ Results.
    * - drawn, with a pair
      - 96
      - 96
-     - 30.2 to 37.6
+     - 30.2 to 37.4
    * - drawn, without a pair
      - 48
      - 48
      - 34.7 to 38.3
+   * - drawn, chain
+     - 96
+     - 96
+     - 31.7 to 37.5
+   * - drawn, close
+     - 96
+     - 96
+     - 33.2 to 38.3
    * - stuck states, four legs each
      - 16
      - 16
-     - 35.0 to 37.1
+     - 35.0 to 36.9
 
-Of the 96 legs with a pair, 31 end between 30.2 and 35 dB, 24 of them on
+Of the 96 legs with a pair, 30 end between 30.2 and 35 dB, 24 of them on
 jump plants, whose reflection jumps halfway through the run. One of those, at
 30.2 dB, still moved its windows 18 times in the last 8,192 samples of its run
-and ended with every tap in a window. No other leg of a drawn plant moved or
-shifted a window in that time.
+and ended with every tap in a window. Windows held close together cancel a
+little less: 67 of the 192 legs of chain and close plants end between 31.7
+and 35 dB. One chain leg (reflections at 129, 138 and 144) still moved its
+windows 9 times in the last 8,192 samples and ended with every tap in a
+window. No other leg of a drawn plant moved or shifted a window in that
+time.
