@@ -134,18 +134,24 @@ lead case, which has no run of its own.
        of the phase of sclk against clk. Then, with the legs disabled, gaps
        of every length, lone samples (one sample, then 100 idle cycles), and
        a source running ahead to the FIFO depth of 16 and one sample past it.
-       In the lead case each leg has two reflections 6 to 8 lags apart (7
-       on legs 0 and 3, 6 on leg 1, 8 on leg 2), the later one at lags 23
+       In the lead case legs 0 to 2 each have two reflections 6 to 8 lags
+       apart (7 on leg 0, 6 on leg 1, 8 on leg 2), the later one at lags 23
        and 24, so that lane 2's initial window at 16 holds three of their
        four taps and neither of its edge taps holds half its energy. A third
-       reflection lies in lane 0's window. DWELL 0, 6,720 samples
+       reflection lies in lane 0's window. Leg 3 has a chain of three
+       reflections at lags 23, 31 and 39. A move at sample 511 brings a
+       window to 34, next to one at 20, and leaves lags 31 and 32 in a gap
+       of six lags where no candidate fits. At the next sweep end the window
+       at 34 steps up to 38, and a move at sample 1,919 places a window at
+       28 over both. DWELL 0, 6,720 samples
      - bit-exact output of the lead case, so that a lost sample shows as a
        wrong cancelled sample, every frame out and no OVERFLOW bit after
        each phase, latency of every sample, OVERFLOW bits. The generator
        stops unless every tap of every reflection of the lead case lies in
        one of its leg's windows at each of the last four sweep ends and at
-       the end, and every leg's depth over the last 256 samples is above
-       20 dB
+       the end, every leg's depth over the last 256 samples is above 20 dB,
+       and leg 3's windows at some sweep start leave a tap of the chain
+       between two windows whose starts differ by 10 to 14 lags
      - R16
    * - shift
      - A two-tap reflection at lags 23 and 24, so that lane 2 (window at 16)
@@ -197,12 +203,16 @@ the SRAMs with junk and so tests the initialization pass.
 
 The last mutant run at the top left four survivors. Each was applied by hand
 to a copy of the RTL and run on the bench. With the tests below and those
-for the leg's survivors further on, all twelve runs pass on the RTL in 714 us
-of simulated time, which took 35.6 s together at the top and 31.5 s at the
-leg while the machine ran other jobs (load average about 6). The figure
-moves with the machine's load by several seconds, so the bench has little
-time left for more, and the top's mutant run has not been repeated with
-these tests.
+for the leg's survivors further on, the twelve runs simulate 714 us, which
+took 40 s together at the leg while the machine ran other jobs (load average
+about 20). The figure moves with the machine's load by several seconds, so
+the bench has little time left for more, and the top's mutant run has not
+been repeated with these tests. The RTL before the narrow-gap rules (the
+RTL of 95fc38f) passes ten runs at both levels and fails the streams and
+shift runs. The first wrong sample is sample 513 of stream 0 in the streams
+run (leg 0 of the lead case) and sample 641 of stream 0 in the shift run,
+and with the old model's expected samples on legs 0 to 2 the chain of leg 3
+alone first differs at sample 641 of stream 3.
 
 .. list-table::
    :header-rows: 1
@@ -552,11 +562,13 @@ Known weaknesses
   another sclk frequency, is not tested. The streams run also holds the
   directed stream tests, so its verdict covers both, and the message of a
   failure names the phase.
-* The shift case shows shifts up by four lags only. A shift down appears
-  only where it is refused (out of range on leg 2, overlapping lane 1 on
-  leg 3), because with the initial windows at 0, 8 and 16 every target four
-  lags down overlaps a window or leaves the range, and the case is too
-  short for the search to move lane 1 out of the way.
+* The shift case checks shifts up by four lags only. Its one shift down
+  comes after leg 0's lane 0 has moved away from 0, when lane 1 steps from
+  8 to 4 at sample 639, away from the four free lags between the windows at
+  8 and 20, and no generator check requires it. A shift down for a peak in
+  tap 0 appears only where it is refused (out of range on leg 2,
+  overlapping lane 1 on leg 3), because with the initial windows at 0, 8
+  and 16 every target four lags down overlaps a window or leaves the range.
 * The step_return case is one plant set and one schedule, and its
   generator checks are the only sign that it still meets the rules it was
   written for. A step that follows the loudest 256-sample powers and the
@@ -565,6 +577,13 @@ Known weaknesses
 * The lead case puts every pair at the end of lane 2's initial window,
   where the initial windows leave a tap out from the first frame. Pairs
   that a window reaches by search elsewhere are not tested.
+* The chain of the lead case is one draw of gains whose search happens to
+  reach a narrow gap within a few sweeps. The generator requires the gap
+  and the final cover, but a change to the search can take leg 3 past the
+  gap, and another draw must then be found. The chain exercises the step
+  away from a narrow gap, and no generator check requires the other two
+  parts of the rule, the victim beside a gap and the refused shift down
+  that would leave one, although leg 1 of the lead case meets both.
 * SNAPSHOT words before the first capture since power-up are undefined, and
   no run reads them.
 * Up to run 126 the ECO's refine session judged each Vt swap by the first

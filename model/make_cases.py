@@ -448,44 +448,62 @@ INSIDE = [
 ]
 
 # Two reflections of a leg 6 to 8 lags apart, the later one ending on lag 24,
-# one past lane 2's initial window. Spacing 7 on legs 0 and 3, 6 on leg 1 and
-# 8 on leg 2, whose later reflection has the plants' least gain.
+# one past lane 2's initial window. Spacing 7 on leg 0, 6 on leg 1 and 8 on
+# leg 2, whose later reflection has the plants' least gain.
 PAIRS = [
     [(2, 0.5), (16, 0.4), (23, 0.35j)],
     [(4, 0.45j), (17, -0.3 + 0.3j), (23, 0.4)],
     [(1, -0.5), (15, 0.5), (23, 0.3j)],
-    [(0, 0.4 - 0.3j), (16, 0.45), (23, 0.3 - 0.2j)],
 ]
+
+# Three reflections 8 lags apart from lag 23, for leg 3. The gains are a draw
+# whose search soon leaves windows at 20 and 34 with lags 31 and 32 between
+# them, and a later move covers both once the window at 34 has stepped up.
+CHAIN = [(23, 0.068 + 0.298j), (31, 0.308 + 0.143j), (39, 0.105 + 0.386j)]
 
 # samples that the streams run's lead and lag phases take, see send_lead in the bench
 LEAD_SAMPLES = 6690
 
 
+def gap_lags(starts, lags):
+    """Lags between two windows whose starts differ by 10 to 14, where no candidate fits."""
+    return sorted({lag for lag in lags for low in starts for high in starts
+                   if pm.TAPS < high - low < 2 * pm.TAPS and low + pm.TAPS <= lag < high})
+
+
 def case_lead():
     # Samples for the lead and lag phases of the streams run, so every
-    # cancelled sample must stay tied to its own frame. The plants are the
+    # cancelled sample must stay tied to its own frame. Legs 0 to 2 have the
     # pairs: lane 2 starts with both taps of the earlier reflection and the
     # first tap of the later one, and neither of its edge taps holds half its
-    # energy. Every tap must end in a window and stay there through the last
-    # four sweeps, since a lane that wanders can pass over a tap at any one
-    # sample.
+    # energy. Leg 3 has the chain, and its windows must at some sweep leave a
+    # tap of it in a gap of 2 to 6 lags. Every tap must end in a window and
+    # stay there through the last four sweeps, since a lane that wanders can
+    # pass over a tap at any one sample.
     length, held = LEAD_SAMPLES + 30, 4 * pm.GROUPS
-    plants = [[(0, Plant(PAIRS[leg], LEAKAGE[leg]))] for leg in range(4)]
+    reflections = PAIRS + [CHAIN]
+    plants = [[(0, Plant(reflections[leg], LEAKAGE[leg]))] for leg in range(4)]
     x, a, receives = streams(101, length, [(0, -12)], plants)
     windows = {}
-    watch = {m: lambda block, m=m: windows.setdefault(m, block.windows)
-             for m in range(length - held, length, pm.GROUPS)}
+    checked = set(range(pm.GROUPS, length, pm.GROUPS)) | set(range(length - held, length, pm.GROUPS))
+    watch = {m: lambda block, m=m: windows.setdefault(m, block.windows) for m in checked}
     run = Run("lead", lines(x, a, receives), setup(), receives, watch).run()
     windows[length] = run.block.windows
+    late = [starts for m, starts in windows.items() if m >= length - held]
 
     outside, depths = {}, {}
     for leg in range(4):
-        taps = [lag + j for lag, *_ in PAIRS[leg] for j in (0, 1)]
-        outside[leg] = sorted({lag for starts in windows.values() for lag in taps
-                               if not covers(starts[leg], lag, lag)})
+        taps = [lag + j for lag, *_ in reflections[leg] for j in (0, 1)]
+        outside[leg] = sorted({lag for starts in late for lag in taps if not covers(starts[leg], lag, lag)})
         depths[leg] = run.depth(leg, length - 256, length)
         print(f"  leg {leg}: windows {run.block.legs[leg].starts}, reflection taps outside a window "
               f"in the last {held} samples {outside[leg] or 'none'}, depth {depths[leg]:.1f} dB over the last 256")
+
+    chain_taps = [lag + j for lag, _ in CHAIN for j in (0, 1)]
+    gaps = [m for m in sorted(windows) if m % pm.GROUPS == 0 and gap_lags(windows[m][3], chain_taps)]
+    assert gaps, "lead: leg 3's windows never left a tap of the chain between two windows 10 to 14 lags apart"
+    print(f"  leg 3: windows {windows[gaps[0]][3]} leave lags {gap_lags(windows[gaps[0]][3], chain_taps)} "
+          f"of the chain in a narrow gap at sample {gaps[0]}, and at {len(gaps)} sweep starts in all")
     assert not any(outside.values()), f"lead: reflection taps outside every window {outside}"
     assert all(depth > 20 for depth in depths.values()), f"lead: depths {depths}"
     return run

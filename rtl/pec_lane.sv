@@ -41,6 +41,8 @@ module pec_lane
   output logic                              lower_ahead,
   output logic                              third_peak,
   output logic                              faint,
+  output logic                              lower_small,
+  output logic                              upper_small,
   output logic [SAMPLE_WIDTH-1:0]           new_sample,
   output logic [2*COEFF_WIDTH-1:0]          active_word,
   output logic [2*COEFF_WIDTH-1:0]          primary_word,
@@ -183,7 +185,9 @@ module pec_lane
     .upper_ahead      (upper_ahead),
     .lower_ahead      (lower_ahead),
     .third_peak       (third_peak),
-    .faint            (faint)
+    .faint            (faint),
+    .lower_small      (lower_small),
+    .upper_small      (upper_small)
   );
 
   // update

@@ -3,7 +3,7 @@
 // summed at the end of cycle 10. The coefficient magnitudes also give the lane's energy
 // over w(n), complete at the end of cycle 8, and from cycle 10 the profile bits that the
 // shift and victim decisions read: where the largest taps sit and whether any reaches half
-// the hold level.
+// or a quarter of the hold level.
 module pec_lane_mac
   import pec_pkg::*;
 (
@@ -21,7 +21,9 @@ module pec_lane_mac
   output logic                       upper_ahead,
   output logic                       lower_ahead,
   output logic                       third_peak,
-  output logic                       faint
+  output logic                       faint,
+  output logic                       lower_small,
+  output logic                       upper_small
 );
 
   typedef logic [19:0] sum_t;
@@ -269,6 +271,27 @@ module pec_lane_mac
       cut_head <= rise & floor_reach
                 & ((ENERGY_WIDTH'({held_magnitude, 2'b00}) > energy) | (lower_reach & upper_reach));
       faint <= ~lower_floor & ~upper_floor & ~floor_reach;
+    end
+  end
+
+  // a quarter of the hold level
+  // A half with no tap of a quarter of the hold level may be given up by a shift away from
+  // a narrow gap. The flags clear as their taps pass, so the lower one is final from cycle
+  // 6 and the upper one takes tap 7 in cycle 9.
+  logic quarter_reach;
+
+  assign quarter_reach = ENERGY_WIDTH'({held_magnitude, 2'b00}) >= hold_level;
+
+  always_ff @(posedge clk) begin
+    if (profile_cycle[2]) begin
+      lower_small <= ~quarter_reach;
+    end else if (|profile_cycle[5:3]) begin
+      lower_small <= lower_small & ~quarter_reach;
+    end
+    if (profile_cycle[6]) begin
+      upper_small <= ~quarter_reach;
+    end else if (|profile_cycle[8:7] || profile_end) begin
+      upper_small <= upper_small & ~quarter_reach;
     end
   end
 

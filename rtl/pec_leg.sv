@@ -148,6 +148,8 @@ module pec_leg
   logic [REFLECTION_LANES-1:0]                 lower_ahead;
   logic [REFLECTION_LANES-1:0]                 third_peak;
   logic [REFLECTION_LANES-1:0]                 faint;
+  logic [REFLECTION_LANES-1:0]                 lower_small;
+  logic [REFLECTION_LANES-1:0]                 upper_small;
   logic                                        decision_ready;
   logic                                        candidate_valid;
   logic [LAG_WIDTH-1:0]                        candidate_start;
@@ -190,6 +192,8 @@ module pec_leg
     .lower_ahead     (lower_ahead),
     .third_peak      (third_peak),
     .faint           (faint),
+    .lower_small     (lower_small),
+    .upper_small     (upper_small),
     .decision_ready  (decision_ready),
     .candidate_valid (candidate_valid),
     .candidate_start (candidate_start),
@@ -300,6 +304,8 @@ module pec_leg
       .lower_ahead       (lower_ahead[l]),
       .third_peak        (third_peak[l]),
       .faint             (faint[l]),
+      .lower_small       (lower_small[l]),
+      .upper_small       (upper_small[l]),
       .new_sample        (new_sample[l]),
       .active_word       (active_word[l]),
       .primary_word      (primary_word[l]),
@@ -345,6 +351,8 @@ module pec_leg
     .lower_ahead       (),
     .third_peak        (),
     .faint             (),
+    .lower_small       (),
+    .upper_small       (),
     .new_sample        (),
     .active_word       (),
     .primary_word      (),

@@ -3,8 +3,9 @@
 // is preloaded for every move candidate, and the switch happens only when a victim exists.
 // A lane that cuts a reflection off at tap 7, or whose largest tap is tap 0, shifts by four
 // lags instead through the same sequence, and a neighbour in its way may step aside first.
-// It also tells the tracker and the snapshot which lags a lane owns and which starts are
-// legal.
+// A gap between two windows too narrow for a third is opened by such a shift or by moving
+// the lower window. It also tells the tracker and the snapshot which lags a lane owns and
+// which starts are legal.
 module pec_leg_windows
   import pec_pkg::*;
 (
@@ -24,6 +25,8 @@ module pec_leg_windows
   input  logic [REFLECTION_LANES-1:0]                   lower_ahead,
   input  logic [REFLECTION_LANES-1:0]                   third_peak,
   input  logic [REFLECTION_LANES-1:0]                   faint,
+  input  logic [REFLECTION_LANES-1:0]                   lower_small,
+  input  logic [REFLECTION_LANES-1:0]                   upper_small,
   input  logic                                          decision_ready,
   input  logic                                          candidate_valid,
   input  logic [LAG_WIDTH-1:0]                          candidate_start,
@@ -130,7 +133,7 @@ module pec_leg_windows
   // shift
   // The profile bits arrive in cycle 10, so the shift is decided at the end of cycle 10
   // with the move. The tests between the starts are registered in cycle 9, which leaves
-  // cycle 10 a few gates and a priority pick. The target is in place by
+  // cycle 10 a few gates and the priority picks. The target is in place by
   // cycle 3 of the preload frame even when frames run back to back, and the preload
   // needs it no earlier.
   logic [REFLECTION_LANES-1:0]                up_legal;
@@ -138,9 +141,12 @@ module pec_leg_windows
   logic [REFLECTION_LANES-1:0][LAG_WIDTH-1:0] up_target;
   logic [REFLECTION_LANES-1:0][LAG_WIDTH-1:0] down_target;
   logic [REFLECTION_LANES-1:0]                touch_up;
-  logic [REFLECTION_LANES-1:0]                touch_down;
+  logic [REFLECTION_LANES-1:0]                peak_stay;
+  logic [REFLECTION_LANES-1:0]                leave_down;
+  logic [REFLECTION_LANES-1:0]                leave_up;
   logic [REFLECTION_LANES*REFLECTION_LANES-1:0] above;
   logic [REFLECTION_LANES*REFLECTION_LANES-1:0] below;
+  logic [REFLECTION_LANES*REFLECTION_LANES-1:0] narrow_above;
 
   // lane distances
   // The distance from lane o to lane l is minus that from l to o, so each pair is
@@ -165,6 +171,10 @@ module pec_leg_windows
     return distance > low && distance < high;
   endfunction
 
+  // narrow gaps
+  // Two windows whose starts differ by 10 to 14 leave a gap of 2 to 6 lags that no
+  // candidate fits in. A peak at tap 0 does not shift where it would leave such a gap,
+  // and a lane beside one may shift away from it.
   always_ff @(posedge clk) begin
     if (frame_cycle[9]) begin
       for (int l = 0; l < REFLECTION_LANES; l++) begin
@@ -172,10 +182,18 @@ module pec_leg_windows
         logic down_clear;
         logic meet_up;
         logic meet_down;
+        logic gap_above;
+        logic gap_below;
+        logic up_narrow;
+        logic down_narrow;
         up_clear = start[l] <= LAG_WIDTH'(LAGS - TAPS - TAPS / 2);
         down_clear = start[l] >= LAG_WIDTH'(TAPS / 2);
         meet_up = 1'b0;
         meet_down = 1'b0;
+        gap_above = 1'b0;
+        gap_below = 1'b0;
+        up_narrow = 1'b0;
+        down_narrow = 1'b0;
         for (int o = 0; o < REFLECTION_LANES; o++) begin
           logic signed [LAG_WIDTH:0] distance;
           logic                      mirror;
@@ -193,17 +211,34 @@ module pec_leg_windows
           if (o != l && between(distance, mirror, 11'sd7, 11'sd9)) begin
             meet_down = 1'b1;
           end
+          if (o != l && between(distance, mirror, -11'sd16, -11'sd8)) begin
+            gap_above = 1'b1;
+          end
+          if (o != l && between(distance, mirror, 11'sd8, 11'sd16)) begin
+            gap_below = 1'b1;
+          end
+          if (o != l && (between(distance, mirror, 11'sd4, 11'sd12) || between(distance, mirror, -11'sd20, -11'sd12))) begin
+            up_narrow = 1'b1;
+          end
+          if (o != l && (between(distance, mirror, -11'sd12, -11'sd4) || between(distance, mirror, 11'sd12, 11'sd20))) begin
+            down_narrow = 1'b1;
+          end
           if (o > l) begin
             below[REFLECTION_LANES*l+o] <= between(distance, mirror, 11'sd7, 11'sd12);
             below[REFLECTION_LANES*o+l] <= between(distance, mirror, -11'sd12, -11'sd7);
+            narrow_above[REFLECTION_LANES*l+o] <= between(distance, mirror, -11'sd16, -11'sd8);
+            narrow_above[REFLECTION_LANES*o+l] <= between(distance, mirror, 11'sd8, 11'sd16);
           end else if (o == l) begin
             below[REFLECTION_LANES*l+o] <= 1'b0;
+            narrow_above[REFLECTION_LANES*l+o] <= 1'b0;
           end
         end
         up_legal[l] <= up_clear;
         down_legal[l] <= down_clear;
         touch_up[l] <= meet_up;
-        touch_down[l] <= meet_down;
+        peak_stay[l] <= meet_down | down_narrow;
+        leave_down[l] <= gap_above & down_clear & ~down_narrow;
+        leave_up[l] <= gap_below & up_clear & ~up_narrow;
       end
     end
   end
@@ -231,7 +266,8 @@ module pec_leg_windows
   // requests
   // A cut head goes up unless the lower half holds the lane's largest tap, and then goes
   // down and leaves that reflection to a move. Cut heads are served before peaks at tap 0,
-  // the lowest lane first.
+  // the lowest lane first. A peak whose target would leave a narrow gap asks for nothing,
+  // as the gap could only be opened again.
   logic [REFLECTION_LANES-1:0] able;
   logic [REFLECTION_LANES-1:0] cut_up;
   logic [REFLECTION_LANES-1:0] cut_down;
@@ -248,7 +284,7 @@ module pec_leg_windows
       able[l] = decision_ready & steady[l];
       cut_up[l] = able[l] & cut_head[l] & ~touch_up[l] & ~lower_ahead[l];
       cut_down[l] = able[l] & cut_head[l] & ~touch_up[l] & lower_ahead[l];
-      peak_down[l] = able[l] & ~(cut_head[l] & ~touch_up[l]) & first_peak[l] & ~touch_down[l];
+      peak_down[l] = able[l] & ~(cut_head[l] & ~touch_up[l]) & first_peak[l] & ~peak_stay[l];
       cut_clear[l] = (cut_up[l] & up_legal[l]) | (cut_down[l] & down_legal[l]);
       peak_clear[l] = peak_down[l] & down_legal[l];
     end
@@ -276,6 +312,34 @@ module pec_leg_windows
       peak_aside[l] = peak_down[l] & aside_down[l];
     end
   end
+
+  // opening a narrow gap
+  // When no request or step aside is decided, a steady lane with a window starting 10 to
+  // 14 lags above it steps down, or with one as far below it steps up. The half it gives
+  // up must hold no tap of a quarter of HOLD_LEVEL, and its target must be clear and leave
+  // no narrow gap. The lowest lane goes first and tries down before up, so its steps down
+  // sit in the even bits and its steps up in the odd ones.
+  logic [5:0]                  opening;
+  logic [5:0]                  opening_first;
+  logic [REFLECTION_LANES-1:0] opening_lane;
+  logic                        opening_up;
+
+  always_comb begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      opening[2*l] = able[l] & upper_small[l] & leave_down[l];
+      opening[2*l+1] = able[l] & lower_small[l] & leave_up[l];
+    end
+  end
+
+  assign opening_first = opening & ~(opening - 6'd1);
+
+  always_comb begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      opening_lane[l] = opening_first[2*l] | opening_first[2*l+1];
+    end
+  end
+
+  assign opening_up = |(opening_first & 6'b101010);
 
   // pick
   // The picks are one-hot, cut heads of lanes 0 to 2 in bits 0 to 2 and peaks in bits 3
@@ -316,9 +380,9 @@ module pec_leg_windows
 
   assign direct_up = |(direct_first[REFLECTION_LANES-1:0] & cut_up);
   assign aside_up_pick = |(aside_first[REFLECTION_LANES-1:0] & cut_up);
-  assign shift_any = |direct | |aside;
-  assign shift_lanes = |direct ? direct_lane : aside_lane;
-  assign shift_up = |direct ? direct_up : aside_up_pick;
+  assign shift_any = |direct | |aside | |opening;
+  assign shift_lanes = |direct ? direct_lane : |aside ? aside_lane : opening_lane;
+  assign shift_up = |direct ? direct_up : |aside ? aside_up_pick : opening_up;
   assign shift_lane = shift_lanes[2] ? 2'd2 : shift_lanes[1] ? 2'd1 : 2'd0;
 
   logic [LAG_WIDTH-1:0] shift_target;
@@ -345,8 +409,31 @@ module pec_leg_windows
   assign faint_ok = |faint_lanes;
   assign victim_ok = quiet_ok | faint_ok | (|cut_up);
 
+  // victims beside a narrow gap
+  // While a quiet lane is the victim, the lowest steady lane with a lane of at least
+  // HOLD_LEVEL starting 10 to 14 lags above it is moved instead, so that later moves can
+  // cover what the gap holds. The upper lane needs no dwell count.
+  logic [REFLECTION_LANES-1:0] beside;
+  logic                        beside_ok;
+
   always_comb begin
-    if (quiet_ok) begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      beside[l] = 1'b0;
+      for (int o = 0; o < REFLECTION_LANES; o++) begin
+        if (narrow_above[REFLECTION_LANES*l+o] && !below_hold[o]) begin
+          beside[l] = steady[l];
+        end
+      end
+    end
+  end
+
+  assign beside_ok = |beside;
+
+  // victim pick
+  always_comb begin
+    if (quiet_ok && beside_ok) begin
+      victim_lane = beside[0] ? 2'd0 : beside[1] ? 2'd1 : 2'd2;
+    end else if (quiet_ok) begin
       victim_lane = pick[2] ? 2'd2 : pick[1] ? 2'd1 : 2'd0;
     end else if (faint_ok) begin
       victim_lane = faint_lanes[0] ? 2'd0 : faint_lanes[1] ? 2'd1 : 2'd2;
