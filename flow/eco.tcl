@@ -174,13 +174,17 @@ if {$phase eq "refine"} {
   set kept [dict merge $kept $slower]
 
   # Data slew
-  # A level may set eco_slew_limit (ps at SS): the driver of each net of 8
-  # loads or more that still reads a slew over it at a load takes its next
-  # faster Vt (see swap_slow_drivers). The limit lies under sign-off's, so
-  # that the final stage's own extraction keeps some room.
+  # A level may set eco_slew_limit (ps at SS): the driver of each net that
+  # still reads a slew over it at a load takes its next faster Vt (see
+  # swap_slow_drivers). The limit lies under sign-off's, so that the final
+  # stage's own extraction keeps some room. Every net is looked at, however
+  # few its loads: run 220's three misses (0.3366 ns at SS, read alike by
+  # this extraction) lay on a 42 um net of two loads from an RVT OAI22x1,
+  # which a floor of eight loads had passed over. Its LVT twin read 277.8 ps
+  # in a scratch session, and the whole scan takes about 20 s on the leg.
   set slew_kept [dict create]
   if {[info exists eco_slew_limit]} {
-    set slew_kept [swap_slow_drivers $eco_slew_limit $hold_margin 8]
+    set slew_kept [swap_slow_drivers $eco_slew_limit $hold_margin 1]
     set kept [dict merge $kept $slew_kept]
   }
 

@@ -238,6 +238,19 @@ foreach net $slow_nets {
 # 2,011), since the router never moved an old wire, and a second round in
 # the same session did not see the wires destroyed after the first.
 puts "eco patch: $added cells added, [dict size $rewired] nets changed or spaced"
+# A level may give the fresh global route the layer adjustment of its own
+# global route stage (eco_groute_layer_adjustment, one value or a value for
+# each layer). Without it the global router keeps its default, with which
+# run 212 routed the top.
+if {[info exists eco_groute_layer_adjustment]} {
+  if {[llength $eco_groute_layer_adjustment] == 1} {
+    set_global_routing_layer_adjustment $signal_layers $eco_groute_layer_adjustment
+  } else {
+    foreach {layer adjustment} $eco_groute_layer_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
 tee -file $out/reports/eco_patch_groute.log -quiet [list global_route -verbose]
 set unwired 0
 foreach net [$block getNets] {

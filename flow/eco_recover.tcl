@@ -9,7 +9,11 @@
 # +2.0 ps in 48 s with hold unchanged at FF.
 #
 # The make asks for it at the levels that it names (ECO_RECOVER_LEVELS, as
-# ECO_RECOVER=1), which have an eco_setup.tcl.
+# ECO_RECOVER=1), and a level may ask for it in its eco_setup.tcl
+# (eco_recover 1), as the leg does. A level that sets eco_slew_limit also
+# has the drivers of nets over it at a load taken to a faster Vt here, as
+# in the ECO's refine session, since the full route after the patch lays
+# every net again.
 # Two sessions, as the ECO's: the first (RECOVER_PHASE=decide) extracts
 # the patched database and chooses the swaps, each delay cell on a path that
 # misses setup to LVT, each other cell on such a path to its next faster Vt
@@ -33,11 +37,17 @@ if {$phase ni {decide apply}} {
 
 set eco_setup $flow_dir/$level/eco_setup.tcl
 set swaps_file $out/reports/eco_recover_swaps.txt
-if {![info exists ::env(ECO_RECOVER)] || $::env(ECO_RECOVER) ne "1"} {
+set recover [expr {[info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER) eq "1"}]
+if {[file exists $eco_setup]} {
+  source $eco_setup
+  if {[info exists eco_recover] && $eco_recover} {
+    set recover 1
+  }
+}
+if {!$recover} {
   puts "eco recover: not asked for at $level, so 8_eco.odb stays as the patch left it"
   exit
 }
-source $eco_setup
 foreach name {eco_hold_margin} {
   if {![info exists $name]} {
     error "eco recover: $eco_setup does not set $name"
@@ -110,6 +120,12 @@ set delay_cells [delay_cells_to_lvt $eco_hold_margin 0 "eco recover"]
 set faster [try_vt_swaps {max ss} {min ff} $eco_hold_margin faster_vt]
 set slower [try_vt_swaps {min ff} {max ss} $eco_setup_margin slower_vt]
 
+# Data slew on the new wires
+set slew_kept [dict create]
+if {[info exists eco_slew_limit]} {
+  set slew_kept [swap_slow_drivers $eco_slew_limit $eco_hold_margin 1]
+}
+
 set lines {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -125,8 +141,8 @@ foreach line $lines {
 close $handle
 lassign [scene_slack ss max] setup_after tns_after
 lassign [scene_slack ff min] hold_after
-puts [format "eco recover: %d delay cells to LVT, %d cells to a faster Vt, %d to a slower one; setup %.1f ps (TNS %.1f), hold %.1f ps" \
-  $delay_cells [dict size $faster] [dict size $slower] $setup_after $tns_after $hold_after]
+puts [format "eco recover: %d delay cells to LVT, %d cells to a faster Vt, %d to a slower one, %d drivers for slew; setup %.1f ps (TNS %.1f), hold %.1f ps" \
+  $delay_cells [dict size $faster] [dict size $slower] [dict size $slew_kept] $setup_after $tns_after $hold_after]
 write_metrics $out/reports/eco_recover_metrics.txt [dict create \
   swaps [llength $lines] setup_before_ps [format %.1f $setup_before] hold_before_ps [format %.1f $hold_before] \
   setup_func_ps [format %.1f $setup_after] tns_ps [format %.1f $tns_after] hold_ps [format %.1f $hold_after]]
