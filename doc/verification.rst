@@ -89,14 +89,25 @@ lead case, which has no run of its own.
        samples of 1000, products that need the carry of partial rows 6 and
        8 alone. With every lane above HOLD_LEVEL, lane 1 holding 7000 in
        tap 7 alone and lane 2 four taps of 2000, lane 2 is the victim with
-       no tap of half HOLD_LEVEL. Last, after lane 1 has moved to 110, lane
+       no tap of half HOLD_LEVEL. Then, after lane 1 has moved to 110, lane
        0 holds 14000 in tap 5 and 4000 in tap 7, which is neither its
        largest tap nor a quarter of its E, and lane 2's only tap of half
-       HOLD_LEVEL is 3500, which reaches it by its bit 10
+       HOLD_LEVEL is 3500, which reaches it by its bit 10. The narrow-gap
+       tests follow, each after lane 0 has moved from 0 as a quiet victim.
+       With lane 1 quiet and lanes 2 and 0 holding 7000 each at 16 and 30,
+       lane 2 is the victim, although lane 0 has just switched and DWELL
+       is 1. With lane 0 at 32 lane 1 is. A peak of 7000 in tap 0 of
+       lane 0 stays at 30, where its target would leave a gap of two lags
+       above lane 2, and shifts from 36 to 32. Last, lane 1 moves on to
+       110, and lanes 2 (16) and 0 (30) each hold 7000 in the far half and
+       1536, exactly a quarter of HOLD_LEVEL, in the half towards the gap.
+       Neither steps away. With lane 2's tap trimmed to 1535 it steps down
+       to 12, and with both trimmed lane 0 steps up to 34 first
      - bit-exact output after each reset, STATUS.READY, the WINDOW register
-       after every planted spot and every victim, and no move when lane 1
-       holds its largest tap in its lower half, nor at the last sweep end,
-       where a candidate finds no victim and lane 0 cuts no head
+       after every planted spot, every victim and every sweep end of the
+       narrow-gap tests, and no move when lane 1 holds its largest tap in
+       its lower half, nor at the sweep end where a candidate finds no
+       victim and lane 0 cuts no head
      - R5, R13
    * - mute
      - Reference muted and restored, and a 30 dB drop after a loud period
@@ -202,13 +213,18 @@ synthesized and final netlists from random starting states, which also fills
 the SRAMs with junk and so tests the initialization pass.
 
 The last mutant run at the top left four survivors. Each was applied by hand
-to a copy of the RTL and run on the bench. With the tests below and those
-for the leg's survivors further on, the twelve runs simulate 714 us, which
-took 40 s together at the leg while the machine ran other jobs (load average
-about 20). The figure moves with the machine's load by several seconds, so
-the bench has little time left for more, and the top's mutant run has not
-been repeated with these tests. The RTL before the narrow-gap rules (the
-RTL of 95fc38f) passes ten runs at both levels and fails the streams and
+to a copy of the RTL and run on the bench. With the tests below, those for
+the leg's survivors further on and the narrow-gap tests, the twelve runs
+simulate 751 us. The narrow-gap tests add 38 us to the resets run, which
+took 1 to 4 s longer in three timings. Sign-off's bench check timed the
+runs at 45.7 s together at the top and 46.2 s at the leg, while the other
+level's build and other jobs ran (load average about 15). Run again one at
+a time they took 29 to 34 s, and the runs without the narrow-gap tests,
+timed alongside, 28 to 45 s. The figure moves with the machine's load by
+more than the tests add, so the bench has little time left for more, and
+the top's mutant run has not been repeated with these tests. With the cases
+of dc36a6c and without the narrow-gap tests, the RTL of 95fc38f, before the
+narrow-gap rules, passes ten runs at both levels and fails the streams and
 shift runs. The first wrong sample is sample 513 of stream 0 in the streams
 run (leg 0 of the lead case) and sample 641 of stream 0 in the shift run,
 and with the old model's expected samples on legs 0 to 2 the chain of leg 3
@@ -384,6 +400,47 @@ and no lane may shift, so no window moves.
 Each of the three mutants was run by number on a bench built from the
 mutant netlists of those runs, and each fails the resets run at the check
 named above. Sign-off's mutant runs have not been repeated with these tests.
+
+The cases meet each of the three narrow-gap rules of the move decision
+(specification, section Move decision) only once or twice, so the resets
+run has directed tests for them. Each change below was made by hand in a
+copy of the RTL of dc36a6c and switched on alone. Each fails the resets
+run at the check named, on all four legs, and the copy with no change on
+passes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - place
+     - change
+     - answer
+   * - ``pec_lane_mac.sv:283``
+     - quarter_reach compares twice the tap with HOLD_LEVEL, not four
+       times
+     - Lanes 2 and 0, at 16 and 30, hold 1536 (a quarter of HOLD_LEVEL)
+       in the halves towards the gap between them, so neither steps away.
+       The mutant finds both halves small, and lane 0 steps up to 34 a
+       sweep end early.
+   * - ``pec_lane_mac.sv:283``
+     - ``>=`` made ``>``
+     - The same check, since four times 1536 equals HOLD_LEVEL.
+   * - ``pec_leg_windows.sv:434``
+     - the victim beside a narrow gap never taken
+     - Lane 1, the quiet lane, moves to 110 in place of lane 2.
+   * - ``pec_leg_windows.sv:423``
+     - the upper lane of the pair also needs a dwell count of DWELL
+     - Lane 0 has just switched and DWELL is 1, so lane 1 moves.
+   * - ``pec_leg_windows.sv:239``
+     - a peak at tap 0 asks for its shift whatever gap the target leaves
+     - Lane 0 shifts from 30 to 26.
+   * - ``pec_leg_windows.sv:383``
+     - no step away from a narrow gap
+     - Lane 2 stays at 16 with 1535 in lag 21, and with 1535 in lags 21
+       and 31 lane 0 stays at 30.
+   * - ``pec_leg_windows.sv:334``
+     - the step away taken by the highest lane first
+     - With 1535 on both sides, lane 2 steps down to 12 ahead of lane 0.
 
 Some faults matter too much to leave to the draw, so each is planted as a
 patch and must fail the run named.
@@ -580,10 +637,14 @@ Known weaknesses
 * The chain of the lead case is one draw of gains whose search happens to
   reach a narrow gap within a few sweeps. The generator requires the gap
   and the final cover, but a change to the search can take leg 3 past the
-  gap, and another draw must then be found. The chain exercises the step
-  away from a narrow gap, and no generator check requires the other two
-  parts of the rule, the victim beside a gap and the refused shift down
-  that would leave one, although leg 1 of the lead case meets both.
+  gap, and another draw must then be found. The directed tests of the
+  resets run hold the three narrow-gap rules to one geometry, a gap of six
+  lags between windows at 16 and 30 (two lags below the refused peak's
+  target), and only the victim tests set DWELL above 0. Victims and steps
+  beside gaps of 2 and 4 lags, and a peak whose target would leave a
+  narrow gap above it, are left to the cases. A lane with a narrow gap on each side can shift neither way,
+  as each target overlaps a window or leaves a narrow gap, so the order of
+  down before up within a lane cannot show and no test has it.
 * SNAPSHOT words before the first capture since power-up are undefined, and
   no run reads them.
 * Up to run 126 the ECO's refine session judged each Vt swap by the first

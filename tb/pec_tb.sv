@@ -1976,6 +1976,7 @@ module pec_tb;
   localparam int VICTIM_FRAMES = 2 * SWEEP + 6;
   localparam int ASIDE_FRAMES = 4 * SWEEP + 6;
   localparam int PROFILE_FRAMES = 3 * SWEEP + 6;
+  localparam int GAP_FRAMES = 3 * SWEEP + 6;
   localparam int PLAN_LAGS = 120;
   localparam int PLAN_MOVES = 2;
   localparam int SPOTS = 4;
@@ -2370,6 +2371,109 @@ module pec_tb;
                        "after a sweep end with a candidate and no victim", 0, 110, 16);
   endtask
 
+  // Lanes 1 and 2 hold 1000 at lag 12 and 7000 at lag 19, and lane 0, with no energy, is the quiet
+  // victim of the second sweep end. It moves to start from a spot at lag start + 7.
+  function automatic void gap_plant(input int first, input int start, ref int error_re []);
+    int spot_lag = start + 7;
+    int spot_error = SWEEP + spot_lag / 8 - 2;
+    stim[first + 10][23:0] = word(1000, 0);
+    error_re[22] = 300;
+    error_re[29] = 1800;
+    stim[first + spot_error - spot_lag][23:0] = word(-1, 0);
+    error_re[spot_error] = 300;
+  endfunction
+
+  // Lane 0 moves to start, and the given tap of its new window holds 7000 at the third sweep
+  // end, where spot offers start 110 from a spot at lag 117. DWELL is written once lane 0 has
+  // switched.
+  task automatic gap_victim(input string when, input int start, input int tap, input bit spot,
+                            input logic [31:0] dwell, input int start0, input int start1, input int start2);
+    int error_re [] = new[GAP_FRAMES];
+    int error_im [] = new[GAP_FRAMES];
+    int first;
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(GAP_FRAMES);
+    gap_plant(first, start, error_re);
+    stim[first + 240][23:0] = word(1000, 0);
+    error_re[240 + start + tap] = 1800;
+    if (spot) begin
+      stim[first + 151][23:0] = word(-1, 0);
+      error_re[268] = 300;
+    end
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, -1}, '{0, 0}, '{start, 0});
+    send_windows_check(first, first + 2 * SWEEP + 6, $sformatf("after the victim that moves lane 0 to %0d", start),
+                       start, 8, 16);
+    check_write(DWELL_ADDR, dwell);
+    send_windows_check(first + 2 * SWEEP + 6, first + GAP_FRAMES, when, start0, start1, start2);
+  endtask
+
+  // Lane 1 is quiet, and lanes 2 and 0, at 16 and at 30 or 32, hold 7000 each. DWELL 1 leaves
+  // out lane 0, which has just switched. A gap of six lags makes lane 2 the victim, as the lower
+  // lane, and a gap of eight leaves it to lane 1.
+  task automatic test_gap_victim();
+    $display("victims beside a narrow gap and beside a gap of eight lags");
+    gap_victim("after the victim beside a narrow gap", 30, 2, 1'b1, 32'h1, 30, 8, 110);
+    gap_victim("after the quiet victim beside a gap of eight lags", 32, 2, 1'b1, 32'h1, 32, 110, 16);
+  endtask
+
+  // Lane 0's 7000 sits in tap 0. From 30 its shift to 26 would leave a gap of two lags above lane
+  // 2 and is not asked for, and from 36 it shifts to 32.
+  task automatic test_gap_peak();
+    $display("peaks at tap 0 with and without a narrow gap at the target");
+    gap_victim("after a peak whose target leaves a narrow gap", 30, 0, 1'b0, 32'h0, 30, 8, 16);
+    gap_victim("after a peak whose target leaves a gap of eight lags", 36, 0, 1'b0, 32'h0, 32, 8, 16);
+  endtask
+
+  // Lane 0 moves to 30 at the second sweep end, and lane 1, the quiet victim, to 110 at the third
+  // while lane 0 is still below HOLD_LEVEL. Lanes 2 and 0 then face a gap of six lags, each with
+  // 7000 on the far side (lags 19 and 34) and 1536, exactly a quarter of HOLD_LEVEL, on the near
+  // side (lags 21 and 31), and neither steps away. In sweep trim_sweep a spot of -1 takes one
+  // from lag 21, and from lag 31 with trim_lane0.
+  task automatic gap_opening(input string when, input int trim_sweep, input bit trim_lane0,
+                             input int start0, input int start1, input int start2);
+    int frames = (trim_sweep + 1) * SWEEP + 6;
+    int trim = trim_sweep * SWEEP + 66;
+    int error_re [] = new[frames];
+    int error_im [] = new[frames];
+    int first;
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(frames);
+    gap_plant(first, 30, error_re);
+
+    // lags 21 and 31 to 1536, and the spot at lag 117
+    stim[first + 240][23:0] = word(512, 0);
+    error_re[261] = 800;
+    error_re[271] = 800;
+    stim[first + 151][23:0] = word(-1, 0);
+    error_re[268] = 300;
+
+    // lag 34 to 7000 after lane 1 has left
+    stim[first + 400][23:0] = word(1000, 0);
+    error_re[434] = 1800;
+
+    stim[first + trim][23:0] = word(-1, 0);
+    error_re[trim + 21] = 300;
+    if (trim_lane0)
+      error_re[trim + 31] = 300;
+
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, 3 * SWEEP + 1}, '{0, 1}, '{30, 110});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the victim that moves lane 0 to 30", 30, 8, 16);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6, "after the quiet victim that moves lane 1 to 110",
+                       30, 110, 16);
+    if (trim_sweep > 3)
+      send_windows_check(first + 3 * SWEEP + 6, first + 4 * SWEEP + 6,
+                         "after a sweep end with a quarter of HOLD_LEVEL on both sides of a narrow gap", 30, 110, 16);
+    send_windows_check(first + trim_sweep * SWEEP + 6, first + frames, when, start0, start1, start2);
+  endtask
+
+  // With 1535 at lag 21 lane 2 steps down to 12, as lane 0 still holds 1536 at lag 31. With
+  // 1535 at both lags lane 0 is taken first, as the lowest lane, and steps up to 34.
+  task automatic test_gap_opening();
+    $display("lanes beside a narrow gap with taps of a quarter of HOLD_LEVEL and just under");
+    gap_opening("after lane 2 steps down from a narrow gap", 4, 1'b0, 30, 110, 12);
+    gap_opening("after lane 0 steps up from a narrow gap", 3, 1'b1, 34, 110, 16);
+  endtask
+
   // run
 
   initial begin
@@ -2441,6 +2545,9 @@ module pec_tb;
           test_step_aside();
           test_faint_victim();
           test_upper_profile();
+          test_gap_victim();
+          test_gap_peak();
+          test_gap_opening();
         end
       end
     endcase
