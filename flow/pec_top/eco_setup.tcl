@@ -25,3 +25,9 @@ set eco_port_spacing *2
 
 # Router passes of the patch, as in the detailed route stage
 set eco_route_end_iteration 20
+
+# The fresh global route takes the route stage's layer adjustment. With the
+# router's default the patched top read -121.3 ps of setup at SS, where the
+# routed one had +5.8 ps, and the recovery swaps that won it back left hold
+# at -5.9 ps; the leg's patch, routed under its adjustment, lost 2.1 ps.
+set eco_groute_layer_adjustment $groute_layer_adjustment
