@@ -79,10 +79,11 @@ signoff-step-ir:
 	python3 scripts/check_ir.py $(SIGNOFF_OUT)/pec_leg/report.json $(SIGNOFF_OUT)/pec_top/report.json
 
 # The flow's estimate against extraction on each routed level, with the
-# fitted layer table. The top's estimate is taken on its final database,
-# whose guides come from the ECO's global route of the patched netlist.
+# fitted layer table. Each level's estimate is taken on its final database,
+# whose guides come from the ECO's global route of the patched netlist, since
+# the global route stage's database lacks the patch's hold cells.
 signoff-step-correlation-leg:
-	scripts/correlate.sh --out $(SIGNOFF_OUT)/correlation-leg
+	ESTIMATE_DB=$(LEG)/6_final.odb scripts/correlate.sh --out $(SIGNOFF_OUT)/correlation-leg
 
 signoff-step-correlation-top:
 	LEG_DIR=$(TOP) ESTIMATE_DB=$(TOP)/6_final.odb SDC=$(TOP_SDC) CORR_LIBS=$(LEG)/pec_leg_slow.lib \

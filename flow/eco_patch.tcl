@@ -105,6 +105,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Data nets over the level's slew limit
+# The refine session's Vt swap mends a slow net only where its driver is
+# slow. Run 231's net3795, 36 loads from an LVT BUFx6f, still read 428 ps at
+# SS on the extraction after its swap, and sign-off read 0.42 ns at TT:
+# its wire is what is slow. Such a net is split below.
+set split_nets {}
+if {[info exists eco_slew_limit]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [llength [$net getITerms]] < 5} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} {
+      continue
+    }
+    set worst [worst_load_slew $sta_net]
+    if {$worst > $eco_slew_limit} {
+      lappend split_nets $net
+      puts [format "eco patch: %s: %.1f ps at a load, over %.1f ps, to be split" [$net getName] $worst $eco_slew_limit]
+    }
+  }
+}
+
 # Port registers early against their clock's mean arrival
 # The tree stage balances on the placement estimate, where the top's eight
 # clk port registers (the ends of its own scan chains) of run 199 read 20 ps
@@ -120,7 +143,7 @@ if {[info exists port_register_window]} {
   }
 }
 
-if {$hold_ends == 0 && ![llength $slow_nets] && !$early_ports} {
+if {$hold_ends == 0 && ![llength $slow_nets] && ![llength $split_nets] && !$early_ports} {
   puts "eco patch: nothing to mend, so 8_eco.odb stays as the swaps left it"
   file delete $spef
   exit
@@ -172,6 +195,58 @@ if {$early_ports} {
   foreach clock $port_register_clocks {
     align_port_registers [get_clocks $clock] $port_register_ports $port_register_window $clock_balance_buffer
   }
+  set hold_ends [llength [find_timing_paths -path_delay min -scenes ff -slack_max $eco_hold_margin \
+    -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+# Slow data nets split
+# A buffer at the centre of the half of the loads farthest from the driver
+# takes them over, before hold repair so that it sees the new delays.
+proc split_net {net master_name name} {
+  set block [ord::get_db_block]
+  set driver {}
+  set ranked {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco patch: [$net getName] has no driver to split from"
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+  }
+  set far [lrange [lsort -integer -index 0 -decreasing $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach pair $far {
+    lassign [[[lindex $pair 1] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach pair $far {
+    set iterm [lindex $pair 1]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  puts "eco patch: [$net getName] split, [llength $far] of [llength $ranked] loads behind $name"
+}
+set index 0
+foreach net $split_nets {
+  split_net $net $eco_split_buffer eco_split[incr index]
+}
+if {[llength $split_nets]} {
   set hold_ends [llength [find_timing_paths -path_delay min -scenes ff -slack_max $eco_hold_margin \
     -group_path_count 100000 -endpoint_path_count 1]]
 }

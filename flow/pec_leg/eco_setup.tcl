@@ -29,3 +29,7 @@ set eco_route_end_iteration $route_end_iteration
 # SS before it, so the recovery swaps (flow/eco_recover.tcl) run on the
 # patched leg too, and mend data slew there against eco_slew_limit.
 set eco_recover 1
+
+# Buffer that takes over the far half of the loads of a data net still over
+# eco_slew_limit after the swaps (flow/eco_patch.tcl)
+set eco_split_buffer BUFx4f_ASAP7_75t_L
