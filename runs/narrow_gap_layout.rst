@@ -64,6 +64,28 @@ at FF on the input port ``in_ref[23]`` and no slew or capacitance over its
 limit. The leg's swaps for slew now look at nets of any fanout, since run
 220's three slew misses lay on a net of two loads.
 
+Sign-off of the leg (run 240) and the split of slow nets
+--------------------------------------------------------
+
+``make signoff-step-signoff-leg`` on the leg of run 231 had passed lock,
+design, size, structure, LVS, the grid and placement when this was written,
+and was still running. Its timing reports read hold +6.3 ps at FF in both
+modes, so the leg of 57be419's hold miss is mended, and data slew of
+0.4207 ns at TT on the 36 pins of ``net3795`` against 0.32 ns. That net has
+35 loads from a BUFx6f, which the refine session had taken to LVT for its
+427.9 ps at SS on the ECO's extraction (431.9 ps before), so its wire is
+what is slow. The floorplan (53.8%), SLVT share (11.62%) and scan flush
+(8 chains, 7,313 flops) checks pass on the same leg, and the correlation
+step misses as before (run 239).
+
+d8f82e0 splits such nets in the ECO patch: a BUFx4f takes over the half of
+the loads farthest from the driver. The leg's ECO stage was started again
+with it. Its patch session split ``net3863`` (52 loads, 304.0 ps) and
+``net3795``, added 269 cells with the hold repair, and was routing the leg
+in full when this was written. The top's make on the leg of run 231 had
+reached its global route (+2.1 ps, no overflow, runs 242 to 244) and was
+stopped, since its leg is to change.
+
 Trial top (runs 232 to 238)
 ---------------------------
 

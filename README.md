@@ -14,68 +14,86 @@ The routed top above is of the last layout (run 197): four legs (green),
 the spine between them, the west region with the SRAMs and the keep-out
 (purple).
 
-**The block is not signed off.** 38c2001 mends two design bugs found after
-the last layout of both levels: windows that stayed stuck where two
-reflections lie 6 to 8 lags apart, and a step too large while a short loud
-burst passes through windows away from lag 0 (specification, sections Move
-decision and Reference power and step; `runs/mended_windows_step.rst`), and
-57be419 fits the first mend's logic into the leg's utilization. The bench
-of this RTL passes at both levels. A make of the leg from an empty build folder
-took it to GDS: placement +39.4 ps at 53.8% utilization, routed with no
-violation, and +5.2 ps setup at SS with -2.2 ps of hold at FF in the flow's
-final stage after the ECO's Vt swaps (runs 211 to 217). Its `signoff run`
-fails on two checks of 27: hold -1.9 ps at FF on one endpoint, and data
-slew 0.3366 ns against 0.32 at SS on three pins, with setup +5.57 ps, LVS,
-equivalence, DRC, bench, coverage, mutants, gate simulation, power and IR
-passed (run 220). The top is not laid out on this RTL. Every other layout figure below is of the RTL before the
-mends, laid out by one `make -j 2 signoff` from an empty build folder
-started at 88a1f40 (runs 182 to 201, `runs/closing_layout.rst`). There the
-leg's `signoff run` ended **SIGNOFF PASS pec_leg**, 27 checks passed: setup
-+7.96 ps at SS, hold +0.05 ps at FF, both estimates (run 188). The top
-routed clean, its ECO's recover sessions (run by hand with the make's
-commands) left +2.0 ps at SS and -0.5 ps of hold at FF (run 197), and its
-`signoff run` failed on its clocks with timing, electrical, LVS,
-equivalence, bench, coverage, mutants, gate simulation, power and IR
-passed; its DRC never finished, since the session's end stopped it (run
-199). Flat timing found -0.5 ps of hold at FF on one of the top's own
-paths, and the correlation of both levels and the leg's stage margins
-missed. The flow changes of b27cc03 answer the top's clock misses (a leaf
-driver moved to its loads, and the ends of the top's scan chains brought to
-clk's mean arrival in the ECO patch, runs 202 and 203) and the leg's
-placement margin, and c76c10b takes the ECO patch's hold repair from 28
-minutes to under one (run 212); none of them has run in a make of the top.
+**The block is not signed off.** Three sets of design mends came after the
+last layout of both levels: 38c2001 (windows stuck where two reflections lie
+6 to 8 lags apart, and a step too large while a short loud burst passes
+through windows away from lag 0), 57be419 (the first mend's logic in less
+area), and dc36a6c (windows that left a reflection in a gap of 2 to 6 lags
+between two others, in close chains and pairs; specification, sections Move
+decision and Window search; `runs/narrow_gaps.rst`). The bench of this RTL
+passes at both levels, and the RTL before the last mend fails two of its
+runs. The leg is laid out on it from synthesis with the leg's new ECO patch
+session (638249d): placement +52.0 ps at 53.84% utilization, routed with no
+violation, and +6.9 ps of setup at SS and +6.1 ps of hold at FF in the
+flow's final stage after 262 hold cells and a full route (runs 224 to 231,
+`runs/narrow_gap_layout.rst`). Its `signoff run` (run 240) had passed LVS,
+the grid, placement, size and structure and was still running when this was
+written; its timing reports read hold +6.3 ps at FF, the miss of the leg of
+57be419 mended, and data slew up to 0.42 ns against 0.32 ns on one net of 35
+loads (`net3795`, from an LVT BUFx6f), whose wire no Vt swap mends. The
+leg's ECO patch now splits such a net behind a buffer, and the leg's ECO was
+started again with it; it had not finished when this was written. The top is
+not laid out on this leg: a make of it reached global route (+2.1 ps, no
+overflow, runs 242 to 244) and was stopped when the leg's ECO had to run
+again. A trial make of the top on the leg of 57be419 (runs 232 to 238) ran
+the top's tree and ECO changes of b27cc03 and c76c10b for the first time:
+sign-off's clock check passed every item (port skew and clock slew), but the
+ECO patch's full route lost 127 ps of setup, and the recovery swaps that won
+it back left hold at -5.3 ps at FF on 3 endpoints, and one net of 85 loads
+read 0.389 ns of slew against 0.32. b83f1d6 gives the top's patch the route
+stage's layer adjustment, untried at the top. Every other layout figure
+below is of the RTL before the mends, laid out by one `make -j 2 signoff`
+from an empty build folder started at 88a1f40 (runs 182 to 201,
+`runs/closing_layout.rst`). There the leg's `signoff run` ended **SIGNOFF
+PASS pec_leg**, 27 checks passed: setup +7.96 ps at SS, hold +0.05 ps at FF,
+both estimates (run 188). The top routed clean, its ECO's recover sessions
+(run by hand with the make's commands) left +2.0 ps at SS and -0.5 ps of
+hold at FF (run 197), and its `signoff run` failed on its clocks with
+timing, electrical, LVS, equivalence, bench, coverage, mutants, gate
+simulation, power and IR passed; its DRC never finished, since the session's
+end stopped it (run 199). Flat timing found -0.5 ps of hold at FF on one of
+the top's own paths, and the correlation of both levels and the leg's stage
+margins missed.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top is not laid out on the RTL of 57be419. The leg's sign-off on it
-  fails on hold (-1.9 ps at FF on one endpoint, into a coefficient bank's
-  write data) and on data slew (0.3366 ns against 0.32 at SS on three
-  pins) (run 220); the leg's ECO has no patch session to add delay cells.
-- Top clocks: clk's port registers spread 74.0 ps at SS (64.9 at TT,
-  59.8 at FF) against 50 ps, and 16 of 7,160 clock pins read up to
-  68.9 ps of slew at TT against 60 ps (`reg_hold_level[2]`) (run 199).
+- The top is not laid out on the RTL of dc36a6c, so the mends are in no
+  signed-off layout of both levels, and no `make signoff` from a clean
+  checkout has run on them.
+- The top's ECO patch (trial, runs 236 to 238): its full route under the
+  router's default layer adjustment cost 127 ps of setup, the recovery left
+  hold at -5.3 ps at FF on `u_axi.read_address[11]` into the snapshot SRAM's
+  `addr_in[6]`, and net `_09026_` (85 loads, an SLVT INVx8) read 0.389 ns of
+  slew at SS. The patch has no repair for a net whose driver is already at
+  the fastest Vt.
+- Top clocks: on the last full layout clk's port registers spread 74.0 ps
+  at SS (64.9 at TT, 59.8 at FF) against 50 ps, and 16 of 7,160 clock pins
+  read up to 68.9 ps of slew at TT against 60 ps (`reg_hold_level[2]`)
+  (run 199). The trial top of run 238 passes both.
 - Flat timing: hold -0.5 ps at FF on `u_axi.read_address[13]` into the
   snapshot SRAM's `ce_in`, a path of the top's own that the top's sign-off
   on the leg's views passes (run 200).
-- Correlation, leg: capacitance M2 +83.7% and M4 -25.6% against 10%, and
-  13 of 500 paths over 5% (worst -7.16%), on the leg of run 187 (run 193).
+- Correlation, leg: capacitance M2 +83.2% and M4 -23.7% against 10%, and
+  16 of 500 paths over 5% (worst -6.82%), on the leg of run 231 (run 239).
   The M2 excess is the estimate's stubs from each pin to its gcell's
   centre, which no layer table or installed setting removes.
 - Correlation, top: every layer from M2 to M7 misses (M2 +43.0% to M5
   +32.9%, M4 -21.4%, M6 -22.2%, M7 -25.3%), and 80 of 500 paths are over
   5% (worst -11.13%) (run 201).
-- Stage margins, leg: the placement's +57.3 ps less its 20 ps margin is
-  29.3 ps above sign-off's +8.0 ps (limit 20 ps); the later stages are
-  within 11.6 ps (run 192). The margin is +40 ps since b27cc03.
-- The leg's full sign-off (run 188) ran its bench with ten of the twelve
-  cases; with shift and step_return added to its design file its bench,
-  coverage and mutants were run again (run 198: 29 of 30 mutants), and its
-  other checks were not.
-- The ECO patch's hold repair runs the global router's maze route for each
-  delay cell (88 minutes on the top, run 195).
-- Size: the leg has 48,303 cells at synthesis against the plan's 27,000
+- Stage margins, leg: on the leg of 88a1f40 the placement's +57.3 ps less
+  its 20 ps margin was 29.3 ps above sign-off's +8.0 ps (limit 20 ps), and
+  the later stages were within 11.6 ps (run 192). The margin is +40 ps
+  since b27cc03; the check has not run on the current leg, whose sign-off
+  had not finished.
+- Data slew, leg: 0.42 ns at TT on 36 pins of `net3795` (35 loads) in the
+  timing reports of run 240, against 0.32 ns. The patch's split of such
+  nets (d8f82e0) was running on the leg when this was written.
+- Size: the leg has 49,567 cells at synthesis against the plan's 27,000
   (the locked bar is 54,000), and the top's own logic 24,812 against 14,000
   (bar 28,000).
+- The bench's twelve runs took 45.7 s (top) and 46.2 s (leg) together by
+  sign-off's figure under load, 29 to 34 s one at a time, against the 40 s
+  that sign-off asks for them (run 229).
 
 Every timing figure on a path to or from an SRAM macro rests on views
 derived from the macros' typical views with the kit's own corner ratios
@@ -86,40 +104,40 @@ of the bench are in the test plan (`doc/verification.rst`).
 
 Figures from the databases are at SS 0.63 V 100 C for setup and FF for hold,
 with the platform's extraction rules and the fitted layer table. The run
-numbers are rows of `runs/runs.csv`, and the runs of the last layout are
-described in `runs/closing_layout.rst`; figures of earlier layouts are in
-the other records under `runs/`. Every layout row is of the RTL before
-the mends of 38c2001 and 57be419, whose own layout had reached the leg's
-GDS when this was written (runs 211 to 217).
+numbers are rows of `runs/runs.csv`. The leg's rows are of its layout on
+the RTL of dc36a6c (`runs/narrow_gap_layout.rst`) where that has a figure,
+and the top's of the last layout of both levels, on the RTL before the
+mends (`runs/closing_layout.rst`); figures of other layouts are in the
+other records under `runs/`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +57.3 ps | 88a1f40, run 182 |
-| core clock, leg after the clock tree and after global route | 1.0 GHz | +16.3 ps, +6.4 ps (hold +7.4 ps, +5.3 ps) | 88a1f40, runs 183 and 184 |
-| core clock, leg routed, after the ECO's Vt swaps | 1.0 GHz | +7.5 ps (8 swaps), TNS 0; hold -0.2 ps in the flow's final stage | 88a1f40, runs 186 and 187 |
-| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS, 27 checks: setup +7.96 ps at SS, hold +0.05 ps at FF (both estimates) | 88a1f40, run 188 |
-| data slew, leg | at most 0.32 ns at SS | met (electrical passes; no net over the ECO's 300 ps) | 88a1f40, run 188 |
-| router violations, leg | 0 | 0 at the 7th pass, routing check passes | 88a1f40, runs 185 and 188 |
+| core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +52.0 ps | dc36a6c, run 224 |
+| core clock, leg after the clock tree and after global route | 1.0 GHz | +5.6 ps, +11.3 ps (hold +4.0 ps, +1.6 ps) | dc36a6c, runs 225 and 226 |
+| core clock, leg routed, after the ECO's Vt swaps and patch | 1.0 GHz | +9.0 ps after 15 Vt swaps (hold +0.4 ps); +6.9 ps after 262 hold cells and a full route, hold +6.1 ps in the flow's final stage | 638249d, runs 230 and 231 |
+| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | the leg of run 231: unfinished when this was written (hold +6.3 ps at FF in its timing reports); the last finished one, on the leg of 88a1f40: SIGNOFF PASS, 27 checks, setup +7.96 ps at SS, hold +0.05 ps at FF (both estimates) | 638249d, run 240; 88a1f40, run 188 |
+| data slew, leg | at most 0.32 ns at SS | not met: 0.4207 ns at TT on 36 pins of one net in sign-off's timing reports | 638249d, run 240 |
+| router violations, leg | 0 | 0 after the route stage and after the patch's full route | 638249d, runs 227 and 230 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +52.6 ps | 88a1f40, run 189 |
 | the top after its tree and global route | 1.0 GHz | +1.6 ps, +5.4 ps (hold -6.2 ps, -57.3 ps on the global route's parasitics, for the ECO's patch) | d277b15 and a7a4df3, runs 190 and 191 |
 | the top routed, after its ECO's Vt swaps, its patch and its recover sessions | 1.0 GHz | +10.7 ps (hold -46.4 ps), -147.2 ps (hold -9.3 ps), then +2.0 ps (hold -0.5 ps) in the final stage | a7a4df3 and 5a6ec02, runs 195 to 197 |
 | `signoff run` of the top | 1.0 GHz | fails on clocks (port skew 74.0 ps at SS against 50, clock slew 68.9 ps at TT against 60); slack, electrical, LVS, equivalence, bench, coverage, mutants (survivors at pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan), gate simulation, power and IR pass; DRC still running, and the added IR and the top's stage margins not run, when this was written | a7a4df3 and 5a6ec02, runs 199 and 200 |
 | flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: hold -0.5 ps at FF on one of the top's own paths, every other group met; added IR: not run when this was written | run 200 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | leg +0.05 ps in sign-off (estimate) | 88a1f40, run 188 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | leg +6.3 ps in sign-off's timing reports (estimate, run unfinished) | 638249d, run 240 |
 | static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 88a1f40, run 188 |
-| partition utilization | 52% | 53.2% after placement with scan flops, 56.7% routed | runs 182 and 187, floorplan check |
-| SLVT share | at most 25% of cells | leg 10.38% (5,626 of 54,190), top 2.91% (1,050 of 36,046) | runs 187 and 197, SLVT check by hand |
+| partition utilization | 52% | 53.84% after placement with scan flops (floorplan check passes), 57.3% routed | dc36a6c and 638249d, runs 224 and 231 |
+| SLVT share | at most 25% of cells | leg 11.62% (6,422 of 55,250), top 2.91% (1,050 of 36,046) | runs 239 and 197, SLVT check |
 | clock gates | LVT, drive x4 and up | ICGx4_ASAP7_75t_L: 75 in the leg, 164 at the top | 5128b4b, runs 170 and 178 |
-| scan chains | 8 in the leg, 40 at the top | leg 8 of 899 to 900 flops, flushed (7,194 flops); top 40 chains flushed (35,924 flops) | runs 187 and 197, scan flush by hand |
-| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.7%, M4 -25.6% (M3, M5, M6 within 3.1%); 13 of 500 paths over 5% (worst -7.16%) | 88a1f40, run 193 |
+| scan chains | 8 in the leg, 40 at the top | leg 8 of 914 to 915 flops, flushed (7,313 flops); top 40 chains flushed (35,924 flops) | runs 239 and 197, scan flush |
+| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.2%, M4 -23.7% (M3, M5, M6 within 3.6%); 16 of 500 paths over 5% (worst -6.82%) | d8f82e0, run 239 |
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +43.0%, M3 +14.0%, M4 -21.4%, M5 +32.9%, M6 -22.2%, M7 -25.3%; 80 of 500 paths over 5% (worst -11.13%) | run 201 |
 | each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: not met at placement (+29.3 ps off), tree to final -11.6 to -0.5 ps off; top: not run when this was written (it reads the top's sign-off report) | 88a1f40, run 192 |
 | power at the specification's workload |  | leg 72.2 mW (estimate: SRAM power from typical views) | 88a1f40, run 188 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
 | stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2fc19e8, bench |
-| window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; 144 of 144 legs of 36 drawn plants (96 with a pair 6 to 8 lags apart), 30.2 to 38.3 dB | 38c2001, run 204 |
-| leg cells (synthesis) | 54,000 (27,000 planned) | 48,303 | 88a1f40, run 182 |
+| window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; 336 of 336 legs of 84 drawn plants (96 legs with a pair 6 to 8 lags apart, 96 with their reflections in a chain of steps 6 to 9, 96 with a close pair or chain), 30.2 to 38.3 dB | 95fc38f, run 221 |
+| leg cells (synthesis) | 54,000 (27,000 planned) | 49,567 | dc36a6c, run 222 |
 | top's own cells (synthesis) | 28,000 (14,000 planned) | 24,812 | 88a1f40, run 189 |
 | RTL lines and branches covered | 90% | leg 99.76%, 98.83% (run 188); top 99.7%, 98.8% (eba50c8, by hand) | run 188; eba50c8 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | eba50c8, function checks by hand |
@@ -158,7 +176,8 @@ HOME, in about 1,320 s (`runs/ci_1103e31.rst`; earlier ones in
 `runs/ci_*.rst`). It has not been run in a clean clone of the current
 design; its function checks ran by hand (the top's bench, coverage and
 mutants at eba50c8, the leg's in run 176), and the bench's twelve runs now
-take 39.9 s of the 40 s that sign-off allows them together. `make leg top`
+take 29 to 34 s one at a time and 46 s under load, against the 40 s that
+sign-off asks for them together (run 229). `make leg top`
 builds both levels through placement, the stage targets in
 `flow/README.rst` take them further, `make -j 2 signoff` builds both
 levels to GDS and runs `signoff` and the project's own checks (with `-j 2`
