@@ -67,11 +67,14 @@ limit. The leg's swaps for slew now look at nets of any fanout, since run
 Sign-off of the leg (run 240) and the split of slow nets
 --------------------------------------------------------
 
-``make signoff-step-signoff-leg`` on the leg of run 231 had passed lock,
-design, size, structure, LVS, the grid and placement when this was written,
-and was still running. Its timing reports read hold +6.3 ps at FF in both
-modes, so the leg of 57be419's hold miss is mended, and data slew of
-0.4207 ns at TT on the 36 pins of ``net3795`` against 0.32 ns. That net has
+``make signoff-step-signoff-leg`` on the leg of run 231 was still running
+when this was written, with DRC, bench, mutants, gate simulation, power and
+IR to come. Lock, design, size, structure, LVS, the grid, placement,
+equivalence, parasitics and corners passed. The slack check passed every
+item of its own, setup +7.4 ps at SS and hold +6.3 ps at FF in both modes,
+so the leg of 57be419's hold miss is mended, and failed only on that miss's
+pending row, since removed. Electrical is open on data slew, 0.4198 ns at SS
+(0.4381 ns at FF) on 35 pins of ``net3795`` against 0.32 ns. That net has
 35 loads from a BUFx6f, which the refine session had taken to LVT for its
 427.9 ps at SS on the ECO's extraction (431.9 ps before), so its wire is
 what is slow. The floorplan (53.8%), SLVT share (11.62%) and scan flush

@@ -26,34 +26,37 @@ runs. The leg is laid out on it from synthesis with the leg's new ECO patch
 session (638249d): placement +52.0 ps at 53.84% utilization, routed with no
 violation, and +6.9 ps of setup at SS and +6.1 ps of hold at FF in the
 flow's final stage after 262 hold cells and a full route (runs 224 to 231,
-`runs/narrow_gap_layout.rst`). Its `signoff run` (run 240) had passed LVS,
-the grid, placement, size and structure and was still running when this was
-written; its timing reports read hold +6.3 ps at FF, the miss of the leg of
-57be419 mended, and data slew up to 0.42 ns against 0.32 ns on one net of 35
-loads (`net3795`, from an LVT BUFx6f), whose wire no Vt swap mends. The
-leg's ECO patch now splits such a net behind a buffer, and the leg's ECO was
-started again with it; it had not finished when this was written. The top is
-not laid out on this leg: a make of it reached global route (+2.1 ps, no
-overflow, runs 242 to 244) and was stopped when the leg's ECO had to run
-again. A trial make of the top on the leg of 57be419 (runs 232 to 238) ran
-the top's tree and ECO changes of b27cc03 and c76c10b for the first time:
-sign-off's clock check passed every item (port skew and clock slew), but the
-ECO patch's full route lost 127 ps of setup, and the recovery swaps that won
-it back left hold at -5.3 ps at FF on 3 endpoints, and one net of 85 loads
-read 0.389 ns of slew against 0.32. b83f1d6 gives the top's patch the route
-stage's layer adjustment, untried at the top. Every other layout figure
-below is of the RTL before the mends, laid out by one `make -j 2 signoff`
-from an empty build folder started at 88a1f40 (runs 182 to 201,
-`runs/closing_layout.rst`). There the leg's `signoff run` ended **SIGNOFF
-PASS pec_leg**, 27 checks passed: setup +7.96 ps at SS, hold +0.05 ps at FF,
-both estimates (run 188). The top routed clean, its ECO's recover sessions
-(run by hand with the make's commands) left +2.0 ps at SS and -0.5 ps of
-hold at FF (run 197), and its `signoff run` failed on its clocks with
-timing, electrical, LVS, equivalence, bench, coverage, mutants, gate
-simulation, power and IR passed; its DRC never finished, since the session's
-end stopped it (run 199). Flat timing found -0.5 ps of hold at FF on one of
-the top's own paths, and the correlation of both levels and the leg's stage
-margins missed.
+`runs/narrow_gap_layout.rst`). Its `signoff run` (run 240) was still running
+when this was written, with DRC, bench, mutants, gate simulation, power and
+IR to come. Its slack check passed every item of its own, with setup +7.4 ps
+at SS and hold +6.3 ps at FF, so the hold miss of the leg of 57be419 is
+mended; it failed only on that miss's pending row, since removed. LVS,
+equivalence, the grid, placement, parasitics, corners, size and structure
+passed. Electrical failed on data slew, 0.4198 ns at SS against 0.32 on 35
+pins of one net of 35 loads (`net3795`, from an LVT BUFx6f), whose wire no
+Vt swap mends. The leg's ECO patch now splits such a net behind a buffer,
+and the leg's ECO was started again with it; it had not finished when this
+was written. The top is not laid out on this leg: a make of it reached
+global route (+2.1 ps, no overflow, runs 242 to 244) and was stopped when
+the leg's ECO had to run again. A trial make of the top on the leg of
+57be419 (runs 232 to 238) ran the top's tree and ECO changes of b27cc03 and
+c76c10b for the first time: sign-off's clock check passed every item (port
+skew and clock slew), but the ECO patch's full route lost 127 ps of setup,
+and the recovery swaps that won it back left hold at -5.3 ps at FF on 3
+endpoints, and one net of 85 loads read 0.389 ns of slew against 0.32.
+b83f1d6 gives the top's patch the route stage's layer adjustment, untried at
+the top. Every other layout figure below is of the RTL before the mends,
+laid out by one `make -j 2 signoff` from an empty build folder started at
+88a1f40 (runs 182 to 201, `runs/closing_layout.rst`). There the leg's
+`signoff run` ended **SIGNOFF PASS pec_leg**, 27 checks passed: setup +7.96
+ps at SS, hold +0.05 ps at FF, both estimates (run 188). The top routed
+clean, its ECO's recover sessions (run by hand with the make's commands)
+left +2.0 ps at SS and -0.5 ps of hold at FF (run 197), and its `signoff
+run` failed on its clocks with timing, electrical, LVS, equivalence, bench,
+coverage, mutants, gate simulation, power and IR passed; its DRC never
+finished, since the session's end stopped it (run 199). Flat timing found
+-0.5 ps of hold at FF on one of the top's own paths, and the correlation of
+both levels and the leg's stage margins missed.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
@@ -85,8 +88,8 @@ Open (the misses stand in `signoff/pending` with their figures):
   the later stages were within 11.6 ps (run 192). The margin is +40 ps
   since b27cc03; the check has not run on the current leg, whose sign-off
   had not finished.
-- Data slew, leg: 0.42 ns at TT on 36 pins of `net3795` (35 loads) in the
-  timing reports of run 240, against 0.32 ns. The patch's split of such
+- Data slew, leg: 0.4198 ns at SS on 35 pins of `net3795` (35 loads) in
+  run 240, against 0.32 ns. The patch's split of such
   nets (d8f82e0) was running on the leg when this was written.
 - Size: the leg has 49,567 cells at synthesis against the plan's 27,000
   (the locked bar is 54,000), and the top's own logic 24,812 against 14,000
@@ -115,15 +118,15 @@ other records under `runs/`.
 | core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +52.0 ps | dc36a6c, run 224 |
 | core clock, leg after the clock tree and after global route | 1.0 GHz | +5.6 ps, +11.3 ps (hold +4.0 ps, +1.6 ps) | dc36a6c, runs 225 and 226 |
 | core clock, leg routed, after the ECO's Vt swaps and patch | 1.0 GHz | +9.0 ps after 15 Vt swaps (hold +0.4 ps); +6.9 ps after 262 hold cells and a full route, hold +6.1 ps in the flow's final stage | 638249d, runs 230 and 231 |
-| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | the leg of run 231: unfinished when this was written (hold +6.3 ps at FF in its timing reports); the last finished one, on the leg of 88a1f40: SIGNOFF PASS, 27 checks, setup +7.96 ps at SS, hold +0.05 ps at FF (both estimates) | 638249d, run 240; 88a1f40, run 188 |
-| data slew, leg | at most 0.32 ns at SS | not met: 0.4207 ns at TT on 36 pins of one net in sign-off's timing reports | 638249d, run 240 |
+| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | the leg of run 231: setup +7.4 ps at SS, hold +6.3 ps at FF (both estimates), electrical fails on data slew, the run unfinished when this was written; the last finished one, on the leg of 88a1f40: SIGNOFF PASS, 27 checks, setup +7.96 ps at SS, hold +0.05 ps at FF | 638249d, run 240; 88a1f40, run 188 |
+| data slew, leg | at most 0.32 ns at SS | not met: 0.4198 ns at SS on 35 pins of one net | 638249d, run 240 |
 | router violations, leg | 0 | 0 after the route stage and after the patch's full route | 638249d, runs 227 and 230 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +52.6 ps | 88a1f40, run 189 |
 | the top after its tree and global route | 1.0 GHz | +1.6 ps, +5.4 ps (hold -6.2 ps, -57.3 ps on the global route's parasitics, for the ECO's patch) | d277b15 and a7a4df3, runs 190 and 191 |
 | the top routed, after its ECO's Vt swaps, its patch and its recover sessions | 1.0 GHz | +10.7 ps (hold -46.4 ps), -147.2 ps (hold -9.3 ps), then +2.0 ps (hold -0.5 ps) in the final stage | a7a4df3 and 5a6ec02, runs 195 to 197 |
 | `signoff run` of the top | 1.0 GHz | fails on clocks (port skew 74.0 ps at SS against 50, clock slew 68.9 ps at TT against 60); slack, electrical, LVS, equivalence, bench, coverage, mutants (survivors at pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan), gate simulation, power and IR pass; DRC still running, and the added IR and the top's stage margins not run, when this was written | a7a4df3 and 5a6ec02, runs 199 and 200 |
 | flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: hold -0.5 ps at FF on one of the top's own paths, every other group met; added IR: not run when this was written | run 200 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | leg +6.3 ps in sign-off's timing reports (estimate, run unfinished) | 638249d, run 240 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | leg +6.3 ps in sign-off (estimate) | 638249d, run 240 |
 | static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 88a1f40, run 188 |
 | partition utilization | 52% | 53.84% after placement with scan flops (floorplan check passes), 57.3% routed | dc36a6c and 638249d, runs 224 and 231 |
 | SLVT share | at most 25% of cells | leg 11.62% (6,422 of 55,250), top 2.91% (1,050 of 36,046) | runs 239 and 197, SLVT check |
