@@ -142,8 +142,8 @@ other records under `runs/`.
 | window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; 336 of 336 legs of 84 drawn plants (96 legs with a pair 6 to 8 lags apart, 96 with their reflections in a chain of steps 6 to 9, 96 with a close pair or chain), 30.2 to 38.3 dB | 95fc38f, run 221 |
 | leg cells (synthesis) | 54,000 (27,000 planned) | 49,567 | dc36a6c, run 222 |
 | top's own cells (synthesis) | 28,000 (14,000 planned) | 24,812 | 88a1f40, run 189 |
-| RTL lines and branches covered | 90% | leg 99.76%, 98.83% (run 188); top 99.7%, 98.8% (eba50c8, by hand) | run 188; eba50c8 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | eba50c8, function checks by hand |
+| RTL lines and branches covered | 90% | leg 99.76%, 98.83% (run 188); top 99.41%, 98.29% | run 188; 8e893d1, run 241 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); survivors pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan | 8e893d1, run 241 |
 | mutants caught, leg | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) with ten cases; 96.7% (29 of 30), 100% with twelve | 88a1f40, run 188; 5a6ec02, run 198 |
 
 The die is 502.2 x 251.1 um, larger than the first estimate of 460 x 230 um,
