@@ -67,14 +67,14 @@ limit. The leg's swaps for slew now look at nets of any fanout, since run
 Sign-off of the leg (run 240) and the split of slow nets
 --------------------------------------------------------
 
-``make signoff-step-signoff-leg`` on the leg of run 231 was still running
-when this was written, with DRC, bench, mutants, gate simulation, power and
-IR to come. Lock, design, size, structure, LVS, the grid, placement,
-equivalence, parasitics and corners passed. The slack check passed every
-item of its own, setup +7.4 ps at SS and hold +6.3 ps at FF in both modes,
-so the leg of 57be419's hold miss is mended, and failed only on that miss's
-pending row, since removed. Electrical is open on data slew, 0.4198 ns at SS
-(0.4381 ns at FF) on 35 pins of ``net3795`` against 0.32 ns. That net has
+``make signoff-step-signoff-leg`` on the leg of run 231 ended SIGNOFF FAIL
+with 25 checks passed, among them LVS, equivalence, DRC, bench, coverage
+(99.50% of lines, 97.87% of branches), mutants (30 of 30, 19 of 20 in
+control), gate simulation, power (72.69 mW) and IR (0.411%). The slack
+check passed every item of its own, setup +7.4 ps at SS and hold +6.3 ps at
+FF in both modes, so the leg of 57be419's hold miss is mended, and failed
+only on that miss's pending row, since removed. Electrical stayed open on
+data slew, 0.4198 ns at SS (0.4381 ns at FF) on 35 pins of ``net3795`` against 0.32 ns. That net has
 35 loads from a BUFx6f, which the refine session had taken to LVT for its
 427.9 ps at SS on the ECO's extraction (431.9 ps before), so its wire is
 what is slow. The floorplan (53.8%), SLVT share (11.62%) and scan flush
@@ -82,10 +82,12 @@ what is slow. The floorplan (53.8%), SLVT share (11.62%) and scan flush
 step misses as before (run 239).
 
 d8f82e0 splits such nets in the ECO patch: a BUFx4f takes over the half of
-the loads farthest from the driver. The leg's ECO stage was started again
-with it. Its patch session split ``net3863`` (52 loads, 304.0 ps) and
-``net3795``, added 269 cells with the hold repair, and was routing the leg
-in full when this was written. The top's make on the leg of run 231 had
+the loads farthest from the driver. The leg's ECO stage ran again with it on
+the same route (runs 245 and 246). Its patch session split ``net3863`` (52
+loads, 304.0 ps) and ``net3795``, added 267 hold cells and routed the leg in
+full to no violation, leaving +8.4 ps of setup at SS and +6.9 ps of hold at
+FF in the final stage, with no net over the ECO's 300 ps. That leg has no
+sign-off yet. The top's make on the leg of run 231 had
 reached its global route (+2.1 ps, no overflow, runs 242 to 244) and was
 stopped, since its leg is to change.
 

@@ -2,18 +2,18 @@ name,figure,value
 pec_leg,bench_cycles,34685
 pec_leg,bench_latency_sclk,9
 pec_leg,bench_stream_msps,102.4
-pec_leg,cell_area_um2,7939.39
+pec_leg,cell_area_um2,7837.26
 pec_leg,core_area_um2,21210.5
 pec_leg,die_area_um2,21814.7
 pec_leg,excepted_endpoints,0
 pec_leg,exceptions,2
-pec_leg,hold_slack_ns,-0.001933
+pec_leg,hold_slack_ns,0.006272
 pec_leg,period_ns,1
-pec_leg,power_mw,72.6095
-pec_leg,setup_slack_ns,0.005573
-pec_leg,synth_cells,49356
-pec_leg,timed_endpoints,30566
-pec_leg,wire_length_um,327805
+pec_leg,power_mw,72.685
+pec_leg,setup_slack_ns,0.007369
+pec_leg,synth_cells,49559
+pec_leg,timed_endpoints,30638
+pec_leg,wire_length_um,326152
 pec_top,bench_cycles,34685
 pec_top,bench_latency_sclk,9
 pec_top,bench_stream_msps,102.4

@@ -26,37 +26,40 @@ runs. The leg is laid out on it from synthesis with the leg's new ECO patch
 session (638249d): placement +52.0 ps at 53.84% utilization, routed with no
 violation, and +6.9 ps of setup at SS and +6.1 ps of hold at FF in the
 flow's final stage after 262 hold cells and a full route (runs 224 to 231,
-`runs/narrow_gap_layout.rst`). Its `signoff run` (run 240) was still running
-when this was written, with DRC, bench, mutants, gate simulation, power and
-IR to come. Its slack check passed every item of its own, with setup +7.4 ps
-at SS and hold +6.3 ps at FF, so the hold miss of the leg of 57be419 is
-mended; it failed only on that miss's pending row, since removed. LVS,
-equivalence, the grid, placement, parasitics, corners, size and structure
-passed. Electrical failed on data slew, 0.4198 ns at SS against 0.32 on 35
-pins of one net of 35 loads (`net3795`, from an LVT BUFx6f), whose wire no
-Vt swap mends. The leg's ECO patch now splits such a net behind a buffer,
-and the leg's ECO was started again with it; it had not finished when this
-was written. The top is not laid out on this leg: a make of it reached
-global route (+2.1 ps, no overflow, runs 242 to 244) and was stopped when
-the leg's ECO had to run again. A trial make of the top on the leg of
-57be419 (runs 232 to 238) ran the top's tree and ECO changes of b27cc03 and
-c76c10b for the first time: sign-off's clock check passed every item (port
-skew and clock slew), but the ECO patch's full route lost 127 ps of setup,
-and the recovery swaps that won it back left hold at -5.3 ps at FF on 3
-endpoints, and one net of 85 loads read 0.389 ns of slew against 0.32.
-b83f1d6 gives the top's patch the route stage's layer adjustment, untried at
-the top. Every other layout figure below is of the RTL before the mends,
-laid out by one `make -j 2 signoff` from an empty build folder started at
-88a1f40 (runs 182 to 201, `runs/closing_layout.rst`). There the leg's
-`signoff run` ended **SIGNOFF PASS pec_leg**, 27 checks passed: setup +7.96
-ps at SS, hold +0.05 ps at FF, both estimates (run 188). The top routed
-clean, its ECO's recover sessions (run by hand with the make's commands)
-left +2.0 ps at SS and -0.5 ps of hold at FF (run 197), and its `signoff
-run` failed on its clocks with timing, electrical, LVS, equivalence, bench,
-coverage, mutants, gate simulation, power and IR passed; its DRC never
-finished, since the session's end stopped it (run 199). Flat timing found
--0.5 ps of hold at FF on one of the top's own paths, and the correlation of
-both levels and the leg's stage margins missed.
+`runs/narrow_gap_layout.rst`). Its `signoff run` (run 240) ended SIGNOFF
+FAIL with 25 checks passed, among them LVS, equivalence, DRC, bench,
+coverage, mutants (30 of 30, 19 of 20 in control), gate simulation, power
+and IR. Its slack check passed every item of its own, with setup +7.4 ps at
+SS and hold +6.3 ps at FF, so the hold miss of the leg of 57be419 is mended;
+it failed only on that miss's pending row, since removed. Electrical stayed
+open on data slew, 0.4198 ns at SS against 0.32 on 35 pins of one net of 35
+loads (`net3795`, from an LVT BUFx6f), whose wire no Vt swap mends. The
+leg's ECO patch now splits such a net behind a buffer (d8f82e0). Run again
+with it, the patch split that net and one other, routed the leg in full to
+no violation and left +8.4 ps of setup and +6.9 ps of hold in the final
+stage, with no net over the ECO's 300 ps (runs 245 and 246); this leg has no
+sign-off yet. The top is not laid out on it: a make of the top on the leg of
+run 231 reached global route (+2.1 ps, no overflow, runs 242 to 244) and was
+stopped when the leg's ECO had to run again, and one on this leg was started
+at the end of this session. A trial make of the top on the leg of 57be419
+(runs 232 to 238) ran the top's tree and ECO changes of b27cc03 and c76c10b
+for the first time: sign-off's clock check passed every item (port skew and
+clock slew), but the ECO patch's full route lost 127 ps of setup, and the
+recovery swaps that won it back left hold at -5.3 ps at FF on 3 endpoints,
+and one net of 85 loads read 0.389 ns of slew against 0.32. b83f1d6 gives
+the top's patch the route stage's layer adjustment, untried at the top.
+Every other layout figure below is of the RTL before the mends, laid out by
+one `make -j 2 signoff` from an empty build folder started at 88a1f40 (runs
+182 to 201, `runs/closing_layout.rst`). There the leg's `signoff run` ended
+**SIGNOFF PASS pec_leg**, 27 checks passed: setup +7.96 ps at SS, hold +0.05
+ps at FF, both estimates (run 188). The top routed clean, its ECO's recover
+sessions (run by hand with the make's commands) left +2.0 ps at SS and -0.5
+ps of hold at FF (run 197), and its `signoff run` failed on its clocks with
+timing, electrical, LVS, equivalence, bench, coverage, mutants, gate
+simulation, power and IR passed; its DRC never finished, since the session's
+end stopped it (run 199). Flat timing found -0.5 ps of hold at FF on one of
+the top's own paths, and the correlation of both levels and the leg's stage
+margins missed.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
@@ -86,11 +89,11 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Stage margins, leg: on the leg of 88a1f40 the placement's +57.3 ps less
   its 20 ps margin was 29.3 ps above sign-off's +8.0 ps (limit 20 ps), and
   the later stages were within 11.6 ps (run 192). The margin is +40 ps
-  since b27cc03; the check has not run on the current leg, whose sign-off
-  had not finished.
+  since b27cc03; the check has not run on the current leg.
 - Data slew, leg: 0.4198 ns at SS on 35 pins of `net3795` (35 loads) in
-  run 240, against 0.32 ns. The patch's split of such
-  nets (d8f82e0) was running on the leg when this was written.
+  run 240, against 0.32 ns. The patch's split of such nets (d8f82e0) left
+  no net over the ECO's 300 ps on the leg's rerun (runs 245 and 246),
+  which has no sign-off yet.
 - Size: the leg has 49,567 cells at synthesis against the plan's 27,000
   (the locked bar is 54,000), and the top's own logic 24,812 against 14,000
   (bar 28,000).
@@ -118,7 +121,7 @@ other records under `runs/`.
 | core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +52.0 ps | dc36a6c, run 224 |
 | core clock, leg after the clock tree and after global route | 1.0 GHz | +5.6 ps, +11.3 ps (hold +4.0 ps, +1.6 ps) | dc36a6c, runs 225 and 226 |
 | core clock, leg routed, after the ECO's Vt swaps and patch | 1.0 GHz | +9.0 ps after 15 Vt swaps (hold +0.4 ps); +6.9 ps after 262 hold cells and a full route, hold +6.1 ps in the flow's final stage | 638249d, runs 230 and 231 |
-| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | the leg of run 231: setup +7.4 ps at SS, hold +6.3 ps at FF (both estimates), electrical fails on data slew, the run unfinished when this was written; the last finished one, on the leg of 88a1f40: SIGNOFF PASS, 27 checks, setup +7.96 ps at SS, hold +0.05 ps at FF | 638249d, run 240; 88a1f40, run 188 |
+| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | the leg of run 231: SIGNOFF FAIL, 25 passed; setup +7.37 ps at SS, hold +6.27 ps at FF (both estimates), slack failing only on a stale pending row; electrical open on data slew; the last pass, on the leg of 88a1f40: SIGNOFF PASS, 27 checks, setup +7.96 ps at SS, hold +0.05 ps at FF | 638249d, run 240; 88a1f40, run 188 |
 | data slew, leg | at most 0.32 ns at SS | not met: 0.4198 ns at SS on 35 pins of one net | 638249d, run 240 |
 | router violations, leg | 0 | 0 after the route stage and after the patch's full route | 638249d, runs 227 and 230 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +52.6 ps | 88a1f40, run 189 |
@@ -127,7 +130,7 @@ other records under `runs/`.
 | `signoff run` of the top | 1.0 GHz | fails on clocks (port skew 74.0 ps at SS against 50, clock slew 68.9 ps at TT against 60); slack, electrical, LVS, equivalence, bench, coverage, mutants (survivors at pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan), gate simulation, power and IR pass; DRC still running, and the added IR and the top's stage margins not run, when this was written | a7a4df3 and 5a6ec02, runs 199 and 200 |
 | flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: hold -0.5 ps at FF on one of the top's own paths, every other group met; added IR: not run when this was written | run 200 |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +6.3 ps in sign-off (estimate) | 638249d, run 240 |
-| static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 88a1f40, run 188 |
+| static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 638249d, run 240 |
 | partition utilization | 52% | 53.84% after placement with scan flops (floorplan check passes), 57.3% routed | dc36a6c and 638249d, runs 224 and 231 |
 | SLVT share | at most 25% of cells | leg 11.62% (6,422 of 55,250), top 2.91% (1,050 of 36,046) | runs 239 and 197, SLVT check |
 | clock gates | LVT, drive x4 and up | ICGx4_ASAP7_75t_L: 75 in the leg, 164 at the top | 5128b4b, runs 170 and 178 |
@@ -135,16 +138,16 @@ other records under `runs/`.
 | capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.2%, M4 -23.7% (M3, M5, M6 within 3.6%); 16 of 500 paths over 5% (worst -6.82%) | d8f82e0, run 239 |
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +43.0%, M3 +14.0%, M4 -21.4%, M5 +32.9%, M6 -22.2%, M7 -25.3%; 80 of 500 paths over 5% (worst -11.13%) | run 201 |
 | each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: not met at placement (+29.3 ps off), tree to final -11.6 to -0.5 ps off; top: not run when this was written (it reads the top's sign-off report) | 88a1f40, run 192 |
-| power at the specification's workload |  | leg 72.2 mW (estimate: SRAM power from typical views) | 88a1f40, run 188 |
+| power at the specification's workload |  | leg 72.69 mW (estimate: SRAM power from typical views) | 638249d, run 240 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
 | stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2fc19e8, bench |
 | window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; 336 of 336 legs of 84 drawn plants (96 legs with a pair 6 to 8 lags apart, 96 with their reflections in a chain of steps 6 to 9, 96 with a close pair or chain), 30.2 to 38.3 dB | 95fc38f, run 221 |
 | leg cells (synthesis) | 54,000 (27,000 planned) | 49,567 | dc36a6c, run 222 |
 | top's own cells (synthesis) | 28,000 (14,000 planned) | 24,812 | 88a1f40, run 189 |
-| RTL lines and branches covered | 90% | leg 99.76%, 98.83% (run 188); top 99.41%, 98.29% | run 188; 8e893d1, run 241 |
+| RTL lines and branches covered | 90% | leg 99.50%, 97.87%; top 99.41%, 98.29% | 638249d, run 240; 8e893d1, run 241 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); survivors pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan | 8e893d1, run 241 |
-| mutants caught, leg | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) with ten cases; 96.7% (29 of 30), 100% with twelve | 88a1f40, run 188; 5a6ec02, run 198 |
+| mutants caught, leg | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20); survivor pec_lane_mac.sv:267, the equivalent mutant of the test plan | 638249d, run 240 |
 
 The die is 502.2 x 251.1 um, larger than the first estimate of 460 x 230 um,
 because the leg's outline follows its measured area with the scan flops in
