@@ -31,3 +31,7 @@ set eco_route_end_iteration 20
 # routed one had +5.8 ps, and the recovery swaps that won it back left hold
 # at -5.9 ps; the leg's patch, routed under its adjustment, lost 2.1 ps.
 set eco_groute_layer_adjustment $groute_layer_adjustment
+
+# Buffer that takes over the far half of the loads of a data net still over
+# eco_slew_limit after the swaps (flow/eco_patch.tcl)
+set eco_split_buffer BUFx4f_ASAP7_75t_L

@@ -123,6 +123,12 @@ set clock_split_beside_driver 1
 # route, under the 256 ps that a 20% margin allows, so the top's repair
 # works to a slew 40% under the limit.
 set repair_slew_margin 40
+# The ECO takes the driver of any net still over eco_slew_limit (ps, at SS,
+# on the extraction) to a faster Vt, and its patch session splits a net
+# that stays over it (flow/eco_patch.tcl), as in the leg. On the trial top
+# of runs 232 to 238 net _09026_, 85 loads from an SLVT INVx8 with no
+# faster Vt left, read 0.389 ns at SS at sign-off.
+set eco_slew_limit 300
 
 # Buffer for an output port that logic drives directly
 set port_buffer_cell BUFx2_ASAP7_75t_R
