@@ -140,12 +140,18 @@ $(2)/7_route.odb: $(STAMPS)/$(1)/fill
 # Levels whose patched database gives setup and hold back by Vt swaps in
 # place (flow/eco_recover.tcl), the last sessions of the ECO stage
 ECO_RECOVER_LEVELS := pec_top
+# Levels whose recovered database gets a delay cell ahead of each endpoint
+# still under hold, routed incrementally (flow/eco_hold.tcl), the very last
+# sessions of the ECO stage. Only these levels list the script among their
+# ECO stage's inputs; at the others its sessions leave the database as it is.
+ECO_HOLD_LEVELS := pec_top
 
 # ECO on the routed database: setup repaired by Vt swaps in place, which
 # need no new wires, chosen by the resizer and then cell by cell on the
 # paths left; then, where a level asks for it (flow/LEVEL/eco_setup.tcl),
 # hold delay cells and spaced port nets, routed incrementally
 $(1)_ECO_INPUTS := $(2)/7_route.odb flow/eco.tcl flow/eco_patch.tcl flow/eco_recover.tcl flow/repair.tcl flow/vt.tcl flow/clock.tcl flow/fillers.tcl \
+  $(if $(filter $(1),$(ECO_HOLD_LEVELS)),flow/eco_hold.tcl) \
   $$($(1)_ROUTE_SETUP) $(wildcard flow/$(1)/eco_setup.tcl) $(3) $(SIGNOFF_SDC) $(SESSION)
 $(STAMPS)/$(1)/eco: $$($(1)_ECO_INPUTS) FORCE
 	@flow/stamp.sh $$@ "threads $(ROUTE_THREADS)" $$($(1)_ECO_INPUTS)
@@ -165,6 +171,10 @@ $(2)/8_eco.odb: $(STAMPS)/$(1)/eco
 	  flow/run.sh $(2)/logs/8_eco_recover_decide.log $(OPENROAD) flow/eco_recover.tcl
 	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) RECOVER_PHASE=apply ECO_RECOVER=$$(if $$(filter $(1),$(ECO_RECOVER_LEVELS)),1,0) \
 	  flow/run.sh $(2)/logs/8_eco_recover.log $(OPENROAD) flow/eco_recover.tcl
+	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) HOLD_PHASE=decide ECO_HOLD=$$(if $$(filter $(1),$(ECO_HOLD_LEVELS)),1,0) \
+	  flow/run.sh $(2)/logs/8_eco_hold_decide.log $(OPENROAD) flow/eco_hold.tcl
+	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_FUNC=$(3) HOLD_PHASE=apply ECO_HOLD=$$(if $$(filter $(1),$(ECO_HOLD_LEVELS)),1,0) THREADS=$(ROUTE_THREADS) \
+	  flow/run.sh $(2)/logs/8_eco_hold.log $(OPENROAD) flow/eco_hold.tcl
 
 # Final database and extracted timing, one session for each corner
 $(1)_FINAL := $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef

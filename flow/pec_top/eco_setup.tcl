@@ -35,3 +35,12 @@ set eco_groute_layer_adjustment $groute_layer_adjustment
 # Buffer that takes over the far half of the loads of a data net still over
 # eco_slew_limit after the swaps (flow/eco_patch.tcl)
 set eco_split_buffer BUFx4f_ASAP7_75t_L
+
+# Hold left after the recovery (flow/eco_hold.tcl): each endpoint under
+# +5 ps at FF gets the first delay cell of this list that brings it there
+# with setup kept at the ECO's margin, at most 20 endpoints. The top of run
+# 253 read -8.7 ps at FF in its final stage on three paths into the
+# snapshot SRAM's addr_in pins, whose cells were RVT already.
+set eco_final_hold_margin 5
+set eco_final_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_final_hold_limit 20
