@@ -86,9 +86,32 @@ crossings, bench, constraints and corners, and failed:
   misses, under which nothing fails now (the trial top of run 238 had
   passed them too). The row is removed at 363be11.
 
-The make's own steps after the top's sign-off (floorplan, SLVT, scan
-flush, reset check, flat timing, added IR, correlation and stage margins of
-both levels) had not ended when this was written.
+The top's sign-off also failed its level check, since the leg's report of
+run 247 says FAIL; it passed DRC, coverage, mutants, gate simulation, power
+(325.91 mW) and IR, and read setup +2.58 ps at SS (10,964 s).
+
+The make's own steps after both sign-offs (run 259), ending at 10:07 after
+a start at 03:38, with 9 passed and 6 failed::
+
+   FAIL signoff-leg      stale pending row of electrical (above)
+   FAIL signoff-top      slack, electrical, clocks, levels (above)
+   PASS floorplan-leg    53.8%, pins, macros, 8 chains
+   PASS floorplan-top    widest channel 12.00 um, keep-out clear, 40 chains
+   PASS vt-leg, vt-top   SLVT 11.62% and 2.86%
+   PASS scan-leg         8 chains, 7,313 flops
+   PASS scan-top         40 chains
+   PASS xcheck
+   FAIL flat             3 hold violations at FF, the paths of run 254
+   PASS ir               added VDD 1.719%, VSS 1.807% (2.5%)
+   FAIL correlation-leg  M2 +83.3%, M4 -24.0%; 15 of 500 paths over 5%
+                         (worst -6.62%)
+   FAIL correlation-top  M2 +43.3% to M6 -23.3%, as in run 258
+   PASS margins-leg      every stage within 13.3 ps of sign-off's +8.9 ps
+   FAIL margins-top      the patch session at -136.2 ps, 138.8 ps under
+                         sign-off's +2.6 ps; the other stages within 11.1 ps
+
+The leg's stage margins now pass, so their pending row (run 192) is
+removed, and the top's patch session stands in its place.
 
 The top's hold ECO (runs 255 to 258)
 ------------------------------------
@@ -142,12 +165,26 @@ The picture ``runs/pec_top_route.png`` is of run 256 and
 ``runs/pec_top_place.png`` of run 248; ``runs/pec_leg_place.png`` and
 ``runs/pec_leg_route.png`` are of the leg of runs 224 and 246.
 
+A clock repeater, tried outside the flow (run 260)
+--------------------------------------------------
+
+A scratch script on run 255's database put a BUFx12 (LVT) at the middle of
+``clknet_3_6_0_clk_regs``, legalized only it and routed the two nets
+incrementally: no violation, and the leaf buffer's input read 86.3 ps at SS
+where it read 356.6 ps, with setup +1.6 ps in sign-off's mode and hold
++3.6 ps at FF under the flow's allowance at the legs' clock pins. It is not
+in the flow and has no sign-off.
+
 Open after these runs
 ---------------------
 
-* The top's data slew on the one clock net above. The ECO's slew swaps and
-  splits look at data nets only; the tree stage needs a repeater on such a
-  net, or the ECO a clock repeater, and then the top is signed off again.
+* The top's data slew on the one clock net above. The tree stage's slew
+  repair ended its fourth pass with 47 clock pins still over its limits on
+  the estimate (``5_cts.log`` of run 249); it makes drivers stronger or
+  splits them, and this net's driver is already a BUFx24 with one load. The
+  ECO's slew swaps and splits look at data nets only. The tree stage needs a
+  repeater on such a net, or the ECO a clock repeater, and then the top is
+  signed off again.
 * Correlation of both levels (``signoff/pending``).
 * No ``make signoff`` from a clean checkout passes: besides the above, the
   make at 912452d ran before the hold ECO.

@@ -19,22 +19,28 @@ dc36a6c, which carries every design mend (the input FIFOs, the window rules
 of 38c2001, 57be419 and dc36a6c, and the step; specification, sections Move
 decision and Window search; `runs/narrow_gaps.rst`). One `make -j 2 signoff`
 in a clean clone of 912452d built the top on the leg of run 246 and ran
-every step (runs 247 to 254, `runs/both_levels_layout.rst`). The
-leg's `signoff run` ended SIGNOFF FAIL with 25 checks passed, failing only
-on the pending row of a slew miss that the ECO patch's split of slow nets
-had mended; the row is gone, and electrical alone passes on that leg. Its
-setup is +8.9 ps at SS and its hold +7.3 ps at FF (run 247). The top's
-`signoff run` failed on hold at FF, -8.0 ps on three paths into a snapshot
-SRAM's address pins, on data slew at one clock leaf buffer's input, and on a
-stale pending row of its clocks (run 254). The make's own steps after it had
-not ended when this was written. The top's ECO now ends with a delay cell in
-front of each endpoint still under hold, routed incrementally (363be11). Run
-on that top, it put in three cells and left hold at +6.7 ps and setup at
-+1.6 ps (runs 255 and 256). The top's `signoff run` on it (run 257): slack
-passes every item in both modes at every corner, electrical stays open only
-on that clock pin, and LVS, equivalence and crossings pass; its other checks
-had not ended when this was written. Flat timing over both levels passes on
-it (run 258).
+every step, ending with 9 passed and 6 failed (runs 247 to 254 and 259,
+`runs/both_levels_layout.rst`). The leg's `signoff run` ended SIGNOFF FAIL
+with 25 checks passed, failing only on the pending row of a slew miss that
+the ECO patch's split of slow nets had mended; the row is gone, and
+electrical alone passes on that leg. Its setup is +8.9 ps at SS and its hold
++7.3 ps at FF (run 247). The top's `signoff run` ended SIGNOFF FAIL with 24
+passed: hold at FF, -8.0 ps on three paths into a snapshot SRAM's address
+pins; data slew at one clock leaf buffer's input; a stale pending row of its
+clocks; and its level check, since the leg's report says FAIL (run 254).
+Flat timing failed on the same hold paths, the correlation of both levels
+and the top's stage margins failed, and the floorplan, SLVT, scan flush,
+reset, added IR and the leg's stage margin checks passed (run 259). The
+top's ECO now ends with a delay cell in front of each endpoint still under
+hold, routed incrementally (363be11). Run on that top, it put in three cells
+and left hold at +6.7 ps and setup at +1.6 ps (runs 255 and 256). The top's
+`signoff run` on it (run 257): slack passes every item in both modes at
+every corner, electrical stays open only on that clock pin, and LVS,
+equivalence, crossings, gate simulation and IR pass; its other checks had
+not ended when this was written. Flat timing over both levels passes on it
+(run 258). A clock repeater on the slow clock net, tried outside the flow,
+took its slew from 356.6 to 86.3 ps with no router violation (run 260); it
+is not in the flow.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
@@ -45,19 +51,21 @@ Open (the misses stand in `signoff/pending` with their figures):
   The ECO's slew swaps and splits look at data nets only.
 - No `make signoff` from a clean checkout has passed: the one at 912452d
   ran before the top's hold ECO, and the correlation steps below fail.
-- Correlation, leg: capacitance M2 +83.2% and M4 -23.7% against 10%, and 16
-  of 500 paths over 5% (worst -6.82%), on the leg of run 231 (run 239); the
-  make's step on the leg of run 246 had not run when this was written. The
+- Level check, top: it reads the leg's sign-off report, which says FAIL
+  on the stale row above; the leg's `signoff run` has to run again without
+  it before either level can pass.
+- Correlation, leg: capacitance M2 +83.3% and M4 -24.0% against 10%, and 15
+  of 500 paths over 5% (worst -6.62%), on the leg of run 246 (run 259). The
   M2 excess is the estimate's stubs from each pin to its gcell's centre,
   which no layer table or installed setting removes.
 - Correlation, top: M2 +43.3%, M3 +15.4%, M4 -22.2%, M5 +28.6%, M6 -23.3%
   against 10%, M7's 129.5 um of wire read 20.6 fF on the estimate and none
   extracted, and 25 of 500 paths are over 5% (worst -10.73%) (run 258).
-- Stage margins, leg: on the leg of 88a1f40 the placement's +57.3 ps less
-  its 20 ps margin was 29.3 ps above sign-off's +8.0 ps (limit 20 ps), and
-  the later stages were within 11.6 ps (run 192). The margin is +40 ps
-  since b27cc03; the check had not run on the current leg when this was
-  written.
+- Stage margins, top: the ECO's patch session reads -136.2 ps of setup,
+  138.8 ps under sign-off's +2.6 ps, since its hold cells sit on nets that
+  also start setup paths; the recovery after it gives the setup back
+  (+1.6 ps in the final stage). The leg's stages are all within 13.3 ps
+  (run 259).
 - Size: the leg has 49,567 cells at synthesis against the plan's 27,000
   (the locked bar is 54,000), and the top's own logic 24,474 against 14,000
   (bar 28,000).
@@ -91,16 +99,16 @@ other layouts are in the other records under `runs/`.
 | the top after its tree and global route | 1.0 GHz | +1.5 ps, +2.2 ps (hold -30.1 ps, -39.5 ps on the estimate, for the ECO's patch) | 912452d, runs 249 and 250 |
 | the top routed, after its ECO's Vt swaps, patch, recovery and hold cells | 1.0 GHz | +7.2 ps (hold -71.8 ps), -136.2 ps (hold -16.0 ps) after 1,254 hold cells and a full route, +1.6 ps (hold -8.7 ps) after the recovery, +1.6 ps (hold +6.7 ps) after three delay cells; final stage +1.6 ps, hold +4.2 ps | 912452d, run 252; 363be11, runs 255 and 256 |
 | `signoff run` of the top | 1.0 GHz | after the hold cells: slack met in every item, electrical open on one clock pin's slew (0.3541 ns at SS against 0.32), LVS, equivalence and crossings pass, other checks not ended when this was written; before them: hold -8.0 ps at FF on 3 endpoints, the same slew, a stale clocks row | 363be11, run 257; 912452d, run 254 |
-| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: setup +1.6 ps at SS, hold +6.7 ps at FF, every group met; added IR: not run on this top when this was written | 363be11, run 258 |
+| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: setup +1.6 ps at SS, hold +6.7 ps at FF, every group met; added IR: VDD 1.719%, VSS 1.807%, on the top before its three hold cells | 363be11, run 258; 912452d, run 259 |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.27 ps in sign-off; top met in sign-off (run 257), +6.7 ps flat (estimates on SRAM paths) | 912452d, run 247; 363be11, runs 257 and 258 |
 | static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 912452d, run 247 |
 | partition utilization | 52% | 53.84% after placement with scan flops (floorplan check passes), 57.3% routed | dc36a6c and d8f82e0, runs 224 and 246 |
 | SLVT share | at most 25% of cells | leg 11.62% (6,422 of 55,257), top 2.86% (1,026 of 35,904) | SLVT check on the legs of run 246 and the top of run 256 (run 258) |
 | clock gates | LVT, drive x4 and up | ICGx4_ASAP7_75t_L: 75 in the leg, 164 at the top | counted on the final databases of runs 246 and 256 |
 | scan chains | 8 in the leg, 40 at the top | leg 8 of 914 to 915 flops, flushed (7,313 flops); top 40 chains flushed (36,350 flops) | scan flush on the leg of run 246 and the top of run 256 (run 258) |
-| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.2%, M4 -23.7% (M3, M5, M6 within 3.6%); 16 of 500 paths over 5% (worst -6.82%) | d8f82e0, run 239 |
+| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.3%, M4 -24.0% (M3, M5, M6 within 3.5%); 15 of 500 paths over 5% (worst -6.62%) | 912452d, run 259 |
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +43.3%, M3 +15.4%, M4 -22.2%, M5 +28.6%, M6 -23.3%, M7 20.6 fF estimated and none extracted; 25 of 500 paths over 5% (worst -10.73%) | 363be11, run 258 |
-| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: not met at placement (+29.3 ps off), tree to final -11.6 to -0.5 ps off; top: not run when this was written (it reads the top's sign-off report) | 88a1f40, run 192 |
+| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: met, every stage within 13.3 ps of +8.9 ps; top: not met at the ECO's patch session (-136.2 ps, 138.8 ps off), every other stage within 11.1 ps of +2.6 ps | 912452d, run 259 |
 | power at the specification's workload |  | leg 72.69 mW (estimate: SRAM power from typical views) | 912452d, run 247 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
