@@ -139,10 +139,15 @@ GDS and views (run 256).
 * Run 256: the final stage reads setup +1.6 ps at SS and hold +4.2 ps at
   FF, 35,904 cells.
 * Run 257, ``make signoff-step-signoff-top`` in the copy, with the leg's
-  report of run 247: slack passes all 42 items, hold and setup met in both
-  modes at every corner; electrical stays open only on the clock pin above,
-  under its pending row; LVS, equivalence, crossings, parasitics and corners
-  pass. Its other checks had not ended when this was written.
+  report of run 247: SIGNOFF FAIL with 26 checks passed (12,206 s). It
+  failed only its level check, since the leg's report says FAIL on the
+  stale electrical row; electrical is open only on the clock pin above,
+  under its pending row. Slack passes all 42 items: setup +2.58 ps at SS,
+  hold +6.77 ps at FF. Clocks (22 of 22), LVS, equivalence, crossings, DRC,
+  bench, coverage, mutants, gate simulation, power (325.91 mW), IR and the
+  RTL check pass. On its report the added IR step reads VDD 1.719% and VSS
+  1.807% (limit 2.5%), and the stage margin check fails on the patch
+  session as in run 259.
 * Run 258, the project's steps on the same top in the copy:
 
   ::

@@ -34,13 +34,13 @@ reset, added IR and the leg's stage margin checks passed (run 259). The
 top's ECO now ends with a delay cell in front of each endpoint still under
 hold, routed incrementally (363be11). Run on that top, it put in three cells
 and left hold at +6.7 ps and setup at +1.6 ps (runs 255 and 256). The top's
-`signoff run` on it (run 257): slack passes every item in both modes at
-every corner, electrical stays open only on that clock pin, and LVS,
-equivalence, crossings, gate simulation and IR pass; its other checks had
-not ended when this was written. Flat timing over both levels passes on it
-(run 258). A clock repeater on the slow clock net, tried outside the flow,
-took its slew from 356.6 to 86.3 ps with no router violation (run 260); it
-is not in the flow.
+`signoff run` on it (run 257): SIGNOFF FAIL with 26 checks passed, failing
+only its level check on the leg's report, with electrical open only on that
+clock pin under its pending row; setup +2.6 ps at SS, hold +6.8 ps at FF,
+clocks, LVS, equivalence, DRC and every function check pass. Flat timing
+over both levels passes on it (run 258). A clock repeater on the slow clock
+net, tried outside the flow, took its slew from 356.6 to 86.3 ps with no
+router violation (run 260); it is not in the flow.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
@@ -98,9 +98,9 @@ other layouts are in the other records under `runs/`.
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +70.7 ps | 912452d, run 248 |
 | the top after its tree and global route | 1.0 GHz | +1.5 ps, +2.2 ps (hold -30.1 ps, -39.5 ps on the estimate, for the ECO's patch) | 912452d, runs 249 and 250 |
 | the top routed, after its ECO's Vt swaps, patch, recovery and hold cells | 1.0 GHz | +7.2 ps (hold -71.8 ps), -136.2 ps (hold -16.0 ps) after 1,254 hold cells and a full route, +1.6 ps (hold -8.7 ps) after the recovery, +1.6 ps (hold +6.7 ps) after three delay cells; final stage +1.6 ps, hold +4.2 ps | 912452d, run 252; 363be11, runs 255 and 256 |
-| `signoff run` of the top | 1.0 GHz | after the hold cells: slack met in every item, electrical open on one clock pin's slew (0.3541 ns at SS against 0.32), LVS, equivalence and crossings pass, other checks not ended when this was written; before them: hold -8.0 ps at FF on 3 endpoints, the same slew, a stale clocks row | 363be11, run 257; 912452d, run 254 |
-| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: setup +1.6 ps at SS, hold +6.7 ps at FF, every group met; added IR: VDD 1.719%, VSS 1.807%, on the top before its three hold cells | 363be11, run 258; 912452d, run 259 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.27 ps in sign-off; top met in sign-off (run 257), +6.7 ps flat (estimates on SRAM paths) | 912452d, run 247; 363be11, runs 257 and 258 |
+| `signoff run` of the top | 1.0 GHz | after the hold cells: SIGNOFF FAIL, 26 passed, failing only the level check on the leg's FAIL report; electrical open on one clock pin's slew (0.3541 ns at SS against 0.32); setup +2.58 ps at SS, hold +6.77 ps at FF; before them: hold -8.0 ps at FF on 3 endpoints, the same slew, a stale clocks row | 363be11, run 257; 912452d, run 254 |
+| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: setup +1.6 ps at SS, hold +6.7 ps at FF, every group met; added IR: VDD 1.719%, VSS 1.807% | 363be11, runs 257 and 258 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.27 ps, top +6.77 ps in sign-off; top +6.7 ps flat (estimates on SRAM paths) | 912452d, run 247; 363be11, runs 257 and 258 |
 | static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 912452d, run 247 |
 | partition utilization | 52% | 53.84% after placement with scan flops (floorplan check passes), 57.3% routed | dc36a6c and d8f82e0, runs 224 and 246 |
 | SLVT share | at most 25% of cells | leg 11.62% (6,422 of 55,257), top 2.86% (1,026 of 35,904) | SLVT check on the legs of run 246 and the top of run 256 (run 258) |
@@ -109,7 +109,7 @@ other layouts are in the other records under `runs/`.
 | capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.3%, M4 -24.0% (M3, M5, M6 within 3.5%); 15 of 500 paths over 5% (worst -6.62%) | 912452d, run 259 |
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +43.3%, M3 +15.4%, M4 -22.2%, M5 +28.6%, M6 -23.3%, M7 20.6 fF estimated and none extracted; 25 of 500 paths over 5% (worst -10.73%) | 363be11, run 258 |
 | each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: met, every stage within 13.3 ps of +8.9 ps; top: not met at the ECO's patch session (-136.2 ps, 138.8 ps off), every other stage within 11.1 ps of +2.6 ps | 912452d, run 259 |
-| power at the specification's workload |  | leg 72.69 mW (estimate: SRAM power from typical views) | 912452d, run 247 |
+| power at the specification's workload |  | leg 72.69 mW, top 325.91 mW (estimates: SRAM power from typical views) | 912452d, run 247; 363be11, run 257 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
 | stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2fc19e8, bench |
