@@ -1,7 +1,7 @@
 # Landing checks, run as 'make ci' (the Makefile includes this file)
 
 CI_OUT := build/ci
-CI_WAVE1 := function-leg function-top flow xcheck xcheck-bad bumps bumps-bad margins-bad
+CI_WAVE1 := function-leg function-top flow xcheck xcheck-bad bumps bumps-bad margins-bad windows
 CI_WAVE2 := early-leg early-top floorplan-leg floorplan-bad vt-leg vt-bad ir-bad scan-leg scan-bad
 CI_STEPS := $(CI_WAVE1) $(CI_WAVE2)
 CI_SIGNOFF := signoff run -j 4
@@ -41,6 +41,12 @@ ci-step-function-leg:
 
 ci-step-function-top:
 	$(CI_SIGNOFF) signoff/pec_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
+
+# Window placement of the reference model on close and chain plants: the six
+# close cases on every leg at each of their seeds, and enough drawn plants that a
+# leg in a hundred that ends with a tap outside every window shows
+ci-step-windows:
+	python3 model/convergence.py --cases --chains 32 --close 32 --pairs 16 --jobs 4
 
 # No control output is unknown after the resets, and the check sees a flop
 # whose reset was removed.

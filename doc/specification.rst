@@ -233,6 +233,14 @@ number of sweep ends since its last switch (or since the initialization pass),
 saturating at 15. Every count rises by one after the decision of each sweep
 end.
 
+Each reflection lane also keeps the direction of its last shift, up or down,
+or none after the initialization pass and after each move of the lane. While
+its dwell count is below 15, no rule below shifts a lane against that
+direction: a request, a step aside or an opening that would do so is not
+made. One shift can therefore not undo another, as two rules, or one rule in
+two directions, would otherwise do at every sweep end and stop every move of
+the leg, since a move is decided only when no shift is.
+
 A shift moves a lane's window by four lags. Reflection lane l, with start s,
 asks for a shift when its dwell count is at least DWELL, its E is at least
 HOLD_LEVEL and one of these holds:
@@ -240,10 +248,12 @@ HOLD_LEVEL and one of these holds:
 1. Tap 7 holds the first tap of a reflection that the window cuts off:
    ``|w[7]| > |w[6]|``, ``2 |w[7]| >= HOLD_LEVEL``, either tap 7 is the
    largest tap or ``4 |w[7]| > E``, and no other lane's window starts at
-   s + 8. The target is s' = s + 4, so that the window takes the whole
-   reflection, unless the lower half holds the largest tap. Then it is
-   s' = s - 4, and the window keeps what its lower half holds and leaves the
-   cut reflection to a move.
+   s + 8. We say that tap 7 holds a cut head. The target is s' = s + 4, so
+   that the window takes the whole reflection, unless the lower half holds
+   the largest tap. Then it is s' = s - 4, and the window keeps what its
+   lower half holds and leaves the cut reflection to a move, but when tap 3
+   is greater than each of taps 0 to 2 the lane asks for nothing: tap 3 would
+   come to tap 7 as a new cut head.
 2. Otherwise, tap 0 is the largest tap (``|w[0]| >= |w[k]|`` for every k),
    ``2 |w[0]| >= HOLD_LEVEL``, no other lane's window starts at s - 8 and the
    target s' = s - 4 leaves no narrow gap to another lane's window.
@@ -289,30 +299,61 @@ narrow gap above it, before a shift up. A gap of 2 lags would stay narrow, so
 only gaps of 4 and 6 lags open, to 8 and 10 lags, and a move can then place a
 window over what they hold.
 
+Two lanes hold one reflection between them when tap 7 of one, at start s,
+passes the tests of a cut head but for the last (the next window does start
+at s + 8), and the other lane's window starts at s + 8. The lower lane of
+such a pair is never a victim. The upper lane is not either when the lower
+half of the lower lane holds that lane's largest tap, as no shift of the
+lower lane can then take the reflection whole.
+
 A move is decided when no shift is and both of these hold:
 
 * a legal candidate exists with A >= MOVE_THRESHOLD;
-* a victim exists. Among the reflection lanes whose dwell count is at least
-  DWELL, the one with the least E (the lowest lane on a tie) is the quiet
-  lane when its E is below HOLD_LEVEL. The victim is then the quiet lane,
-  unless the other two lanes both have E at least HOLD_LEVEL and leave a
-  narrow gap between them, and the lower of the two has a dwell count of at
-  least DWELL. That lower lane is then the victim. With no quiet lane the
-  victim is the lowest of the eligible lanes whose taps all have
-  ``2 |w[k]| < HOLD_LEVEL``, and failing that, the lowest lane with a request
-  of the first kind whose target is s + 4.
+* a victim exists. The eligible lanes are the reflection lanes whose dwell
+  count is at least DWELL and that the pairs above do not keep. The victim
+  is the first of these that exists:
+
+  1. when there is a quiet lane (the next kind), a lane beside a settled
+     narrow gap: the lowest eligible lane with E at least HOLD_LEVEL and a
+     dwell count of 15 that has another lane with E at least HOLD_LEVEL and a
+     dwell count of 15 starting 10 to 14 lags above it;
+  2. the quiet lane: the eligible lane with the least E (the lowest lane on
+     a tie), when its E is below HOLD_LEVEL;
+  3. the lowest eligible lane whose taps all have ``2 |w[k]| < HOLD_LEVEL``;
+  4. the lowest lane, not kept by a pair, with a request of the first kind
+     whose target is s + 4.
+
+The target of the move is the best legal candidate, except for a quiet lane
+(the second kind of victim) when some lane whose dwell count is at least
+DWELL and whose E is at least HOLD_LEVEL holds a cut head in tap 7. The
+quiet lane then goes to s + 8 of the lowest such lane for which a window at
+s + 8 overlaps no reflection lane's window and s + 8 <= 1016.
+
+A quiet lane together with a narrow gap may mean that a reflection lies in
+the gap, where no candidate fits, and a move of the lower window then lets
+later moves place two windows over the gap and the reflection that window
+held. It may as well mean that two windows hold all three reflections, as
+they often do on close chains, and then neither may move. The rule waits
+until both windows have stayed for 15 sweep ends: by then their coefficients
+have settled, and where they hold every reflection the error is small, no
+candidate reaches MOVE_THRESHOLD and no move is decided at all.
 
 A lane near a tap that no window covers picks up enough of its echo to rise
 above HOLD_LEVEL while it holds no reflection, and the test on its taps frees
 it. The last kind of victim frees a window that is stuck on the first tap of a
 reflection. Its coefficients wait in the bank, and a later move places a window
-over the whole reflection. A quiet lane means that some reflection is still
-outside every window. When a narrow gap that neither window could open lies
-between the two other lanes, the reflection may be in it, and moving the
-lower window lets later moves place two windows over the gap and the
-reflection that window held.
+over the whole reflection.
 
-Six examples:
+A cut head that no shift can serve marks a reflection that continues at
+s + 8. A search by activity finds such a tail slowly or never, since the
+second tap of a reflection is weak, so the quiet lane is sent there. The
+window at s + 8 then meets the one with the cut head, and the pair keeps both
+lanes even though the upper one may hold only the weak tap and stay below
+HOLD_LEVEL. A lower lane whose largest tap is its cut head does not keep the
+upper one: its shift up takes the whole reflection once the upper lane has
+been moved on.
+
+Eight examples:
 
 * Lane 2 at lags 16 to 23 has learned lag 23 of a reflection at lags 23 and 24,
   and little else. Tap 7 cuts a reflection off and is the largest tap, so the
@@ -341,8 +382,22 @@ Six examples:
   taps 3 and 4) and 98 (lag 98 in tap 0, lags 104 and 105 in taps 6 and 7),
   and its third lane below HOLD_LEVEL. Lag 97 lies in the narrow gap of lags
   96 and 97, and neither window can open it without giving up a reflection
-  tap. The lane at 88 is the victim, and a later move can place a window at
-  90 over lags 91, 92 and 97.
+  tap. Once both windows have stayed for 15 sweep ends, the error still
+  carries lag 97, a candidate still reaches MOVE_THRESHOLD, and the lane at
+  88 is the victim. A later move can place a window at 90 over lags 91, 92
+  and 97.
+* A leg has reflections at 98, 104 and 111, windows at 98 (lags 98, 99, 104
+  and 105) and 110 (lags 111 and 112), and its third lane quiet. The gap
+  from 106 to 109 holds nothing. Until both windows have stayed for 15 sweep
+  ends the quiet lane is the victim, and by then the error is small, no
+  candidate reaches MOVE_THRESHOLD and the windows stay.
+* A leg has a pair at 601 and 605. A window at 594 holds lag 601 in tap 7, its
+  largest tap, and shifts up to 598. There tap 7 holds lag 605 and the lower
+  half holds lag 601, the largest tap, in tap 3, so the lane asks for
+  nothing: a shift down would bring lag 601 back to tap 7, and it would undo
+  the last shift. The quiet lane is sent to 606, where it meets the window
+  at 598 and holds lag 606, and the pair keeps it there although its E stays
+  below HOLD_LEVEL.
 
 Move sequence
 ~~~~~~~~~~~~~

@@ -124,6 +124,27 @@ STUCK = {
 }
 
 
+# Close and chain plants on which the window rules once failed: one leg's three
+# reflections as (lag, gain), placed on all four legs of a plant, and the seeds of
+# the plants that --cases runs
+CLOSE_CASES = {
+    "A": [(98, 0.3999 - 0.0422j), (104, 0.0839 + 0.4434j), (111, 0.1100 + 0.2833j)],
+    "B": [(837, -0.3748 + 0.1316j), (846, -0.0689 - 0.3672j), (852, -0.0855 + 0.4442j)],
+    "C": [(463, -0.2923 - 0.2870j), (469, 0.0951 - 0.3482j), (549, -0.4050 + 0.1272j)],
+    "D": [(601, 0.1910 + 0.4580j), (605, -0.2232 - 0.2131j), (87, -0.0798 + 0.4776j)],
+    "E": [(425, -0.3109 + 0.0178j), (432, -0.4734 + 0.1080j), (498, 0.3218 + 0.0507j)],
+    "F": [(881, 0.1226 + 0.4603j), (887, -0.4097 + 0.2666j), (893, 0.3371 + 0.2608j)],
+}
+
+
+CASE_SEEDS = [601, 602, 603, 604]
+
+
+def close_case(name):
+    """Per-leg schedules of a close case: its reflections on every leg."""
+    return [[(0, Plant(CLOSE_CASES[name], LEAKAGE[leg]))] for leg in range(4)], 0
+
+
 def stuck(name, seed, length):
     """Per-leg schedules of a stuck state, gains drawn per leg, and the windows
     that every leg starts from."""
@@ -153,6 +174,8 @@ def study(job):
     starts = None
     if isinstance(plant, str):
         schedules, origin = plants(plant, length)
+    elif plant[0] in CLOSE_CASES:
+        schedules, origin = close_case(plant[0])
     elif plant[0] in STUCK:
         schedules, origin, starts = stuck(*plant, length)
     else:
@@ -236,8 +259,11 @@ def drawn(args):
              for k in range(args.free)]
     jobs += [(("chain", None, 400 + k), "cases", 400 + k, args.length) for k in range(args.chains)]
     jobs += [(("close", None, 500 + k), "cases", 500 + k, args.length) for k in range(args.close)]
+    if args.cases:
+        jobs += [((name, None, seed), "cases", seed, args.length) for name in CLOSE_CASES for seed in CASE_SEEDS]
     print(f"{args.length} samples, x and a at -12 dBFS, registers of the cases, "
-          f"{args.pairs} plants with a pair and {args.free} without")
+          f"{args.pairs} plants with a pair and {args.free} without, {args.chains} chain plants, "
+          f"{args.close} close plants" + (f", the close cases at seeds {CASE_SEEDS}" if args.cases else ""))
     print(f"moves: all moves and shifts, of them shifts, and those of the last {LATE} samples")
     print(f"{'plant':5} {'gap':>3} {'seed':>4} {'leg':>3} {'depth dB':>8} {'moves':>11}  "
           f"reflections, windows, every tap in a window")
@@ -291,11 +317,13 @@ def main():
                         help="drawn plants with every leg's reflections in a chain")
     parser.add_argument("--close", type=int, default=0,
                         help="drawn plants with a close pair or a chain on each leg")
+    parser.add_argument("--cases", action="store_true",
+                        help="the close cases A to F, each on every leg of a plant at each seed of CASE_SEEDS")
     parser.add_argument("--stuck", action="store_true", help="start every leg from a stuck state")
     args = parser.parse_args()
     if args.stuck:
         sys.exit(0 if stuck_states(args) else 1)
-    if args.pairs or args.free or args.chains or args.close:
+    if args.pairs or args.free or args.chains or args.close or args.cases:
         sys.exit(0 if drawn(args) else 1)
     fixed(args)
 

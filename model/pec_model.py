@@ -196,6 +196,8 @@ class Leg:
     vr, vi        leakage coefficients
     bank_wr, bank_wi, bank_cr, bank_ci   coefficient bank words by lag
     dwell         dwell count of each reflection lane
+    turned        direction of each reflection lane's last shift since its last
+                  move: +1 up, -1 down, 0 none
     error         e(n) of the last frame as (I, Q)
     move          the move in progress, or None
     snap_beats    snapshot words sent in this frame, for lags snap_base upwards
@@ -228,6 +230,7 @@ class Leg:
         self.bank_ci = np.zeros(LAGS, np.int64)
 
         self.dwell = [0] * REFLECTION_LANES
+        self.turned = [0] * REFLECTION_LANES
         self.move = None
         self.best = None
         self.best_any = None
@@ -258,33 +261,65 @@ class Leg:
             _overlap(target, start) for other, start in enumerate(self.starts) if other != lane)
 
     def _shift(self, taps, cfg):
-        """The shift of a sweep end as (lane, new start), or None, and the lowest lane
-        whose request to shift up could not be decided, or None. taps holds |w| of
-        every tap of the reflection lanes."""
+        """The shift of a sweep end as (lane, new start), or None. Also sets
+        self.stuck, the lowest lane not met whose request to shift up could not be
+        decided, self.cut, the steady lanes whose tap 7 holds a cut head with no
+        window at start + 8, and self.met, the lanes that hold one reflection
+        between them across a window edge. taps holds |w| of every tap of the
+        reflection lanes."""
         energy = taps.sum(axis=1).tolist()
         low = taps[:, :TAPS // 2].max(axis=1).tolist()
         high = taps[:, TAPS // 2:].max(axis=1).tolist()
         step = TAPS // 2
 
+        def cut_head(lane):
+            w = taps[lane].tolist()
+            return (w[TAPS - 1] > w[TAPS - 2] and (4 * w[TAPS - 1] > energy[lane] or w[TAPS - 1] >= max(w))
+                    and 2 * w[TAPS - 1] >= cfg.hold_level)
+
+        def turns(lane, target):
+            # a lane never shifts against its last shift until a move places it again
+            return (target - self.starts[lane]) * self.turned[lane] < 0 and self.dwell[lane] < DWELL_LIMIT
+
+        # a cut head met by the next window, and that window when the lower half of
+        # the first holds the first's largest tap, so that no shift up can take the
+        # whole reflection
+        self.met = set()
+        for lane, start in enumerate(self.starts):
+            if cut_head(lane) and start + TAPS in self.starts:
+                self.met.add(lane)
+                if low[lane] > high[lane]:
+                    self.met.add(self.starts.index(start + TAPS))
+
         # requests, cut heads ahead of peaks at tap 0
         cut = []
         peak = []
+        self.cut = []
         for lane, start in enumerate(self.starts):
             if self.dwell[lane] < cfg.dwell or energy[lane] < cfg.hold_level:
                 continue
             # a window that meets the next one cuts nothing off at that edge
             w = taps[lane].tolist()
-            if (w[TAPS - 1] > w[TAPS - 2] and (4 * w[TAPS - 1] > energy[lane] or w[TAPS - 1] >= max(w))
-                    and 2 * w[TAPS - 1] >= cfg.hold_level and start + TAPS not in self.starts):
-                cut.append((lane, start + step if high[lane] >= low[lane] else start - step))
+            if cut_head(lane) and start + TAPS not in self.starts:
+                self.cut.append(lane)
+                if high[lane] >= low[lane]:
+                    target = start + step
+                elif w[3] > max(w[:3]):
+                    # tap 3 would come to tap 7 as a new cut head
+                    continue
+                else:
+                    target = start - step
+                if not turns(lane, target):
+                    cut.append((lane, target))
             elif w[0] >= max(w) and 2 * w[0] >= cfg.hold_level and start - TAPS not in self.starts:
-                # a peak that would leave a narrow gap stays, since the gap could only open again
-                if not self._narrow(lane, start - step):
+                if not self._narrow(lane, start - step) and not turns(lane, start - step):
                     peak.append((lane, start - step))
         requests = cut + peak
+        self.stuck = next((lane for lane, target in cut
+                           if target > self.starts[lane] and lane not in self.met), None)
         for lane, target in requests:
             if self._clear(lane, target):
-                return (lane, target), None
+                return lane, target
 
         # a blocked request lets the lane in its way step aside
         for lane, target in requests:
@@ -300,31 +335,28 @@ class Leg:
                 w = taps[other].tolist()
                 # a lane whose tap 3 tops its lower half would cut that reflection off at tap 7
                 edge = not above and w[3] > max(w[:3])
-                if far > near and not edge and self._clear(other, away):
-                    return (other, away), None
-        opening = self._opening(taps, energy, cfg)
-        if opening is not None:
-            return opening, None
-        return None, next((lane for lane, target in cut if target > self.starts[lane]), None)
+                if far > near and not edge and self._clear(other, away) and not turns(other, away):
+                    return other, away
+        return self._opening(taps, energy, cfg, turns)
 
-    def _beside_gap(self, eligible, energy, cfg, victim):
-        """The lower lane of two that hold energy and leave a gap of 2 to 6 lags
-        between them, or the quiet victim when there are none."""
+    def _beside_gap(self, eligible, energy, cfg):
+        """The lower lane of two that hold energy, have both kept their windows for
+        the last 15 sweep ends and leave a gap of 2 to 6 lags between them, or None."""
         for lane in range(REFLECTION_LANES):
-            if lane == victim or lane not in eligible or energy[lane] < cfg.hold_level:
+            if lane not in eligible or energy[lane] < cfg.hold_level or self.dwell[lane] < DWELL_LIMIT:
                 continue
             for other in range(REFLECTION_LANES):
-                if (other not in (lane, victim) and energy[other] >= cfg.hold_level
+                if (other != lane and energy[other] >= cfg.hold_level and self.dwell[other] >= DWELL_LIMIT
                         and TAPS < self.starts[other] - self.starts[lane] < 2 * TAPS):
                     return lane
-        return victim
+        return None
 
     def _narrow(self, lane, target):
         """Whether a window at target would leave a gap of 2 to 6 lags to another lane's."""
         return any(TAPS < abs(target - start) < 2 * TAPS
                    for other, start in enumerate(self.starts) if other != lane)
 
-    def _opening(self, taps, energy, cfg):
+    def _opening(self, taps, energy, cfg, turns):
         """A lane beside a narrow gap that no move can fill steps away from it, down
         first, when the half it gives up holds no tap of a quarter of HOLD_LEVEL."""
         step = TAPS // 2
@@ -336,7 +368,7 @@ class Leg:
             for gap_below, given, target in ((False, w[step:], start - step), (True, w[:step], start + step)):
                 narrow = any(TAPS < (-d if gap_below else d) < 2 * TAPS for d in others)
                 if (narrow and 4 * max(given) < cfg.hold_level and self._clear(lane, target)
-                        and not self._narrow(lane, target)):
+                        and not self._narrow(lane, target) and not turns(lane, target)):
                     return lane, target
         return None
 
@@ -496,29 +528,42 @@ class Leg:
 
         # shift and move decision
         if group == GROUPS - 1:
-            shift = stuck = None
+            shift = None
             if cfg.track and enabled and self.sweep_refreshed:
-                shift, stuck = self._shift(held, cfg)
+                shift = self._shift(held, cfg)
             victim = None
+            target = None
             if (shift is None and cfg.track and enabled and self.sweep_refreshed and self.best is not None
                     and self.best[0] >= cfg.move_threshold):
-                eligible = [lane for lane in range(REFLECTION_LANES) if self.dwell[lane] >= cfg.dwell]
-                if eligible:
-                    victim = min(eligible, key=lambda lane: (energy[lane], lane))
-                    if energy[victim] < cfg.hold_level:
-                        victim = self._beside_gap(eligible, energy, cfg, victim)
-                    else:
-                        # a lane with no tap of half HOLD_LEVEL holds no reflection, however
-                        # much noise it has picked up
-                        weak = [lane for lane in eligible if 2 * held[lane].max() < cfg.hold_level]
-                        victim = weak[0] if weak else stuck
+                # lanes that hold one reflection across a window edge are never victims
+                eligible = [lane for lane in range(REFLECTION_LANES)
+                            if self.dwell[lane] >= cfg.dwell and lane not in self.met]
+                quiet = min(eligible, key=lambda lane: (energy[lane], lane)) if eligible else None
+                target = self.best[1]
+                if quiet is not None and energy[quiet] < cfg.hold_level:
+                    victim = self._beside_gap(eligible, energy, cfg)
+                if victim is None and quiet is not None and energy[quiet] < cfg.hold_level:
+                    victim = quiet
+                    # a quiet lane goes to meet a cut head that no shift could serve
+                    for lane in self.cut:
+                        spot = self.starts[lane] + TAPS
+                        if spot <= LAGS - TAPS and not any(_overlap(spot, s) for s in self.starts):
+                            target = spot
+                            break
+                if victim is None:
+                    # a lane with no tap of half HOLD_LEVEL holds no reflection, however
+                    # much noise it has picked up
+                    weak = [lane for lane in eligible if 2 * held[lane].max() < cfg.hold_level]
+                    victim = weak[0] if weak else self.stuck
             if shift is not None:
                 lane, target = shift
+                self.turned[lane] = 1 if target > self.starts[lane] else -1
                 self.move = Move(lane, target, n, shift=True)
                 self.moves.append((n, lane, self.starts[lane], target))
             elif victim is not None:
-                self.move = Move(victim, self.best[1], n)
-                self.moves.append((n, victim, self.starts[victim], self.best[1]))
+                self.turned[victim] = 0
+                self.move = Move(victim, target, n)
+                self.moves.append((n, victim, self.starts[victim], target))
             self.decisions.append((n, self.best, self.best_any, victim, energy,
                                    list(self.dwell), self.sweep_refreshed, shift))
             self.dwell = [min(DWELL_LIMIT, count + 1) for count in self.dwell]

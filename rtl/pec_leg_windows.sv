@@ -4,8 +4,9 @@
 // A lane that cuts a reflection off at tap 7, or whose largest tap is tap 0, shifts by four
 // lags instead through the same sequence, and a neighbour in its way may step aside first.
 // A gap between two windows too narrow for a third is opened by such a shift or by moving
-// the lower window. It also tells the tracker and the snapshot which lags a lane owns and
-// which starts are legal.
+// the lower window. A lane does not shift back against its last shift, and a quiet lane is
+// sent to meet a cut head that no shift can serve. It also tells the tracker and the snapshot which lags a lane owns and which
+// starts are legal.
 module pec_leg_windows
   import pec_pkg::*;
 (
@@ -125,10 +126,6 @@ module pec_leg_windows
     end
   end
 
-  assign pick[0] = eligible[0] & (~eligible[1] | at_most01) & (~eligible[2] | at_most02);
-  assign pick[1] = eligible[1] & ~pick[0] & (~eligible[2] | at_most12);
-  assign pick[2] = eligible[2] & ~pick[0] & ~pick[1];
-  assign quiet_ok = |(pick & below_hold);
 
   // shift
   // The profile bits arrive in cycle 10, so the shift is decided at the end of cycle 10
@@ -147,6 +144,8 @@ module pec_leg_windows
   logic [REFLECTION_LANES*REFLECTION_LANES-1:0] above;
   logic [REFLECTION_LANES*REFLECTION_LANES-1:0] below;
   logic [REFLECTION_LANES*REFLECTION_LANES-1:0] narrow_above;
+  logic [REFLECTION_LANES*REFLECTION_LANES-1:0] meet_below;
+  logic [REFLECTION_LANES-1:0]                spot_clear;
 
   // lane distances
   // The distance from lane o to lane l is minus that from l to o, so each pair is
@@ -186,6 +185,7 @@ module pec_leg_windows
         logic gap_below;
         logic up_narrow;
         logic down_narrow;
+        logic spot_free;
         up_clear = start[l] <= LAG_WIDTH'(LAGS - TAPS - TAPS / 2);
         down_clear = start[l] >= LAG_WIDTH'(TAPS / 2);
         meet_up = 1'b0;
@@ -194,6 +194,7 @@ module pec_leg_windows
         gap_below = 1'b0;
         up_narrow = 1'b0;
         down_narrow = 1'b0;
+        spot_free = start[l] <= LAG_WIDTH'(LAGS - 2 * TAPS);
         for (int o = 0; o < REFLECTION_LANES; o++) begin
           logic signed [LAG_WIDTH:0] distance;
           logic                      mirror;
@@ -223,14 +224,20 @@ module pec_leg_windows
           if (o != l && (between(distance, mirror, -11'sd12, -11'sd4) || between(distance, mirror, 11'sd12, 11'sd20))) begin
             down_narrow = 1'b1;
           end
+          if (o != l && between(distance, mirror, -11'sd16, 11'sd0)) begin
+            spot_free = 1'b0;
+          end
           if (o > l) begin
             below[REFLECTION_LANES*l+o] <= between(distance, mirror, 11'sd7, 11'sd12);
             below[REFLECTION_LANES*o+l] <= between(distance, mirror, -11'sd12, -11'sd7);
             narrow_above[REFLECTION_LANES*l+o] <= between(distance, mirror, -11'sd16, -11'sd8);
             narrow_above[REFLECTION_LANES*o+l] <= between(distance, mirror, 11'sd8, 11'sd16);
+            meet_below[REFLECTION_LANES*l+o] <= between(distance, mirror, 11'sd7, 11'sd9);
+            meet_below[REFLECTION_LANES*o+l] <= between(distance, mirror, -11'sd9, -11'sd7);
           end else if (o == l) begin
             below[REFLECTION_LANES*l+o] <= 1'b0;
             narrow_above[REFLECTION_LANES*l+o] <= 1'b0;
+            meet_below[REFLECTION_LANES*l+o] <= 1'b0;
           end
         end
         up_legal[l] <= up_clear;
@@ -239,6 +246,7 @@ module pec_leg_windows
         peak_stay[l] <= meet_down | down_narrow;
         leave_down[l] <= gap_above & down_clear & ~down_narrow;
         leave_up[l] <= gap_below & up_clear & ~up_narrow;
+        spot_clear[l] <= spot_free;
       end
     end
   end
@@ -263,11 +271,28 @@ module pec_leg_windows
     end
   end
 
+  // last shift
+  // A lane never shifts against the direction of its last shift, whatever rule asks, until
+  // a move places it again or its dwell count reaches 15, so that one shift cannot undo
+  // another.
+  logic [REFLECTION_LANES-1:0] turned;
+  logic [REFLECTION_LANES-1:0] turned_up;
+  logic [REFLECTION_LANES-1:0] no_up;
+  logic [REFLECTION_LANES-1:0] no_down;
+
+  always_comb begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      no_up[l] = turned[l] & ~turned_up[l] & (dwell[l] != 4'd15);
+      no_down[l] = turned[l] & turned_up[l] & (dwell[l] != 4'd15);
+    end
+  end
+
   // requests
   // A cut head goes up unless the lower half holds the lane's largest tap, and then goes
-  // down and leaves that reflection to a move. Cut heads are served before peaks at tap 0,
-  // the lowest lane first. A peak whose target would leave a narrow gap asks for nothing,
-  // as the gap could only be opened again.
+  // down and leaves that reflection to a move, but not when tap 3 tops taps 0 to 2, as it
+  // would come to tap 7 as a new cut head. Cut heads are served before peaks at tap 0, the
+  // lowest lane first. A peak whose target would leave a narrow gap asks for nothing, as
+  // the gap could only be opened again.
   logic [REFLECTION_LANES-1:0] able;
   logic [REFLECTION_LANES-1:0] cut_up;
   logic [REFLECTION_LANES-1:0] cut_down;
@@ -282,9 +307,9 @@ module pec_leg_windows
   always_comb begin
     for (int l = 0; l < REFLECTION_LANES; l++) begin
       able[l] = decision_ready & steady[l];
-      cut_up[l] = able[l] & cut_head[l] & ~touch_up[l] & ~lower_ahead[l];
-      cut_down[l] = able[l] & cut_head[l] & ~touch_up[l] & lower_ahead[l];
-      peak_down[l] = able[l] & ~(cut_head[l] & ~touch_up[l]) & first_peak[l] & ~peak_stay[l];
+      cut_up[l] = able[l] & cut_head[l] & ~touch_up[l] & ~lower_ahead[l] & ~no_up[l];
+      cut_down[l] = able[l] & cut_head[l] & ~touch_up[l] & lower_ahead[l] & ~third_peak[l] & ~no_down[l];
+      peak_down[l] = able[l] & ~(cut_head[l] & ~touch_up[l]) & first_peak[l] & ~peak_stay[l] & ~no_down[l];
       cut_clear[l] = (cut_up[l] & up_legal[l]) | (cut_down[l] & down_legal[l]);
       peak_clear[l] = peak_down[l] & down_legal[l];
     end
@@ -301,10 +326,11 @@ module pec_leg_windows
       aside_up[l] = 1'b0;
       aside_down[l] = 1'b0;
       for (int o = 0; o < REFLECTION_LANES; o++) begin
-        if (above[REFLECTION_LANES*l+o] && steady[o] && upper_ahead[o] && up_legal[o]) begin
+        if (above[REFLECTION_LANES*l+o] && steady[o] && upper_ahead[o] && up_legal[o] && !no_up[o]) begin
           aside_up[l] = 1'b1;
         end
-        if (below[REFLECTION_LANES*l+o] && steady[o] && lower_ahead[o] && !third_peak[o] && down_legal[o]) begin
+        if (below[REFLECTION_LANES*l+o] && steady[o] && lower_ahead[o] && !third_peak[o] && down_legal[o]
+            && !no_down[o]) begin
           aside_down[l] = 1'b1;
         end
       end
@@ -326,8 +352,8 @@ module pec_leg_windows
 
   always_comb begin
     for (int l = 0; l < REFLECTION_LANES; l++) begin
-      opening[2*l] = able[l] & upper_small[l] & leave_down[l];
-      opening[2*l+1] = able[l] & lower_small[l] & leave_up[l];
+      opening[2*l] = able[l] & upper_small[l] & leave_down[l] & ~no_down[l];
+      opening[2*l+1] = able[l] & lower_small[l] & leave_up[l] & ~no_up[l];
     end
   end
 
@@ -396,6 +422,46 @@ module pec_leg_windows
 
   assign shift_event = victim_event & shift_any;
 
+  logic move_event;
+
+  assign move_event = victim_event & victim_ok & ~shift_event
+                    & ((move_state == MOVE_CANDIDATE) | (move_state == MOVE_PRELOAD));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turned <= '0;
+      turned_up <= '0;
+    end else if (shift_event) begin
+      turned[shift_lane] <= 1'b1;
+      turned_up[shift_lane] <= shift_up;
+    end else if (move_event) begin
+      turned[victim_lane] <= 1'b0;
+    end
+  end
+
+  // A lane whose tap 7 holds a cut head met by the next window, and the lane above it when
+  // the lower half of the first holds that lane's largest tap, hold one reflection between
+  // them and are never victims.
+  logic [REFLECTION_LANES-1:0] met;
+  logic [REFLECTION_LANES-1:0] pickable;
+
+  always_comb begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      met[l] = cut_head[l] & touch_up[l];
+      for (int o = 0; o < REFLECTION_LANES; o++) begin
+        if (meet_below[REFLECTION_LANES*l+o] && cut_head[o] && lower_ahead[o]) begin
+          met[l] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign pickable = eligible & ~met;
+  assign pick[0] = pickable[0] & (~pickable[1] | at_most01) & (~pickable[2] | at_most02);
+  assign pick[1] = pickable[1] & ~pick[0] & (~pickable[2] | at_most12);
+  assign pick[2] = pickable[2] & ~pick[0] & ~pick[1];
+  assign quiet_ok = |(pick & below_hold);
+
   // victims above HOLD_LEVEL
   // When no lane is below HOLD_LEVEL, a lane with no tap of half of it is moved, as it
   // holds only the noise of a reflection that no window covers. Failing that, a lane whose
@@ -404,30 +470,51 @@ module pec_leg_windows
   // reflection.
   logic [REFLECTION_LANES-1:0] faint_lanes;
   logic                        faint_ok;
+  logic [REFLECTION_LANES-1:0] stuck_lanes;
+  logic [REFLECTION_LANES-1:0] beside;
+  logic                        beside_ok;
 
-  assign faint_lanes = eligible & faint;
+  assign faint_lanes = pickable & faint;
   assign faint_ok = |faint_lanes;
-  assign victim_ok = quiet_ok | faint_ok | (|cut_up);
+  assign stuck_lanes = cut_up & ~met;
+  assign victim_ok = quiet_ok | faint_ok | (|stuck_lanes);
 
   // victims beside a narrow gap
   // While a quiet lane is the victim, the lowest steady lane with a lane of at least
   // HOLD_LEVEL starting 10 to 14 lags above it is moved instead, so that later moves can
-  // cover what the gap holds. The upper lane needs no dwell count.
-  logic [REFLECTION_LANES-1:0] beside;
-  logic                        beside_ok;
-
+  // cover what the gap holds, once both lanes have kept their windows for 15 sweep ends.
+  // By then their coefficients have settled, and a gap that holds no reflection leaves no
+  // candidate that reaches the move threshold. The upper lane needs no dwell setting.
   always_comb begin
     for (int l = 0; l < REFLECTION_LANES; l++) begin
       beside[l] = 1'b0;
       for (int o = 0; o < REFLECTION_LANES; o++) begin
-        if (narrow_above[REFLECTION_LANES*l+o] && !below_hold[o]) begin
-          beside[l] = steady[l];
+        if (narrow_above[REFLECTION_LANES*l+o] && !below_hold[o] && dwell[o] == 4'd15) begin
+          beside[l] = steady[l] & ~met[l] & (dwell[l] == 4'd15);
         end
       end
     end
   end
 
   assign beside_ok = |beside;
+
+  // quiet lanes sent to a cut head
+  // While the quiet lane is the victim, the lowest steady lane whose tap 7 holds a cut
+  // head with no window at its start + 8 sends it there instead of to the candidate, when
+  // that window overlaps no other and stays in range: it holds the rest of the reflection.
+  logic [REFLECTION_LANES-1:0] sent;
+  logic                        sent_ok;
+  logic [LAG_WIDTH-1:0]        sent_target;
+
+  always_comb begin
+    for (int l = 0; l < REFLECTION_LANES; l++) begin
+      sent[l] = able[l] & cut_head[l] & ~touch_up[l] & spot_clear[l];
+    end
+    sent_target = sent[0] ? start[0] : sent[1] ? start[1] : start[2];
+    sent_target = sent_target + LAG_WIDTH'(TAPS);
+  end
+
+  assign sent_ok = quiet_ok & ~beside_ok & (|sent);
 
   // victim pick
   always_comb begin
@@ -438,7 +525,7 @@ module pec_leg_windows
     end else if (faint_ok) begin
       victim_lane = faint_lanes[0] ? 2'd0 : faint_lanes[1] ? 2'd1 : 2'd2;
     end else begin
-      victim_lane = cut_up[0] ? 2'd0 : cut_up[1] ? 2'd1 : 2'd2;
+      victim_lane = stuck_lanes[0] ? 2'd0 : stuck_lanes[1] ? 2'd1 : 2'd2;
     end
   end
 
@@ -487,9 +574,12 @@ module pec_leg_windows
         endcase
         mirror_count <= (move_state == MOVE_MIRROR) ? mirror_count + 3'd1 : 3'd0;
       end
-      if (victim_event && victim_ok && !shift_event && (move_state == MOVE_CANDIDATE || move_state == MOVE_PRELOAD)) begin
+      if (move_event) begin
         decided <= 1'b1;
         move_lane <= victim_lane;
+        if (sent_ok) begin
+          target <= sent_target;
+        end
       end
       if (shift_event) begin
         decided <= 1'b1;
