@@ -255,8 +255,10 @@ HOLD_LEVEL and one of these holds:
    is greater than each of taps 0 to 2 the lane asks for nothing: tap 3 would
    come to tap 7 as a new cut head.
 2. Otherwise, tap 0 is the largest tap (``|w[0]| >= |w[k]|`` for every k),
-   ``2 |w[0]| >= HOLD_LEVEL``, no other lane's window starts at s - 8 and the
-   target s' = s - 4 leaves no narrow gap to another lane's window.
+   ``2 |w[0]| >= HOLD_LEVEL``, no other lane's window starts at s - 8, the
+   target s' = s - 4 leaves no narrow gap to another lane's window, and every
+   tap of the upper half, which the shift gives up, has
+   ``4 |w[k]| < HOLD_LEVEL``.
 
 A window that meets the next one cuts nothing off at that edge, since the
 next window holds the rest of the reflection. The floor of half HOLD_LEVEL on
@@ -316,7 +318,10 @@ A move is decided when no shift is and both of these hold:
   1. when there is a quiet lane (the next kind), a lane beside a settled
      narrow gap: the lowest eligible lane with E at least HOLD_LEVEL and a
      dwell count of 15 that has another lane with E at least HOLD_LEVEL and a
-     dwell count of 15 starting 10 to 14 lags above it;
+     dwell count of 15 starting 10 to 14 lags above it. When tap 7 of that
+     lower lane holds a cut head and the upper lane is eligible, the upper
+     lane is the victim instead, and the lower one can then shift up over the
+     reflection whose head it holds;
   2. the quiet lane: the eligible lane with the least E (the lowest lane on
      a tie), when its E is below HOLD_LEVEL;
   3. the lowest eligible lane whose taps all have ``2 |w[k]| < HOLD_LEVEL``;

@@ -158,7 +158,8 @@ def stuck(name, seed, length):
 
 
 def covered(plant, starts):
-    """Whether both taps of every reflection lie in a window."""
+    """Whether both taps of every reflection lie in a window. A leg counts as held
+    when they do at the end and at every sweep end of the last 2048 samples."""
     return all(any(start <= lag + tap < start + pm.TAPS for start in starts)
                for lag, *_ in plant.reflections for tap in range(2))
 
@@ -196,6 +197,8 @@ def study(job):
 
     power = [[0, 0] for _ in range(4)]
     blocks = [[] for _ in range(4)]
+    # the windows at each sweep end of the samples that the depth is taken over
+    tail_starts = [[] for _ in range(4)]
     for m in range(length):
         line = x[m] | (a[m] << 24)
         for leg in range(4):
@@ -210,6 +213,9 @@ def study(job):
             for leg in range(4):
                 blocks[leg].append(power[leg])
                 power[leg] = [0, 0]
+        if (m + 1) % pm.GROUPS == 0 and m >= length - 2048:
+            for leg in range(4):
+                tail_starts[leg].append(list(block.legs[leg].starts))
 
     results = []
     tail = 2048 // BLOCK
@@ -227,8 +233,8 @@ def study(job):
         moves = block.legs[leg].moves
         shifts = sum(1 for d in block.legs[leg].decisions if d[7] is not None)
         late = sum(1 for frame, *_ in moves if frame >= length - LATE)
-        results.append((leg, settled, final, best, starts, (len(moves), shifts, late),
-                        lags, covered(schedules[leg][-1][1], starts)))
+        held = all(covered(schedules[leg][-1][1], seen) for seen in tail_starts[leg] + [starts])
+        results.append((leg, settled, final, best, starts, (len(moves), shifts, late), lags, held))
     return job, results
 
 
@@ -280,7 +286,7 @@ def drawn(args):
                 shown = "/".join(str(count) for count in moves)
                 print(f"{kind:5} {gap or '-':>3} {seed:>4} {leg:>3} {final:8.1f} {shown:>11}  "
                       f"{lags}, {sorted(starts)}, {'yes' if held else 'no'}", flush=True)
-    print(f"{held_legs} of {legs} legs end with every tap in a window; "
+    print(f"{held_legs} of {legs} legs keep every tap in a window through the last 2048 samples; "
           f"depth {min(depths):.1f} to {max(depths):.1f} dB; "
           f"at most {max(late)} moves in the last {LATE} samples of a leg")
     return held_legs == legs
@@ -301,7 +307,7 @@ def stuck_states(args):
                 shown = "/".join(str(count) for count in moves)
                 print(f"{name:8} {leg:>3} {final:8.1f} {shown:>11}  {lags}, {STUCK[name][1]}, "
                       f"{sorted(starts)}, {'yes' if held else 'no'}", flush=True)
-    print(f"{held_legs} of {legs} legs end with every tap in a window")
+    print(f"{held_legs} of {legs} legs keep every tap in a window through the last 2048 samples")
     return held_legs == legs
 
 

@@ -312,7 +312,10 @@ class Leg:
                 if not turns(lane, target):
                     cut.append((lane, target))
             elif w[0] >= max(w) and 2 * w[0] >= cfg.hold_level and start - TAPS not in self.starts:
-                if not self._narrow(lane, start - step) and not turns(lane, start - step):
+                # a peak that would leave a narrow gap stays, since the gap could only open again,
+                # and so does one whose upper half holds a tap of a quarter of HOLD_LEVEL
+                if (not self._narrow(lane, start - step) and 4 * max(w[step:]) < cfg.hold_level
+                        and not turns(lane, start - step)):
                     peak.append((lane, start - step))
         requests = cut + peak
         self.stuck = next((lane for lane, target in cut
@@ -348,6 +351,9 @@ class Leg:
             for other in range(REFLECTION_LANES):
                 if (other != lane and energy[other] >= cfg.hold_level and self.dwell[other] >= DWELL_LIMIT
                         and TAPS < self.starts[other] - self.starts[lane] < 2 * TAPS):
+                    # a lower lane whose cut head faces the gap takes the reflection once the upper one has gone
+                    if lane in self.cut and other in eligible:
+                        return other
                     return lane
         return None
 

@@ -292,7 +292,8 @@ module pec_leg_windows
   // down and leaves that reflection to a move, but not when tap 3 tops taps 0 to 2, as it
   // would come to tap 7 as a new cut head. Cut heads are served before peaks at tap 0, the
   // lowest lane first. A peak whose target would leave a narrow gap asks for nothing, as
-  // the gap could only be opened again.
+  // the gap could only be opened again, and so does one whose upper half holds a tap of a
+  // quarter of the hold level, which the shift would give up.
   logic [REFLECTION_LANES-1:0] able;
   logic [REFLECTION_LANES-1:0] cut_up;
   logic [REFLECTION_LANES-1:0] cut_down;
@@ -309,7 +310,8 @@ module pec_leg_windows
       able[l] = decision_ready & steady[l];
       cut_up[l] = able[l] & cut_head[l] & ~touch_up[l] & ~lower_ahead[l] & ~no_up[l];
       cut_down[l] = able[l] & cut_head[l] & ~touch_up[l] & lower_ahead[l] & ~third_peak[l] & ~no_down[l];
-      peak_down[l] = able[l] & ~(cut_head[l] & ~touch_up[l]) & first_peak[l] & ~peak_stay[l] & ~no_down[l];
+      peak_down[l] = able[l] & ~(cut_head[l] & ~touch_up[l]) & first_peak[l] & ~peak_stay[l] & upper_small[l]
+                   & ~no_down[l];
       cut_clear[l] = (cut_up[l] & up_legal[l]) | (cut_down[l] & down_legal[l]);
       peak_clear[l] = peak_down[l] & down_legal[l];
     end
@@ -484,16 +486,31 @@ module pec_leg_windows
   // HOLD_LEVEL starting 10 to 14 lags above it is moved instead, so that later moves can
   // cover what the gap holds, once both lanes have kept their windows for 15 sweep ends.
   // By then their coefficients have settled, and a gap that holds no reflection leaves no
-  // candidate that reaches the move threshold. The upper lane needs no dwell setting.
+  // candidate that reaches the move threshold. The upper lane needs no dwell setting. When
+  // the lower lane's tap 7 holds a cut head, the upper lane goes instead if it may, so that
+  // the lower one can shift up over the reflection.
+  logic [REFLECTION_LANES-1:0]       beside_swap;
+  logic [REFLECTION_LANES-1:0][1:0]  beside_upper;
+  logic [1:0]                        beside_lane;
+
   always_comb begin
     for (int l = 0; l < REFLECTION_LANES; l++) begin
       beside[l] = 1'b0;
+      beside_swap[l] = 1'b0;
+      beside_upper[l] = '0;
       for (int o = 0; o < REFLECTION_LANES; o++) begin
         if (narrow_above[REFLECTION_LANES*l+o] && !below_hold[o] && dwell[o] == 4'd15) begin
           beside[l] = steady[l] & ~met[l] & (dwell[l] == 4'd15);
         end
+        if (narrow_above[REFLECTION_LANES*l+o]) begin
+          beside_swap[l] = able[l] & cut_head[l] & ~touch_up[l] & pickable[o];
+          beside_upper[l] = 2'(o);
+        end
       end
     end
+    beside_lane = beside[0] ? (beside_swap[0] ? beside_upper[0] : 2'd0)
+                : beside[1] ? (beside_swap[1] ? beside_upper[1] : 2'd1)
+                : (beside_swap[2] ? beside_upper[2] : 2'd2);
   end
 
   assign beside_ok = |beside;
@@ -519,7 +536,7 @@ module pec_leg_windows
   // victim pick
   always_comb begin
     if (quiet_ok && beside_ok) begin
-      victim_lane = beside[0] ? 2'd0 : beside[1] ? 2'd1 : 2'd2;
+      victim_lane = beside_lane;
     end else if (quiet_ok) begin
       victim_lane = pick[2] ? 2'd2 : pick[1] ? 2'd1 : 2'd0;
     end else if (faint_ok) begin
