@@ -146,6 +146,7 @@ module pec_leg_windows
   logic [REFLECTION_LANES*REFLECTION_LANES-1:0] narrow_above;
   logic [REFLECTION_LANES*REFLECTION_LANES-1:0] meet_below;
   logic [REFLECTION_LANES-1:0]                spot_clear;
+  logic [REFLECTION_LANES-1:0]                spot_range;
 
   // lane distances
   // The distance from lane o to lane l is minus that from l to o, so each pair is
@@ -185,7 +186,6 @@ module pec_leg_windows
         logic gap_below;
         logic up_narrow;
         logic down_narrow;
-        logic spot_free;
         up_clear = start[l] <= LAG_WIDTH'(LAGS - TAPS - TAPS / 2);
         down_clear = start[l] >= LAG_WIDTH'(TAPS / 2);
         meet_up = 1'b0;
@@ -194,7 +194,6 @@ module pec_leg_windows
         gap_below = 1'b0;
         up_narrow = 1'b0;
         down_narrow = 1'b0;
-        spot_free = start[l] <= LAG_WIDTH'(LAGS - 2 * TAPS);
         for (int o = 0; o < REFLECTION_LANES; o++) begin
           logic signed [LAG_WIDTH:0] distance;
           logic                      mirror;
@@ -224,20 +223,14 @@ module pec_leg_windows
           if (o != l && (between(distance, mirror, -11'sd12, -11'sd4) || between(distance, mirror, 11'sd12, 11'sd20))) begin
             down_narrow = 1'b1;
           end
-          if (o != l && between(distance, mirror, -11'sd16, 11'sd0)) begin
-            spot_free = 1'b0;
-          end
           if (o > l) begin
             below[REFLECTION_LANES*l+o] <= between(distance, mirror, 11'sd7, 11'sd12);
             below[REFLECTION_LANES*o+l] <= between(distance, mirror, -11'sd12, -11'sd7);
             narrow_above[REFLECTION_LANES*l+o] <= between(distance, mirror, -11'sd16, -11'sd8);
             narrow_above[REFLECTION_LANES*o+l] <= between(distance, mirror, 11'sd8, 11'sd16);
-            meet_below[REFLECTION_LANES*l+o] <= between(distance, mirror, 11'sd7, 11'sd9);
-            meet_below[REFLECTION_LANES*o+l] <= between(distance, mirror, -11'sd9, -11'sd7);
           end else if (o == l) begin
             below[REFLECTION_LANES*l+o] <= 1'b0;
             narrow_above[REFLECTION_LANES*l+o] <= 1'b0;
-            meet_below[REFLECTION_LANES*l+o] <= 1'b0;
           end
         end
         up_legal[l] <= up_clear;
@@ -246,16 +239,23 @@ module pec_leg_windows
         peak_stay[l] <= meet_down | down_narrow;
         leave_down[l] <= gap_above & down_clear & ~down_narrow;
         leave_up[l] <= gap_below & up_clear & ~up_narrow;
-        spot_clear[l] <= spot_free;
+        spot_range[l] <= start[l] <= LAG_WIDTH'(LAGS - 2 * TAPS);
       end
     end
   end
 
-  // Lane o lies above lane l exactly when l lies below o.
+  // Lane o lies above lane l exactly when l lies below o. Windows never overlap, so a lane
+  // 8 below meets this one, and s + 8 is free of other windows unless one starts 8 to 14
+  // above.
   always_comb begin
     for (int l = 0; l < REFLECTION_LANES; l++) begin
+      spot_clear[l] = spot_range[l];
       for (int o = 0; o < REFLECTION_LANES; o++) begin
         above[REFLECTION_LANES*l+o] = below[REFLECTION_LANES*o+l];
+        meet_below[REFLECTION_LANES*l+o] = below[REFLECTION_LANES*l+o] & ~narrow_above[REFLECTION_LANES*o+l];
+        if (narrow_above[REFLECTION_LANES*l+o]) begin
+          spot_clear[l] = 1'b0;
+        end
       end
     end
   end
