@@ -1403,8 +1403,25 @@ apart, with a reflection in the narrow gap between. Without the opening of
 narrow gaps and the victim beside one, 22 of the 96 legs of 24 chain plants
 and 8 of the 96 legs of 24 close plants ended with a tap outside every
 window, at 3.6 to 17.2 dB. The peak rule leaves a narrow gap alone, since
-the opening would shift the window straight back, and the two rules
-otherwise took turns on some legs.
+the opening would shift the window straight back.
+
+Close reflections also let rules undo each other. A cut head sent a lane
+down and the opening of a gap sent it back up, or a cut head sent it up at
+one start and down at the other, at every sweep end, and no move was ever
+decided. The memory of each lane's last shift stops that. Two windows often
+hold three close reflections between them, with the third lane quiet, and
+the victim beside a narrow gap then moved a window that held whole
+reflections. Waiting until both windows have settled leaves them in place,
+since by then no candidate reaches MOVE_THRESHOLD. The activity of the gap
+itself was tried as a sign of a reflection there and does not tell: in the
+model, gaps that held a tap showed no more activity than empty ones. The
+second tap of a reflection is weak, so the search seldom finds one that a
+window cuts off, and a lane that lands on it alone stays below HOLD_LEVEL.
+The quiet lane is therefore sent to the tail of a cut head, and the pair
+that then holds the reflection is kept. Under the rules before these, the
+six close plants of the table below ended with a tap outside every window on
+10 of their 96 legs at seeds 601 to 604 (2.8 to 9.6 dB), and 6 of 1,024 drawn
+legs did at the end of their runs (5.5 to 18.4 dB).
 
 The tests on the taps compare them with each other and with half HOLD_LEVEL
 rather than with a share of E. While a tap lies outside every window the error
@@ -1425,24 +1442,26 @@ plant, the third reflection and the one that jumps. On a chain plant every
 leg's three reflections lie in a chain, each 6 to 9 lags after the one
 before. A close plant draws each leg either as a chain with steps of 6 to 10
 lags or as a pair 2 to 16 lags apart with a third reflection at least 16 lags
-from both. Chain and close plants are three plants. The figures come from::
+from both. Chain and close plants are three plants. The six close cases are
+the plants on which earlier rules failed, one leg's three reflections placed
+on all four legs of a plant, at seeds 601 to 604. The figures come from::
 
-    python3 model/convergence.py --pairs 24 --free 12
-    python3 model/convergence.py --chains 24 --close 24
+    python3 model/convergence.py --chains 96 --close 96 --pairs 64 --cases
+    python3 model/convergence.py --free 16
 
-The first runs 24 pair plants, alternating three and jump plants and gaps of
-6, 7 and 8 lags, and 12 plants without a pair, the second 24 chain plants and
-24 close plants, all with the register values of the cases. Each takes about
-ten minutes on four cores. Another run starts every leg
+The first runs 96 chain plants, 96 close plants, 64 pair plants, alternating
+three and jump plants and gaps of 6, 7 and 8 lags, and the close cases, the
+second 16 plants without a pair, all with the register values of the cases.
+The first takes about 45 minutes on eleven cores. Another run starts every leg
 from one of four stuck states, windows placed by hand that leave a tap of two
-close reflections outside, among them the last three examples under Move
-decision::
+close reflections outside::
 
     python3 model/convergence.py --stuck
 
-Both commands end with a non-zero status when a leg ends with a tap outside
-every window. The first row of the table below comes from the command under
-Results.
+A leg counts when its windows hold both taps of every reflection at the end
+and at every sweep end of the last 2048 samples, the samples its depth is
+taken over. The commands end with a non-zero status when a leg does not. The
+first row of the table below comes from the command under Results.
 
 .. list-table::
    :header-rows: 1
@@ -1456,32 +1475,42 @@ Results.
      - 24
      - 34.8 to 37.5
    * - drawn, with a pair
-     - 96
-     - 96
-     - 30.2 to 37.4
+     - 256
+     - 256
+     - 30.2 to 37.7
    * - drawn, without a pair
-     - 48
-     - 48
+     - 64
+     - 64
      - 34.7 to 38.3
    * - drawn, chain
-     - 96
-     - 96
-     - 31.7 to 37.5
+     - 384
+     - 384
+     - 27.3 to 37.8
    * - drawn, close
+     - 384
+     - 382
+     - 6.6 to 38.3
+   * - close cases A to F, four seeds
      - 96
      - 96
-     - 33.2 to 38.3
+     - 33.7 to 37.7
    * - stuck states, four legs each
      - 16
      - 16
-     - 35.0 to 36.9
+     - 35.1 to 37.2
 
-Of the 96 legs with a pair, 30 end between 30.2 and 35 dB, 24 of them on
-jump plants, whose reflection jumps halfway through the run. One of those, at
-30.2 dB, still moved its windows 18 times in the last 8,192 samples of its run
-and ended with every tap in a window. Windows held close together cancel a
-little less: 67 of the 192 legs of chain and close plants end between 31.7
-and 35 dB. One chain leg (reflections at 129, 138 and 144) still moved its
-windows 9 times in the last 8,192 samples and ended with every tap in a
-window. No other leg of a drawn plant moved or shifted a window in that
-time.
+Two close legs miss, and they end the same under the rules before these. On
+close plant 536, leg 3 (reflections at 720, 728 and 735), lag 735 lies in a
+gap of two lags between windows at 726 and 736 while no lane is quiet, so no
+rule moves either window (6.6 dB). On close plant 577, leg 2 (reflections at
+295, 307 and 717), the window at 296 has picked up echo in every tap from lag
+295 just below it, and its peak in tap 0 may not shift into the narrow gap
+that the shift would leave to the window at 304 (8.0 dB).
+
+Of the 256 legs with a pair, 90 end between 30.2 and 35 dB, 65 of them on
+jump plants, whose reflection jumps halfway through the run. Windows held
+close together cancel a little less: 199 of the 766 chain and close legs that
+hold every tap end between 27.3 and 35 dB. Four legs still moved a window in
+the last 8,192 samples of their run: three jump legs (18, 5 and 3 moves, 30.2
+to 35.1 dB) and one chain leg (reflections at 735, 741 and 747, 39 moves, 27.3
+dB), all of them with every tap in a window through the last 2048 samples.

@@ -612,7 +612,13 @@ Known weaknesses
   frame, which fails the run, and the delay must then be found again.
 * The tracker's window search is slow and partly random on the test plants
   (specification, section Window search), and the bench cases are short, so
-  they show moves and their rules rather than full convergence.
+  they show moves and their rules rather than full convergence. Placement
+  over whole runs is tested on the model alone, by ``make ci``'s step
+  'windows' (``model/convergence.py --cases --chains 32 --close 32 --pairs
+  16``): the six close plants on which earlier rules failed, on every leg at
+  four seeds, and 320 drawn legs, each of which must hold every tap in a
+  window at each sweep end of its last 2048 samples. The RTL follows the
+  model only as far as the bench cases and directed runs take it.
 * The lead phases drain between phases, so every lead builds up from empty
   FIFOs, and they cover the phases of sclk against clk only at the
   functional ratio. A lead that grows while the FIFOs are partly full, or

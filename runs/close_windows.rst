@@ -1,0 +1,131 @@
+Windows on close reflections
+============================
+
+Six three plants with close reflections, on which the window rules of
+dc36a6c left a tap outside every window for good, came with the failure
+report: chains at 98, 104 and 111 (A), at 837, 846 and 852 (B) and at 881,
+887 and 893 (F), and pairs at 463 and 469 (C), 601 and 605 (D) and 425 and
+432 (E), each with a third reflection. The legs ended at 2.6 to 14.4 dB where
+covered legs reach 33 to 38 dB. The specification's Move decision gives the
+mended rules (7630ce4 and 2a69577), and the model, the RTL and the
+specification carry them together.
+
+Causes and rules
+----------------
+
+Shifts undid each other. A cut head sent lane 2 of D from 594 to 598, and
+at 598 the cut head of lag 605 sent it back, at every sweep end, and since a
+move is only decided when no shift is, no move came again. In C a cut head
+and the opening of a narrow gap did the same. Each lane now keeps the
+direction of its last shift and no rule shifts it back until its dwell count
+reaches 15 or a move places it. A cut head whose lower half holds the largest
+tap asks for nothing when tap 3 tops taps 0 to 2, and a peak at tap 0 does
+not shift when its upper half holds a tap of a quarter of HOLD_LEVEL, since
+either shift would make the next request.
+
+The victim beside a narrow gap moved windows that held whole reflections (A,
+B). It now waits until both windows beside the gap have stayed 15 sweep ends,
+when a leg whose windows hold every tap has no candidate left at
+MOVE_THRESHOLD. When the lower window's tap 7 holds a cut head, the upper
+window is moved instead, so that the lower one can shift up over it. The
+activity of the gap was tried as a sign of a reflection inside and dropped:
+over 10 chain and close plants (2,984 sweep ends with a narrow gap), gaps of
+four and six lags that held a tap had a median activity of 1,641 and 2,914,
+against 2,405 and 3,604 for empty ones.
+
+A lone tap next to a window was never held (E, F). The tail of a reflection
+has about a third of its head's gain, so the activity search seldom finds
+it, and a lane placed on it stays below HOLD_LEVEL and is the quiet victim
+again. The quiet lane is now sent to s + 8 of a steady lane whose tap 7 holds
+a cut head, and two lanes that hold one reflection across their common edge
+are not victims.
+
+Model studies (run 261)
+-----------------------
+
+32,768 samples, x and a at -12 dBFS, the registers of the cases. A leg counts
+when its windows hold both taps of every reflection at the end and at every
+sweep end of the last 2048 samples::
+
+    python3 model/convergence.py --chains 96 --close 96 --pairs 64 --cases
+    python3 model/convergence.py --free 16
+    python3 model/convergence.py --stuck
+    python3 model/convergence.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - plants
+     - legs
+     - rules of dc36a6c
+     - rules of 2a69577
+     - depth at 2a69577 (dB)
+   * - close cases A to F, seeds 601 to 604
+     - 96
+     - 86
+     - 96
+     - 33.7 to 37.7
+   * - drawn, chain
+     - 384
+     - 382 at the end of the run
+     - 384
+     - 27.3 to 37.8
+   * - drawn, close
+     - 384
+     - 381 at the end of the run
+     - 382
+     - 6.6 to 38.3
+   * - drawn, with a pair
+     - 256
+     - 255 at the end of the run
+     - 256
+     - 30.2 to 37.7
+   * - drawn, without a pair
+     - 64
+     - not run
+     - 64
+     - 34.7 to 38.3
+   * - stuck states
+     - 16
+     - not run
+     - 16
+     - 35.1 to 37.2
+   * - fixed plants, both register sets
+     - 24
+     - not run
+     - 24
+     - 34.8 to 37.5
+
+The old rules' drawn figures are from a run that counted the last sample
+only. Under them, the close cases failed on B at seeds 601 and 604 (three
+legs), D at 602 to 604 (six legs) and F at 602 (one leg), at 2.8 to 9.6 dB;
+A, C and E held every tap at these seeds, and no seed from 601 to 612 made
+them fail.
+
+The two misses of 2a69577 fail the same way under the old rules. Close plant
+536, leg 3 (reflections at 720, 728 and 735), keeps lag 735 in a gap of two
+lags between windows at 726 and 736 while no lane is quiet (6.6 dB). Close
+plant 577, leg 2 (reflections at 295, 307 and 717), has a window at 296 that
+has picked up echo in every tap from lag 295 below it, and its peak may not
+shift into the narrow gap it would leave (8.0 dB). Four legs still moved a
+window in the last 8,192 samples, every tap in a window through the last 2048
+samples: three jump legs (18, 5 and 3 moves) and chain plant 483, leg 1 (39
+moves, 27.3 dB).
+
+The test
+--------
+
+``make ci`` runs the step 'windows', ``python3 model/convergence.py --cases
+--chains 32 --close 32 --pairs 16 --jobs 4``: the six cases on every leg at
+seeds 601 to 604 and 320 drawn legs, so a fault in one leg of a hundred
+shows with a probability of about 96%. On the model of 2a69577 it passed 416
+of 416 legs (30.3 to 38.3 dB) in 574 s on four cores (run 262). On the model
+of dc36a6c, with the same command, it failed with 405 of 416: the ten case
+legs above and chain plant 425, leg 3 (5.5 dB) (run 263).
+
+Not done here
+-------------
+
+Both levels are to be laid out again on this RTL. The leg's make was started
+on 2a69577; the top was not started in this session. The bench results on
+the new RTL are in the run table.

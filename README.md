@@ -14,33 +14,42 @@ The routed top above is of the last layout (run 256): four legs (green),
 the spine between them, the west region with the SRAMs and the keep-out
 (purple).
 
-**The block is not signed off.** Both levels are laid out on the RTL of
-dc36a6c, which carries every design mend (the input FIFOs, the window rules
-of 38c2001, 57be419 and dc36a6c, and the step; specification, sections Move
-decision and Window search; `runs/narrow_gaps.rst`). One `make -j 2 signoff`
-in a clean clone of 912452d built the top on the leg of run 246 and ran
-every step, ending with 9 passed and 6 failed (runs 247 to 254 and 259,
-`runs/both_levels_layout.rst`). The leg's `signoff run` ended SIGNOFF FAIL
-with 25 checks passed, failing only on the pending row of a slew miss that
-the ECO patch's split of slow nets had mended; the row is gone, and
-electrical alone passes on that leg. Its setup is +8.9 ps at SS and its hold
-+7.3 ps at FF (run 247). The top's `signoff run` ended SIGNOFF FAIL with 24
-passed: hold at FF, -8.0 ps on three paths into a snapshot SRAM's address
-pins; data slew at one clock leaf buffer's input; a stale pending row of its
-clocks; and its level check, since the leg's report says FAIL (run 254).
-Flat timing failed on the same hold paths, the correlation of both levels
-and the top's stage margins failed, and the floorplan, SLVT, scan flush,
-reset, added IR and the leg's stage margin checks passed (run 259). The
-top's ECO now ends with a delay cell in front of each endpoint still under
-hold, routed incrementally (363be11). Run on that top, it put in three cells
-and left hold at +6.7 ps and setup at +1.6 ps (runs 255 and 256). The top's
-`signoff run` on it (run 257): SIGNOFF FAIL with 26 checks passed, failing
-only its level check on the leg's report, with electrical open only on that
-clock pin under its pending row; setup +2.6 ps at SS, hold +6.8 ps at FF,
-clocks, LVS, equivalence, DRC and every function check pass. Flat timing
-over both levels passes on it (run 258). A clock repeater on the slow clock
-net, tried outside the flow, took its slew from 356.6 to 86.3 ps with no
-router violation (run 260); it is not in the flow.
+**The block is not signed off.** The window rules were mended again for
+reflections close together (specification, sections Move decision and Window
+search; `runs/close_windows.rst`): shifts no longer undo each other, a quiet
+lane is sent to the tail of a reflection that a window cuts off, and the
+windows beside a narrow gap move only once both have settled (7630ce4,
+2a69577 and 6f18d58). On the model, 1,118 of 1,120 legs of close, chain and
+pair plants and of the six close plants that failed before keep every tap
+in a window (run 261). **The layout of both levels on this RTL has not
+finished.** The last layout that finished, whose figures the table of
+targets gives, is that of 363be11 on the RTL of dc36a6c, before this mend
+(runs 247 to 260). The leg's make on 6f18d58 was started; the top's was not.
+
+On that last layout, one `make -j 2 signoff` in a clean clone of 912452d
+built the top on the leg of run 246 and ran every step, ending with 9 passed
+and 6 failed (runs 247 to 254 and 259, `runs/both_levels_layout.rst`). The
+leg's `signoff run` ended SIGNOFF FAIL with 25 checks passed, failing only
+on the pending row of a slew miss that the ECO patch's split of slow nets
+had mended; the row is gone, and electrical alone passes on that leg. Its
+setup is +8.9 ps at SS and its hold +7.3 ps at FF (run 247). The top's
+`signoff run` ended SIGNOFF FAIL with 24 passed: hold at FF, -8.0 ps on
+three paths into a snapshot SRAM's address pins; data slew at one clock
+leaf buffer's input; a stale pending row of its clocks; and its level check,
+since the leg's report says FAIL (run 254). Flat timing failed on the same
+hold paths, the correlation of both levels and the top's stage margins
+failed, and the floorplan, SLVT, scan flush, reset, added IR and the leg's
+stage margin checks passed (run 259). The top's ECO now ends with a delay
+cell in front of each endpoint still under hold, routed incrementally
+(363be11). Run on that top, it put in three cells and left hold at +6.7 ps
+and setup at +1.6 ps (runs 255 and 256). The top's `signoff run` on it (run
+257): SIGNOFF FAIL with 26 checks passed, failing only its level check on
+the leg's report, with electrical open only on that clock pin under its
+pending row; setup +2.6 ps at SS, hold +6.8 ps at FF, clocks, LVS,
+equivalence, DRC and every function check pass. Flat timing over both
+levels passes on it (run 258). A clock repeater on the slow clock net, tried
+outside the flow, took its slew from 356.6 to 86.3 ps with no router
+violation (run 260); it is not in the flow.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
@@ -49,8 +58,13 @@ Open (the misses stand in `signoff/pending` with their figures):
   runs 162 um from a BUFx24 of clk's register tree to that one buffer with
   no repeater, and read 356.6 ps already on the route stage's extraction.
   The ECO's slew swaps and splits look at data nets only.
-- No `make signoff` from a clean checkout has passed: the one at 912452d
-  ran before the top's hold ECO, and the correlation steps below fail.
+- The layout of both levels on the RTL of 6f18d58, their `signoff run` and a
+  `make signoff` from a clean checkout are still to come. No `make signoff`
+  from a clean checkout has passed: the one at 912452d ran before the top's
+  hold ECO, and the correlation steps below fail.
+- Window placement: close plant 536, leg 3, and close plant 577, leg 2,
+  keep a reflection tap outside every window (6.6 and 8.0 dB), as they did
+  under the earlier rules (run 261, `runs/close_windows.rst`).
 - Level check, top: it reads the leg's sign-off report, which says FAIL
   on the stale row above; the leg's `signoff run` has to run again without
   it before either level can pass.
@@ -83,9 +97,11 @@ of the bench are in the test plan (`doc/verification.rst`).
 Figures from the databases are at SS 0.63 V 100 C for setup and FF for hold,
 with the platform's extraction rules and the fitted layer table. The run
 numbers are rows of `runs/runs.csv`. Both levels' rows are of their layout
-on the RTL of dc36a6c: the leg's in `runs/narrow_gap_layout.rst`, the top's
-and both levels' sign-off in `runs/both_levels_layout.rst`; figures of
-other layouts are in the other records under `runs/`.
+on the RTL of dc36a6c, the last layout that finished, and not of the RTL of
+6f18d58, whose window rules differ: the leg's in
+`runs/narrow_gap_layout.rst`, the top's and both levels' sign-off in
+`runs/both_levels_layout.rst`; figures of other layouts are in the other
+records under `runs/`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -113,7 +129,7 @@ other layouts are in the other records under `runs/`.
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
 | stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2fc19e8, bench |
-| window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; 336 of 336 legs of 84 drawn plants (96 legs with a pair 6 to 8 lags apart, 96 with their reflections in a chain of steps 6 to 9, 96 with a close pair or chain), 30.2 to 38.3 dB | 95fc38f, run 221 |
+| window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; of drawn plants, with every tap in a window through the last 2048 samples: 384 of 384 chain legs (27.3 to 37.8 dB), 382 of 384 close legs (not met on two, 6.6 and 8.0 dB), 256 of 256 legs with a pair 6 to 8 lags apart (30.2 to 37.7 dB), 64 of 64 without (34.7 to 38.3 dB), and 96 of 96 legs of the six close plants that failed before (33.7 to 37.7 dB) | model of 2a69577, run 261 |
 | leg cells (synthesis) | 54,000 (27,000 planned) | 49,567 | dc36a6c, run 222 |
 | top's own cells (synthesis) | 28,000 (14,000 planned) | 24,474 | 912452d, run 248 |
 | RTL lines and branches covered | 90% | leg 99.50%, 97.87%; top 99.41%, 98.29% | 912452d, run 247; 8e893d1, run 241 |
@@ -146,14 +162,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the bench, coverage and mutants at both levels, the four-state reset
 check, the leg through global placement, the early sign-off of both levels,
 and the project's floorplan, SLVT, scan-flush and added-IR checks, each with
-its failing demonstration, and the check of the top's feed points against
-the bump plan, and the stage margin check's failing demonstration. It last
-passed, 17 of 17, in a clean clone of 1103e31 with an empty HOME, in about
-1,320 s (`runs/ci_1103e31.rst`; earlier ones in `runs/ci_*.rst`). Its last
-run, on d05fbd2, took 8,067 s and failed one step: the stage margin check's
-bad case lacked the ECO patch session's figures that the leg's flow now
-reads, and so failed on the missing file instead of on its tree stage. The
-case has them since 20f7b18, and that step passes by hand; `make ci` has not
+its failing demonstration, the check of the top's feed points against the
+bump plan, the stage margin check's failing demonstration, and the model's
+window study on the six close plants and 320 drawn legs (the step
+'windows', which passed 416 of 416 legs in 574 s on four cores and fails on
+the rules of dc36a6c, runs 262 and 263). CI passed on the landing of
+bd8e829, in 8,157 s, before the step 'windows' was added; `make ci` has not
 run in a clean clone since. The bench's twelve runs take 29 to 34 s one at
 a time and 46 s under load, against the 40 s that sign-off asks for them
 together (run 229). `make leg top`
