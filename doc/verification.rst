@@ -95,18 +95,31 @@ lead case, which has no run of its own.
        HOLD_LEVEL is 3500, which reaches it by its bit 10. The narrow-gap
        tests follow, each after lane 0 has moved from 0 as a quiet victim.
        With lane 1 quiet and lanes 2 and 0 holding 7000 each at 16 and 30,
-       lane 2 is the victim, although lane 0 has just switched and DWELL
-       is 1. With lane 0 at 32 lane 1 is. A peak of 7000 in tap 0 of
-       lane 0 stays at 30, where its target would leave a gap of two lags
-       above lane 2, and shifts from 36 to 32. Last, lane 1 moves on to
+       lane 1 is the victim, since neither lane beside the gap has a dwell
+       count of 15, and so it is with lane 0 at 32. A peak of 7000 in tap 0
+       of lane 0 stays at 30, where its target would leave a gap of two
+       lags above lane 2, and shifts from 36 to 32. Then lane 1 moves on to
        110, and lanes 2 (16) and 0 (30) each hold 7000 in the far half and
        1536, exactly a quarter of HOLD_LEVEL, in the half towards the gap.
        Neither steps away. With lane 2's tap trimmed to 1535 it steps down
-       to 12, and with both trimmed lane 0 steps up to 34 first
+       to 12, and with both trimmed lane 0 steps up to 34 first. Five tests
+       of the newer window rules end the run. Lane 2 shifts up from 16 to
+       20 on a cut head and stays there, although tap 0 then holds its
+       largest tap and the gap to lane 1 is narrow, until its dwell count
+       reaches 15 at the eighteenth sweep end; then it shifts back to 16.
+       Lane 0 at 32 holds 14000 in tap 3 and 7000 in tap 7 and asks for no
+       shift down, and with a candidate at 110 the quiet lane 1 goes to 40,
+       where that reflection goes on. With lanes 0 and 1 meeting at lag 8
+       over one reflection and lane 0's largest tap in its lower half,
+       lane 2 (E 3000) is the victim rather than lane 1 (E 1000). Last,
+       lanes 2 (16) and 0 (30) beside a gap of six lags give the victim to
+       lane 1 at the third sweep end and take it, lane 2, at the
+       eighteenth, once both have a dwell count of 15
      - bit-exact output after each reset, STATUS.READY, the WINDOW register
        after every planted spot, every victim and every sweep end of the
-       narrow-gap tests, and no move when lane 1 holds its largest tap in
-       its lower half, nor at the sweep end where a candidate finds no
+       narrow-gap tests and of the newer rules (a shifted lane at dwell
+       counts 0, 14 and 15), and no move when lane 1 holds its largest tap
+       in its lower half, nor at the sweep end where a candidate finds no
        victim and lane 0 cuts no head
      - R5, R13
    * - mute
@@ -216,8 +229,10 @@ The last mutant run at the top left four survivors. Each was applied by hand
 to a copy of the RTL and run on the bench. With the tests below, those for
 the leg's survivors further on and the narrow-gap tests, the twelve runs
 simulate 751 us. The narrow-gap tests add 38 us to the resets run, which
-took 1 to 4 s longer in three timings. Sign-off's bench check timed the
-runs at 45.7 s together at the top and 46.2 s at the leg, while the other
+took 1 to 4 s longer in three timings. The tests of the newer window rules
+add 5,662 frames, and the resets run then simulates 183 us instead of
+112 us. Sign-off's bench check has not yet timed the runs with them. Before
+them, it timed the runs at 45.7 s together at the top and 46.2 s at the leg, while the other
 level's build and other jobs ran (load average about 15). Run again one at
 a time they took 29 to 34 s, and the runs without the narrow-gap tests,
 timed alongside, 28 to 45 s. The figure moves with the machine's load by
@@ -442,6 +457,15 @@ passes it.
      - the step away taken by the highest lane first
      - With 1535 on both sides, lane 2 steps down to 12 ahead of lane 0.
 
+The newer window rules (the last shift's direction, the refused shift down
+of a cut head, the pairs that keep their lanes, the settled narrow gap and
+the quiet lane sent after a cut head) make lane 1 the victim at the check
+that answered the first two changes above, so these changes would now be
+left to the settled-gap test. None of them has been repeated on the RTL of
+the newer rules. On the RTL before those rules (``pec_leg_windows.sv`` of
+bd8e829) each test of the newer rules fails the resets run, and so does
+the changed narrow-gap check.
+
 Some faults matter too much to leave to the draw, so each is planted as a
 patch and must fail the run named.
 
@@ -651,6 +675,13 @@ Known weaknesses
   narrow gap above it, are left to the cases. A lane with a narrow gap on each side can shift neither way,
   as each target overlaps a window or leaves a narrow gap, so the order of
   down before up within a lane cannot show and no test has it.
+* The directed tests of the newer window rules have one geometry each. The
+  last shift's direction is tested only on a shift up followed by a peak in
+  tap 0, not on a shift down, a step aside or an opening alone. The kept
+  pair is tested only where the lower lane's largest tap lies in its lower
+  half, and the quiet lane sent after a cut head only with one such lane.
+  The dwell count of 15 is checked against 14 for the last shift, but the
+  settled gap only against counts of 0 and 2.
 * SNAPSHOT words before the first capture since power-up are undefined, and
   no run reads them.
 * Up to run 126 the ECO's refine session judged each Vt swap by the first

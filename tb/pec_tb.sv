@@ -1977,6 +1977,7 @@ module pec_tb;
   localparam int ASIDE_FRAMES = 4 * SWEEP + 6;
   localparam int PROFILE_FRAMES = 3 * SWEEP + 6;
   localparam int GAP_FRAMES = 3 * SWEEP + 6;
+  localparam int SETTLED_FRAMES = 18 * SWEEP + 6;
   localparam int PLAN_LAGS = 120;
   localparam int PLAN_MOVES = 2;
   localparam int SPOTS = 4;
@@ -2408,11 +2409,11 @@ module pec_tb;
   endtask
 
   // Lane 1 is quiet, and lanes 2 and 0, at 16 and at 30 or 32, hold 7000 each. DWELL 1 leaves
-  // out lane 0, which has just switched. A gap of six lags makes lane 2 the victim, as the lower
-  // lane, and a gap of eight leaves it to lane 1.
+  // out lane 0, which has just switched. Lane 1 is the victim beside a gap of eight lags, and
+  // beside the gap of six as well, since neither lane beside it has a dwell count of 15.
   task automatic test_gap_victim();
     $display("victims beside a narrow gap and beside a gap of eight lags");
-    gap_victim("after the victim beside a narrow gap", 30, 2, 1'b1, 32'h1, 30, 8, 110);
+    gap_victim("after the quiet victim beside an unsettled narrow gap", 30, 2, 1'b1, 32'h1, 30, 110, 16);
     gap_victim("after the quiet victim beside a gap of eight lags", 32, 2, 1'b1, 32'h1, 32, 110, 16);
   endtask
 
@@ -2474,6 +2475,142 @@ module pec_tb;
     gap_opening("after lane 0 steps up from a narrow gap", 3, 1'b1, 34, 110, 16);
   endtask
 
+  // Lane 2 holds 7000 at lags 20 and 23. At the second sweep end tap 7 is its largest tap, and it
+  // shifts up to 20, where lag 20 is tap 0. The shift back down to 16, asked for by the peak and by
+  // the narrow gap to lane 1, is refused until the lane's dwell count reaches 15 at the eighteenth
+  // sweep end. The reference is silent between frames 140 and 2000, so the sweeps between skip
+  // refreshes and decide nothing.
+  task automatic test_shift_direction();
+    int error_re [] = new[SETTLED_FRAMES];
+    int error_im [] = new[SETTLED_FRAMES];
+    int first;
+
+    $display("a shift back against a lane's last shift, before and at a dwell count of 15");
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(SETTLED_FRAMES);
+
+    // lags 23 and 20 to 7000
+    stim[first + 10][23:0] = word(1000, 0);
+    error_re[33] = 1800;
+    stim[first + 140][23:0] = word(1000, 0);
+    error_re[160] = 1800;
+
+    // refreshes of the seventeenth and eighteenth sweeps
+    stim[first + 2000][23:0] = word(1000, 0);
+    stim[first + 2200][23:0] = word(1000, 0);
+
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, 18 * SWEEP + 1}, '{2, 2}, '{20, 16});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the cut head that shifts lane 2 up to 20", 0, 8, 20);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6, "after a peak at tap 0 against the last shift",
+                       0, 8, 20);
+    send_windows_check(first + 3 * SWEEP + 6, first + 17 * SWEEP + 6,
+                       "after the same peak at a dwell count of 14", 0, 8, 20);
+    send_windows_check(first + 17 * SWEEP + 6, first + SETTLED_FRAMES,
+                       "after the same peak at a dwell count of 15", 0, 8, 16);
+  endtask
+
+  // Lane 0 moves to 32 as the quiet victim of the second sweep end, and then holds 14000 at lag 35
+  // (tap 3) and 7000 at lag 39 (tap 7): a cut head with the largest tap in the lower half. A shift
+  // down to 28 would bring tap 3 to tap 7 as a new cut head, so the lane asks for none. With spot,
+  // the spot at lag 117 offers start 110 at the third sweep end.
+  task automatic cut_tail(input string when, input bit spot, input int start0, input int start1, input int start2);
+    int error_re [] = new[GAP_FRAMES];
+    int error_im [] = new[GAP_FRAMES];
+    int first;
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(GAP_FRAMES);
+    gap_plant(first, 32, error_re);
+    stim[first + 240][23:0] = word(1000, 0);
+    error_re[275] = 1800;
+    error_im[275] = 1800;
+    error_re[279] = 1800;
+    if (spot) begin
+      stim[first + 151][23:0] = word(-1, 0);
+      error_re[268] = 300;
+    end
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, spot ? 3 * SWEEP + 1 : -1}, '{0, 1}, '{32, 40});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the victim that moves lane 0 to 32", 32, 8, 16);
+    send_windows_check(first + 2 * SWEEP + 6, first + GAP_FRAMES, when, start0, start1, start2);
+  endtask
+
+  task automatic test_third_tap();
+    $display("a cut head whose tap 3 tops taps 0 to 2, with the lower half ahead");
+    cut_tail("after a cut head that asks for no shift down", 1'b0, 32, 8, 16);
+  endtask
+
+  // Lane 1, the quiet victim, goes to 40, where the reflection of lane 0's cut head goes on, and
+  // not to the candidate at 110.
+  task automatic test_tail_target();
+    $display("the quiet victim sent after a cut head that no shift serves");
+    cut_tail("after the quiet victim sent after the cut head", 1'b1, 32, 40, 16);
+  endtask
+
+  // Lanes 0 and 1 meet at lag 8. Lane 0 holds 14000 at lag 3 and 7000 at lag 7, a cut head but for
+  // the window at 8, with the largest tap in the lower half, so the pair keeps both lanes. Lane 1
+  // holds 1000 and lane 2 3000, both below HOLD_LEVEL, and lane 2 is the quiet victim.
+  task automatic test_kept_pair();
+    int error_re [] = new[VICTIM_FRAMES];
+    int error_im [] = new[VICTIM_FRAMES];
+    int first;
+
+    $display("a pair that holds one reflection across a window edge, with a quiet upper lane");
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(VICTIM_FRAMES);
+
+    // lags 3, 7, 8 and 18 to 14000, 7000, 1000 and 3000
+    stim[first + 10][23:0] = word(1000, 0);
+    error_re[13] = 1800;
+    error_im[13] = 1800;
+    error_re[17] = 1800;
+    stim[first + 40][23:0] = word(1000, 0);
+    error_re[48] = 300;
+    stim[first + 70][23:0] = word(1000, 0);
+    error_re[88] = 800;
+
+    // the spot at lag 117
+    stim[first + 23][23:0] = word(-1, 0);
+    error_re[140] = 300;
+
+    plan_receive(first, error_re, error_im, '{-1, -1}, '{0, 0}, '{0, 0});
+    send_windows_check(first, first + VICTIM_FRAMES, "after the quiet victim beside a kept pair", 0, 8, 110);
+  endtask
+
+  // Lane 0 moves to 30 and holds 7000 at lag 32, and lane 2 holds 7000 at lag 19 and 2000 at lag
+  // 22, which keeps it from stepping down from the gap of six lags once lane 1 has left. At the
+  // third sweep end lane 1, the quiet lane, moves to 110. At the eighteenth both lanes beside the
+  // gap have a dwell count of 15, and lane 2, the lower, is the victim while lane 1 is quiet. The
+  // reference is silent between frames 240 and 2060, so the sweeps between decide nothing.
+  task automatic test_settled_gap();
+    int error_re [] = new[SETTLED_FRAMES];
+    int error_im [] = new[SETTLED_FRAMES];
+    int first;
+
+    $display("the victim beside a narrow gap once both lanes have stayed 15 sweep ends");
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(SETTLED_FRAMES);
+    gap_plant(first, 30, error_re);
+
+    // lag 22 to 2000, lag 32 to 7000 after lane 0 has switched, the spot at lag 117
+    error_re[32] = 600;
+    stim[first + 240][23:0] = word(1000, 0);
+    error_re[272] = 1800;
+    stim[first + 151][23:0] = word(-1, 0);
+    error_re[268] = 300;
+
+    // refresh of the eighteenth sweep, the spot at lag 107
+    stim[first + 2060][23:0] = word(1000, 0);
+    stim[first + 2080][23:0] = word(-1, 0);
+    error_re[2187] = 300;
+
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, 3 * SWEEP + 1}, '{0, 1}, '{30, 110});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the victim that moves lane 0 to 30", 30, 8, 16);
+    check_write(DWELL_ADDR, 32'h1);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6,
+                       "after the quiet victim beside a narrow gap of dwell counts 0 and 2", 30, 110, 16);
+    send_windows_check(first + 3 * SWEEP + 6, first + SETTLED_FRAMES,
+                       "after the victim beside a settled narrow gap", 30, 110, 100);
+  endtask
+
   // run
 
   initial begin
@@ -2508,7 +2645,7 @@ module pec_tb;
         if (events[k][71:64] == EVENT_SNAP_CHECK)
           watchdog_ns += 100000.0;
       if (tracker)
-        watchdog_ns += 60000.0;
+        watchdog_ns += 120000.0;
     end else if (test_name == "streams") begin
       case_dir = {root, "/lead"};
       load_case();
@@ -2548,6 +2685,11 @@ module pec_tb;
           test_gap_victim();
           test_gap_peak();
           test_gap_opening();
+          test_shift_direction();
+          test_third_tap();
+          test_tail_target();
+          test_kept_pair();
+          test_settled_gap();
         end
       end
     endcase
