@@ -98,11 +98,13 @@ lead case, which has no run of its own.
        lane 1 is the victim, since neither lane beside the gap has a dwell
        count of 15, and so it is with lane 0 at 32. A peak of 7000 in tap 0
        of lane 0 stays at 30, where its target would leave a gap of two
-       lags above lane 2, and shifts from 36 to 32. Then lane 1 moves on to
+       lags above lane 2, and shifts from 36 to 32. At 36 it stays while
+       tap 5 holds 1536, a quarter of HOLD_LEVEL, and shifts to 32 once that
+       tap is trimmed to 1535. Then lane 1 moves on to
        110, and lanes 2 (16) and 0 (30) each hold 7000 in the far half and
        1536, exactly a quarter of HOLD_LEVEL, in the half towards the gap.
        Neither steps away. With lane 2's tap trimmed to 1535 it steps down
-       to 12, and with both trimmed lane 0 steps up to 34 first. Five tests
+       to 12, and with both trimmed lane 0 steps up to 34 first. Six tests
        of the newer window rules end the run. Lane 2 shifts up from 16 to
        20 on a cut head and stays there, although tap 0 then holds its
        largest tap and the gap to lane 1 is narrow, until its dwell count
@@ -111,10 +113,13 @@ lead case, which has no run of its own.
        shift down, and with a candidate at 110 the quiet lane 1 goes to 40,
        where that reflection goes on. With lanes 0 and 1 meeting at lag 8
        over one reflection and lane 0's largest tap in its lower half,
-       lane 2 (E 3000) is the victim rather than lane 1 (E 1000). Last,
+       lane 2 (E 3000) is the victim rather than lane 1 (E 1000). Then
        lanes 2 (16) and 0 (30) beside a gap of six lags give the victim to
        lane 1 at the third sweep end and take it, lane 2, at the
-       eighteenth, once both have a dwell count of 15
+       eighteenth, once both have a dwell count of 15. Last, with lane 0 at
+       26 and a cut head of 14000 in tap 7 of lane 2, whose shift up to 20
+       lane 0 blocks, the victim at the eighteenth sweep end is lane 0, the
+       upper lane
      - bit-exact output after each reset, STATUS.READY, the WINDOW register
        after every planted spot, every victim and every sweep end of the
        narrow-gap tests and of the newer rules (a shifted lane at dwell
@@ -670,9 +675,10 @@ Known weaknesses
   gap, and another draw must then be found. The directed tests of the
   resets run hold the three narrow-gap rules to one geometry, a gap of six
   lags between windows at 16 and 30 (two lags below the refused peak's
-  target), and only the victim tests set DWELL above 0. Victims and steps
-  beside gaps of 2 and 4 lags, and a peak whose target would leave a
-  narrow gap above it, are left to the cases. A lane with a narrow gap on each side can shift neither way,
+  target), and only the victim tests set DWELL above 0. The upper victim
+  beside a settled gap is tested at a gap of two lags alone (16 and 26).
+  The lower victim and the steps beside gaps of 2 and 4 lags, and a peak
+  whose target would leave a narrow gap above it, are left to the cases. A lane with a narrow gap on each side can shift neither way,
   as each target overlaps a window or leaves a narrow gap, so the order of
   down before up within a lane cannot show and no test has it.
 * The directed tests of the newer window rules have one geometry each. The
@@ -681,7 +687,10 @@ Known weaknesses
   pair is tested only where the lower lane's largest tap lies in its lower
   half, and the quiet lane sent after a cut head only with one such lane.
   The dwell count of 15 is checked against 14 for the last shift, but the
-  settled gap only against counts of 0 and 2.
+  settled gap only against counts of 0 and 2. The upper half of a peak is
+  tested with one tap (tap 5) at a quarter of HOLD_LEVEL and one under it,
+  and the upper victim only where the lower lane's cut head is its largest
+  tap and its shift up overlaps the upper lane.
 * SNAPSHOT words before the first capture since power-up are undefined, and
   no run reads them.
 * Up to run 126 the ECO's refine session judged each Vt swap by the first

@@ -1977,6 +1977,7 @@ module pec_tb;
   localparam int ASIDE_FRAMES = 4 * SWEEP + 6;
   localparam int PROFILE_FRAMES = 3 * SWEEP + 6;
   localparam int GAP_FRAMES = 3 * SWEEP + 6;
+  localparam int QUARTER_FRAMES = 4 * SWEEP + 6;
   localparam int SETTLED_FRAMES = 18 * SWEEP + 6;
   localparam int PLAN_LAGS = 120;
   localparam int PLAN_MOVES = 2;
@@ -2425,6 +2426,38 @@ module pec_tb;
     gap_victim("after a peak whose target leaves a gap of eight lags", 36, 0, 1'b0, 32'h0, 32, 8, 16);
   endtask
 
+  // Lane 0 moves to 36 and holds 7000 at lag 36 (tap 0), and 1536, exactly a quarter of HOLD_LEVEL,
+  // at lag 41 (tap 5). The shift down to 32 would give lag 41 up and is not asked for. In the
+  // fourth sweep a spot of -1 takes one from lag 41, and the lane shifts.
+  task automatic test_upper_quarter();
+    int error_re [] = new[QUARTER_FRAMES];
+    int error_im [] = new[QUARTER_FRAMES];
+    int first;
+
+    $display("a peak at tap 0 with a quarter of HOLD_LEVEL in its upper half and just under");
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(QUARTER_FRAMES);
+    gap_plant(first, 36, error_re);
+
+    // lags 36 and 41 to 7000 and 1536 after lane 0 has switched
+    stim[first + 240][23:0] = word(1000, 0);
+    error_re[276] = 1800;
+    stim[first + 250][23:0] = word(512, 0);
+    error_re[291] = 800;
+
+    // refresh of the fourth sweep, lag 41 to 1535
+    stim[first + 400][23:0] = word(1000, 0);
+    stim[first + 420][23:0] = word(-1, 0);
+    error_re[461] = 300;
+
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, 4 * SWEEP + 1}, '{0, 0}, '{36, 32});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the victim that moves lane 0 to 36", 36, 8, 16);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6,
+                       "after a peak at tap 0 with a quarter of HOLD_LEVEL in tap 5", 36, 8, 16);
+    send_windows_check(first + 3 * SWEEP + 6, first + QUARTER_FRAMES, "after the same peak with 1535 in tap 5",
+                       32, 8, 16);
+  endtask
+
   // Lane 0 moves to 30 at the second sweep end, and lane 1, the quiet victim, to 110 at the third
   // while lane 0 is still below HOLD_LEVEL. Lanes 2 and 0 then face a gap of six lags, each with
   // 7000 on the far side (lags 19 and 34) and 1536, exactly a quarter of HOLD_LEVEL, on the near
@@ -2611,6 +2644,43 @@ module pec_tb;
                        "after the victim beside a settled narrow gap", 30, 110, 100);
   endtask
 
+  // As in test_settled_gap, but lane 0 moves to 26 and holds 7000 at lag 27, and lane 2 holds 7000
+  // at lag 19 and 14000 at lag 23, a cut head whose shift up to 20 overlaps lane 0. Lane 0 keeps
+  // its largest tap in its lower half, so it does not step aside. At the eighteenth sweep end lane
+  // 2 is the lower lane beside a settled narrow gap, and as it holds a cut head, lane 0 is the
+  // victim in its place. The spot's error at frame 268 also sets lag 28 to 1000.
+  task automatic test_settled_head();
+    int error_re [] = new[SETTLED_FRAMES];
+    int error_im [] = new[SETTLED_FRAMES];
+    int first;
+
+    $display("the upper lane as victim beside a settled narrow gap below which a cut head waits");
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(SETTLED_FRAMES);
+    gap_plant(first, 26, error_re);
+
+    // lags 23 and 27 to 14000 and 7000 after lane 0 has switched, the spot at lag 117
+    stim[first + 240][23:0] = word(1000, 0);
+    error_re[263] = 1800;
+    error_im[263] = 1800;
+    error_re[267] = 1800;
+    stim[first + 151][23:0] = word(-1, 0);
+    error_re[268] = 300;
+
+    // refresh of the eighteenth sweep, the spot at lag 107
+    stim[first + 2060][23:0] = word(1000, 0);
+    stim[first + 2080][23:0] = word(-1, 0);
+    error_re[2187] = 300;
+
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, 3 * SWEEP + 1}, '{0, 1}, '{26, 110});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the victim that moves lane 0 to 26", 26, 8, 16);
+    check_write(DWELL_ADDR, 32'h1);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6,
+                       "after the quiet victim beside a cut head that lane 0 blocks", 26, 110, 16);
+    send_windows_check(first + 3 * SWEEP + 6, first + SETTLED_FRAMES,
+                       "after the upper victim beside a settled narrow gap", 100, 110, 16);
+  endtask
+
   // run
 
   initial begin
@@ -2645,7 +2715,7 @@ module pec_tb;
         if (events[k][71:64] == EVENT_SNAP_CHECK)
           watchdog_ns += 100000.0;
       if (tracker)
-        watchdog_ns += 120000.0;
+        watchdog_ns += 160000.0;
     end else if (test_name == "streams") begin
       case_dir = {root, "/lead"};
       load_case();
@@ -2684,12 +2754,14 @@ module pec_tb;
           test_upper_profile();
           test_gap_victim();
           test_gap_peak();
+          test_upper_quarter();
           test_gap_opening();
           test_shift_direction();
           test_third_tap();
           test_tail_target();
           test_kept_pair();
           test_settled_gap();
+          test_settled_head();
         end
       end
     endcase
