@@ -143,7 +143,11 @@ if {[info exists port_register_window]} {
   }
 }
 
-if {$hold_ends == 0 && ![llength $slow_nets] && ![llength $split_nets] && !$early_ports} {
+# A level may set eco_size_margin (ps): paths under it at SS then get larger
+# cells below, which the swaps cannot give
+set size_setup [expr {[info exists eco_size_margin] && $setup_before < $eco_size_margin}]
+
+if {$hold_ends == 0 && ![llength $slow_nets] && ![llength $split_nets] && !$early_ports && !$size_setup} {
   puts "eco patch: nothing to mend, so 8_eco.odb stays as the swaps left it"
   file delete $spef
   exit
@@ -187,6 +191,35 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+
+# Larger cells on the paths still short of setup
+# Run 270's routed leg was left at -17.5 ps at SS with every cell of its
+# worst paths at SLVT: an AO21x1 drove 20.2 fF of wire at 223 ps of slew. In
+# a scratch session on that database four size-ups took the estimate to
+# +5.3 ps. Sizing swaps a master, and the global router's callback on a
+# swapped cell crashes unless an incremental route is open, so one is open
+# for these few cells only. The sized cells are unlocked, so that the
+# legalization below can move them.
+if {$size_setup} {
+  set masters [dict create]
+  foreach inst $locked {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_size_margin -sequence sizeup -repair_tns 100
+  global_route -end_incremental
+  set sized 0
+  foreach inst $locked {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr sized
+    }
+  }
+  lassign [scene_slack ss max] setup_sized
+  lassign [scene_slack ff min] hold_sized
+  puts [format "eco patch: %d cells sized up, setup %.1f ps, hold %.1f ps on the estimate of their nets" \
+    $sized $setup_sized $hold_sized]
 }
 
 # Clock buffers ahead of the early port registers, before hold repair, so

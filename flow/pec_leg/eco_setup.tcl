@@ -33,3 +33,7 @@ set eco_recover 1
 # Buffer that takes over the far half of the loads of a data net still over
 # eco_slew_limit after the swaps (flow/eco_patch.tcl)
 set eco_split_buffer BUFx4f_ASAP7_75t_L
+
+# Paths under +5 ps at SS after the swaps get larger cells before the full
+# route (run 270's leg: -17.5 ps with its worst paths at SLVT throughout)
+set eco_size_margin 5
