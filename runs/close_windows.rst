@@ -123,9 +123,22 @@ of 416 legs (30.3 to 38.3 dB) in 574 s on four cores (run 262). On the model
 of dc36a6c, with the same command, it failed with 405 of 416: the ten case
 legs above and chain plant 425, leg 3 (5.5 dB) (run 263).
 
-Not done here
--------------
+Layout and what is not done
+---------------------------
 
-Both levels are to be laid out again on this RTL. The leg's make was started
-on 2a69577; the top was not started in this session. The bench results on
-the new RTL are in the run table.
+The bench passes at both levels on 6f18d58 with a directed test of each new
+rule, and each test fails on the windows module before the rule (runs 264,
+265, 271 and 272, and the direct builds named in the commits of 5e46406 and
+79dfa7b). The leg is laid out on 6f18d58 to GDS (runs 266 to 274). Its
+synthesis grew by 115 cells and 24.4 um2 over dc36a6c, and it placed at 54.0%
+against 52% +- 2. The Vt swaps left -17.5 ps on four paths whose cells were
+all at SLVT already, and the ECO's patch session now sizes up cells on such
+paths before its full route (76d328b): five size-ups, 234 hold cells and a
+full route left setup +0.4 ps at SS and hold +3.8 ps at FF with no violation.
+
+Not done: the top's layout on this RTL (its placement was started at the end
+of the session), `signoff run` at either level, `make signoff` from a clean
+checkout, and `make ci` in a clean clone with the step 'windows'. A run of
+sign-off's coverage at the leg stopped on its own time-out (its compile had
+not finished after 60 minutes on a loaded machine), so coverage and mutants
+of the new logic are not measured.

@@ -21,10 +21,23 @@ lane is sent to the tail of a reflection that a window cuts off, and the
 windows beside a narrow gap move only once both have settled (7630ce4,
 2a69577 and 6f18d58). On the model, 1,118 of 1,120 legs of close, chain and
 pair plants and of the six close plants that failed before keep every tap
-in a window (run 261). **The layout of both levels on this RTL has not
-finished.** The last layout that finished, whose figures the table of
-targets gives, is that of 363be11 on the RTL of dc36a6c, before this mend
-(runs 247 to 260). The leg's make on 6f18d58 was started; the top's was not.
+in a window (run 261), and the bench passes at both levels with a directed
+test of each new rule (runs 271 and 272). **The layout of both levels on
+this RTL has not finished.** The leg is laid out to GDS (runs 266 to 274,
+below), with a size-up in the ECO's patch session that its setup needed
+(76d328b). The top is not: its placement was started at the end of the
+session and nothing after it. Neither level has been through `signoff run`
+on this RTL. The last layout of both levels that finished, whose figures
+the table of targets gives, is that of 363be11 on the RTL of dc36a6c,
+before this mend (runs 247 to 260).
+
+| leg of 6f18d58, stage | figure | run |
+|---|---|---|
+| synthesis | 49,682 cells, 10,816.6 um2 | 266 |
+| placement with scan flops | setup +49.5 ps, utilization 54.0% (52 +- 2, floorplan check passes) | 267 |
+| clock tree, global route | setup +1.2 ps, -20.6 ps; hold +2.3 ps, +3.4 ps; no overflow | 268, 269 |
+| route | 0 violations | 270 |
+| ECO (40 Vt swaps, 5 size-ups, 234 hold cells, full route), final | setup +0.4 ps at SS, hold +3.8 ps at FF, 0 violations, utilization 57.6% | 273, 274 |
 
 On that last layout, one `make -j 2 signoff` in a clean clone of 912452d
 built the top on the leg of run 246 and ran every step, ending with 9 passed
@@ -58,8 +71,9 @@ Open (the misses stand in `signoff/pending` with their figures):
   runs 162 um from a BUFx24 of clk's register tree to that one buffer with
   no repeater, and read 356.6 ps already on the route stage's extraction.
   The ECO's slew swaps and splits look at data nets only.
-- The layout of both levels on the RTL of 6f18d58, their `signoff run` and a
-  `make signoff` from a clean checkout are still to come. No `make signoff`
+- The top's layout on the RTL of 6f18d58, the `signoff run` of both levels
+  and a `make signoff` from a clean checkout are still to come. The leg's
+  setup of +0.4 ps in the flow's final stage leaves little for sign-off. No `make signoff`
   from a clean checkout has passed: the one at 912452d ran before the top's
   hold ECO, and the correlation steps below fail.
 - Window placement: close plant 536, leg 3, and close plant 577, leg 2,
