@@ -167,8 +167,9 @@ GDS and views (run 256).
   (run 200) is removed.
 
 The picture ``runs/pec_top_route.png`` is of run 256 and
-``runs/pec_top_place.png`` of run 248; ``runs/pec_leg_place.png`` and
-``runs/pec_leg_route.png`` are of the leg of runs 224 and 246.
+``runs/pec_top_place.png`` of run 248; ``runs/pec_leg_place.png`` is of the
+leg of run 224. ``runs/pec_leg_route.png`` now shows the leg of run 274, on
+the RTL of 6f18d58 (``runs/close_windows.rst``).
 
 A clock repeater, tried outside the flow (run 260)
 --------------------------------------------------

@@ -135,6 +135,7 @@ against 52% +- 2. The Vt swaps left -17.5 ps on four paths whose cells were
 all at SLVT already, and the ECO's patch session now sizes up cells on such
 paths before its full route (76d328b): five size-ups, 234 hold cells and a
 full route left setup +0.4 ps at SS and hold +3.8 ps at FF with no violation.
+``runs/pec_leg_route.png`` shows this leg, routed (run 274).
 
 Not done: the top's layout on this RTL (its placement was started at the end
 of the session), `signoff run` at either level, `make signoff` from a clean
