@@ -1,14 +1,15 @@
 Windows on close reflections
 ============================
 
-Six three plants with close reflections, on which the window rules of
-dc36a6c left a tap outside every window for good, came with the failure
-report: chains at 98, 104 and 111 (A), at 837, 846 and 852 (B) and at 881,
-887 and 893 (F), and pairs at 463 and 469 (C), 601 and 605 (D) and 425 and
-432 (E), each with a third reflection. The legs ended at 2.6 to 14.4 dB where
-covered legs reach 33 to 38 dB. The specification's Move decision gives the
-mended rules (7630ce4 and 2a69577), and the model, the RTL and the
-specification carry them together.
+Six three plants with close reflections, the close cases, showed the
+window rules of dc36a6c leaving a tap outside every window for good: chains
+at 98, 104 and 111 (A), at 837, 846 and 852 (B) and at 881, 887 and 893 (F),
+and pairs at 463 and 469 (C), 601 and 605 (D) and 425 and 432 (E), each with
+a third reflection. On the model of dc36a6c, at seeds 601 to 604, ten of
+their legs ended so, at 2.8 to 9.6 dB, where covered legs reach 33 to 38 dB
+(run 263). The specification's Move decision gives the mended rules
+(7630ce4, 2a69577 and 6f18d58), and the model, the RTL and the specification
+carry them together.
 
 Causes and rules
 ----------------
