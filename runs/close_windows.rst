@@ -138,9 +138,12 @@ paths before its full route (76d328b): five size-ups, 234 hold cells and a
 full route left setup +0.4 ps at SS and hold +3.8 ps at FF with no violation.
 ``runs/pec_leg_route.png`` shows this leg, routed (run 274).
 
-Not done: the top's layout on this RTL (its placement was started at the end
-of the session), `signoff run` at either level, `make signoff` from a clean
-checkout, and `make ci` in a clean clone with the step 'windows'. A run of
-sign-off's coverage at the leg stopped on its own time-out (its compile had
-not finished after 60 minutes on a loaded machine), so coverage and mutants
-of the new logic are not measured.
+The top on that leg is placed, has its clock tree and is globally routed
+with no overflow (+60.8, +7.3 and +3.3 ps at SS, runs 275 to 277).
+
+Not done: the top's route, ECO and final stages on this RTL, ``signoff run`` at
+either level, ``make signoff`` from a clean
+checkout, and ``make ci`` in a clean clone with the step 'windows'. A run of
+sign-off's coverage and mutants at the leg stopped on its own time-out (their
+compiles had not finished after 60 minutes on a loaded machine, run 278), so
+coverage and mutants of the new logic are not measured.

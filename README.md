@@ -25,8 +25,9 @@ in a window (run 261), and the bench passes at both levels with a directed
 test of each new rule (runs 271 and 272). **The layout of both levels on
 this RTL has not finished.** The leg is laid out to GDS (runs 266 to 274,
 below), with a size-up in the ECO's patch session that its setup needed
-(76d328b). The top is not: its placement was started at the end of the
-session and nothing after it. Neither level has been through `signoff run`
+(76d328b). The top is not: on that leg it is placed (+60.8 ps), has its
+clock tree (+7.3 ps) and is globally routed with no overflow (+3.3 ps, hold
+-8.9 ps on the estimate for the ECO), runs 275 to 277; it is not routed. Neither level has been through `signoff run`
 on this RTL. The last layout of both levels that finished, whose figures
 the table of targets gives, is that of 363be11 on the RTL of dc36a6c,
 before this mend (runs 247 to 260).
@@ -73,7 +74,10 @@ Open (the misses stand in `signoff/pending` with their figures):
   The ECO's slew swaps and splits look at data nets only.
 - The top's layout on the RTL of 6f18d58, the `signoff run` of both levels
   and a `make signoff` from a clean checkout are still to come. The leg's
-  setup of +0.4 ps in the flow's final stage leaves little for sign-off. No `make signoff`
+  setup of +0.4 ps in the flow's final stage leaves little for sign-off.
+  Coverage and mutants of the new window logic are not measured: sign-off's
+  runs of both at the leg stopped on its own 60-minute compile time-out on a
+  loaded machine (run 278). No `make signoff`
   from a clean checkout has passed: the one at 912452d ran before the top's
   hold ECO, and the correlation steps below fail.
 - Window placement: close plant 536, leg 3, and close plant 577, leg 2,
