@@ -112,6 +112,11 @@ set clock_slew_limit 55
 # placement estimate (Liberty's limit is 320 ps), and a slow upper net moves
 # every arrival below it between the estimate and the route.
 set clock_tree_slew_limit 150
+# A net of the tree with one load more than 100 um from its driver gets a
+# BUFx12 every 100 um (level_tree_repair in flow/pec_top/clock.tcl): the
+# 162 um net of the top of 912452d read 0.3541 ns at sign-off (run 254).
+set clock_single_load_reach 100
+set clock_single_load_repeater BUFx12_ASAP7_75t_L
 # A driver split by the slew repair gets its twin beside it (see
 # split_clock_driver in clock.tcl).
 set clock_split_beside_driver 1
