@@ -49,6 +49,17 @@ stay under 40 seconds, because gate simulation and mutants repeat them many
 times. Sign-off allows at most twelve runs, so the streams run also plays the
 lead case, which has no run of its own.
 
+Each test task runs in an ``initial`` process of its own, which ``run_test``
+starts and waits for, and the stream driver (``drive``) and the AXI master
+(``axi_access``) each run as one process that their tasks hand requests to.
+Verilator copies a task's body into every call and compiles each process to
+one C++ function. With every test in the main process, that function had
+about 388,000 lines, and sign-off's bench stopped on its own 60-minute time-out
+with the compile unfinished, on an otherwise lightly loaded machine (run 285).
+Verilator 5.046 also splits a long process at its outermost statements and
+then fails to compile a fork split from its set-up, so each test's call stands
+inside an ``if``.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 48 20 10

@@ -469,7 +469,30 @@ module pec_tb;
     return first;
   endfunction
 
+  // The stream driver and the AXI master below each run as one process, which the tasks
+  // drive and axi_access hand their requests to. Verilator copies a task's body into every
+  // call, and with hundreds of calls of these two the bench's main process compiled to one
+  // C++ function of about 388,000 lines, whose compile took over 40 minutes.
+  logic [5:0] drive_mask = '0;
+  logic [5:0] drive_drop = '0;
+  int         drive_index [6] = '{default: 0};
+  bit         drive_pending = 1'b0;
+
+  initial forever begin
+    wait (drive_pending);
+    drive_transfer(drive_mask, drive_index, drive_drop);
+    drive_pending = 1'b0;
+  end
+
   task automatic drive(input logic [5:0] mask, input int index [6], input logic [5:0] drop);
+    drive_mask = mask;
+    drive_index = index;
+    drive_drop = drop;
+    drive_pending = 1'b1;
+    wait (!drive_pending);
+  endtask
+
+  task automatic drive_transfer(input logic [5:0] mask, input int index [6], input logic [5:0] drop);
     @(negedge sclk_probe);
     for (int s = 0; s < 6; s++) begin
       in_valid[s] = mask[s];
@@ -573,6 +596,24 @@ module pec_tb;
 
   // One write, one read or both, each channel opened after its own wait in cycles. BREADY
   // and RREADY rise b_wait and r_wait cycles after their valid, or at once for 0.
+  bit          axi_do_write = 1'b0;
+  bit          axi_do_read = 1'b0;
+  logic [15:0] axi_write_addr = '0;
+  logic [31:0] axi_write_data = '0;
+  logic [3:0]  axi_write_strb = '0;
+  logic [15:0] axi_read_addr = '0;
+  int          axi_waits [5] = '{default: 0};
+  logic [1:0]  axi_write_resp;
+  logic [31:0] axi_read_data;
+  logic [1:0]  axi_read_resp;
+  bit          axi_pending = 1'b0;
+
+  initial forever begin
+    wait (axi_pending);
+    axi_transfer();
+    axi_pending = 1'b0;
+  end
+
   task automatic axi_access(input bit do_write, input logic [15:0] write_addr,
                             input logic [31:0] write_data, input logic [3:0] write_strb,
                             input int aw_wait, input int w_wait, input int b_wait,
@@ -580,27 +621,43 @@ module pec_tb;
                             input int ar_wait, input int r_wait,
                             output logic [1:0] write_resp, output logic [31:0] read_data,
                             output logic [1:0] read_resp);
-    bit aw_done = !do_write;
-    bit w_done = !do_write;
-    bit b_done = !do_write;
-    bit ar_done = !do_read;
-    bit r_done = !do_read;
+    axi_do_write = do_write;
+    axi_write_addr = write_addr;
+    axi_write_data = write_data;
+    axi_write_strb = write_strb;
+    axi_do_read = do_read;
+    axi_read_addr = read_addr;
+    axi_waits = '{aw_wait, w_wait, b_wait, ar_wait, r_wait};
+    axi_pending = 1'b1;
+    wait (!axi_pending);
+    write_resp = axi_write_resp;
+    read_data = axi_read_data;
+    read_resp = axi_read_resp;
+  endtask
+
+  // The AXI master's one process: the access that axi_access has set up
+  task automatic axi_transfer();
+    bit aw_done = !axi_do_write;
+    bit w_done = !axi_do_write;
+    bit b_done = !axi_do_write;
+    bit ar_done = !axi_do_read;
+    bit r_done = !axi_do_read;
     int b_seen = 0;
     int r_seen = 0;
-    write_resp = 2'bxx;
-    read_data = 'x;
-    read_resp = 2'bxx;
+    axi_write_resp = 2'bxx;
+    axi_read_data = 'x;
+    axi_read_resp = 2'bxx;
     for (int cycle = 0; ; cycle++) begin
       @(negedge aclk_probe);
-      awvalid = !aw_done && cycle >= aw_wait;
-      awaddr = awvalid ? write_addr : 16'($urandom);
-      wvalid = !w_done && cycle >= w_wait;
-      wdata = wvalid ? write_data : $urandom;
-      wstrb = wvalid ? write_strb : 4'($urandom);
-      bready = !b_done && aw_done && w_done && b_seen >= b_wait;
-      arvalid = !ar_done && cycle >= ar_wait;
-      araddr = arvalid ? read_addr : 16'($urandom);
-      rready = !r_done && ar_done && r_seen >= r_wait;
+      awvalid = !aw_done && cycle >= axi_waits[0];
+      awaddr = awvalid ? axi_write_addr : 16'($urandom);
+      wvalid = !w_done && cycle >= axi_waits[1];
+      wdata = wvalid ? axi_write_data : $urandom;
+      wstrb = wvalid ? axi_write_strb : 4'($urandom);
+      bready = !b_done && aw_done && w_done && b_seen >= axi_waits[2];
+      arvalid = !ar_done && cycle >= axi_waits[3];
+      araddr = arvalid ? axi_read_addr : 16'($urandom);
+      rready = !r_done && ar_done && r_seen >= axi_waits[4];
       if (aw_done && w_done && b_done && ar_done && r_done)
         break;
       @(posedge aclk_probe);
@@ -609,7 +666,7 @@ module pec_tb;
       if (wvalid && wready)
         w_done = 1'b1;
       if (bvalid && bready) begin
-        write_resp = bresp;
+        axi_write_resp = bresp;
         b_done = 1'b1;
       end else if (bvalid) begin
         b_seen++;
@@ -617,15 +674,15 @@ module pec_tb;
       if (arvalid && arready)
         ar_done = 1'b1;
       if (rvalid && rready) begin
-        read_data = rdata;
-        read_resp = rresp;
+        axi_read_data = rdata;
+        axi_read_resp = rresp;
         r_done = 1'b1;
       end else if (rvalid) begin
         r_seen++;
       end
       if (cycle == AXI_TIMEOUT)
         fail_now($sformatf("AXI access stuck: write %0d %04h (aw %0d w %0d b %0d), read %0d %04h (ar %0d r %0d)",
-                           do_write, write_addr, aw_done, w_done, b_done, do_read, read_addr,
+                           axi_do_write, axi_write_addr, aw_done, w_done, b_done, axi_do_read, axi_read_addr,
                            ar_done, r_done));
     end
   endtask
@@ -2683,6 +2740,171 @@ module pec_tb;
 
   // run
 
+  // Each test runs in a process of its own, which run_test starts and waits for. Verilator
+  // compiles each process to a C++ function of its own, with the bodies of the tasks that it
+  // calls copied in; with every test in the main process, that one function grew to about
+  // 388,000 lines, whose compile alone took over 40 minutes. The call stands inside an if,
+  // since Verilator splits a long process at its outermost statements, and a split between
+  // a fork's set-up and its branches does not compile (Verilator 5.046).
+  typedef enum int {
+    NO_TEST,
+    TEST_AXI,
+    TEST_LEADS,
+    TEST_STREAMS,
+    TEST_PORT_RESETS,
+    PLAY_CASE,
+    TEST_WINDOW_MOVES,
+    TEST_VICTIM_ENERGY,
+    TEST_VICTIM_ORDER,
+    TEST_STEP_ASIDE,
+    TEST_FAINT_VICTIM,
+    TEST_UPPER_PROFILE,
+    TEST_GAP_VICTIM,
+    TEST_GAP_PEAK,
+    TEST_UPPER_QUARTER,
+    TEST_GAP_OPENING,
+    TEST_SHIFT_DIRECTION,
+    TEST_THIRD_TAP,
+    TEST_TAIL_TARGET,
+    TEST_KEPT_PAIR,
+    TEST_SETTLED_GAP,
+    TEST_SETTLED_HEAD
+  } test_t;
+  test_t test_started = NO_TEST;
+  test_t test_finished = NO_TEST;
+
+  task automatic run_test(input test_t test);
+    test_started = test;
+    wait (test_finished == test);
+  endtask
+
+  initial begin
+    wait (test_started == TEST_AXI);
+    if (test_started == TEST_AXI)
+      test_axi();
+    test_finished = TEST_AXI;
+  end
+  initial begin
+    wait (test_started == TEST_LEADS);
+    if (test_started == TEST_LEADS)
+      test_leads();
+    test_finished = TEST_LEADS;
+  end
+  initial begin
+    wait (test_started == TEST_STREAMS);
+    if (test_started == TEST_STREAMS)
+      test_streams();
+    test_finished = TEST_STREAMS;
+  end
+  initial begin
+    wait (test_started == TEST_PORT_RESETS);
+    if (test_started == TEST_PORT_RESETS)
+      test_port_resets();
+    test_finished = TEST_PORT_RESETS;
+  end
+  initial begin
+    wait (test_started == PLAY_CASE);
+    if (test_started == PLAY_CASE)
+      play_case();
+    test_finished = PLAY_CASE;
+  end
+  initial begin
+    wait (test_started == TEST_WINDOW_MOVES);
+    if (test_started == TEST_WINDOW_MOVES)
+      test_window_moves();
+    test_finished = TEST_WINDOW_MOVES;
+  end
+  initial begin
+    wait (test_started == TEST_VICTIM_ENERGY);
+    if (test_started == TEST_VICTIM_ENERGY)
+      test_victim_energy();
+    test_finished = TEST_VICTIM_ENERGY;
+  end
+  initial begin
+    wait (test_started == TEST_VICTIM_ORDER);
+    if (test_started == TEST_VICTIM_ORDER)
+      test_victim_order();
+    test_finished = TEST_VICTIM_ORDER;
+  end
+  initial begin
+    wait (test_started == TEST_STEP_ASIDE);
+    if (test_started == TEST_STEP_ASIDE)
+      test_step_aside();
+    test_finished = TEST_STEP_ASIDE;
+  end
+  initial begin
+    wait (test_started == TEST_FAINT_VICTIM);
+    if (test_started == TEST_FAINT_VICTIM)
+      test_faint_victim();
+    test_finished = TEST_FAINT_VICTIM;
+  end
+  initial begin
+    wait (test_started == TEST_UPPER_PROFILE);
+    if (test_started == TEST_UPPER_PROFILE)
+      test_upper_profile();
+    test_finished = TEST_UPPER_PROFILE;
+  end
+  initial begin
+    wait (test_started == TEST_GAP_VICTIM);
+    if (test_started == TEST_GAP_VICTIM)
+      test_gap_victim();
+    test_finished = TEST_GAP_VICTIM;
+  end
+  initial begin
+    wait (test_started == TEST_GAP_PEAK);
+    if (test_started == TEST_GAP_PEAK)
+      test_gap_peak();
+    test_finished = TEST_GAP_PEAK;
+  end
+  initial begin
+    wait (test_started == TEST_UPPER_QUARTER);
+    if (test_started == TEST_UPPER_QUARTER)
+      test_upper_quarter();
+    test_finished = TEST_UPPER_QUARTER;
+  end
+  initial begin
+    wait (test_started == TEST_GAP_OPENING);
+    if (test_started == TEST_GAP_OPENING)
+      test_gap_opening();
+    test_finished = TEST_GAP_OPENING;
+  end
+  initial begin
+    wait (test_started == TEST_SHIFT_DIRECTION);
+    if (test_started == TEST_SHIFT_DIRECTION)
+      test_shift_direction();
+    test_finished = TEST_SHIFT_DIRECTION;
+  end
+  initial begin
+    wait (test_started == TEST_THIRD_TAP);
+    if (test_started == TEST_THIRD_TAP)
+      test_third_tap();
+    test_finished = TEST_THIRD_TAP;
+  end
+  initial begin
+    wait (test_started == TEST_TAIL_TARGET);
+    if (test_started == TEST_TAIL_TARGET)
+      test_tail_target();
+    test_finished = TEST_TAIL_TARGET;
+  end
+  initial begin
+    wait (test_started == TEST_KEPT_PAIR);
+    if (test_started == TEST_KEPT_PAIR)
+      test_kept_pair();
+    test_finished = TEST_KEPT_PAIR;
+  end
+  initial begin
+    wait (test_started == TEST_SETTLED_GAP);
+    if (test_started == TEST_SETTLED_GAP)
+      test_settled_gap();
+    test_finished = TEST_SETTLED_GAP;
+  end
+  initial begin
+    wait (test_started == TEST_SETTLED_HEAD);
+    if (test_started == TEST_SETTLED_HEAD)
+      test_settled_head();
+    test_finished = TEST_SETTLED_HEAD;
+  end
+
   initial begin
     string root;
     int fd;
@@ -2735,33 +2957,33 @@ module pec_tb;
 
     start_up();
     case (test_name)
-      "axi": test_axi();
+      "axi": run_test(TEST_AXI);
       "streams": begin
-        test_leads();
-        test_streams();
+        run_test(TEST_LEADS);
+        run_test(TEST_STREAMS);
       end
-      "port_resets": test_port_resets();
+      "port_resets": run_test(TEST_PORT_RESETS);
       default: begin
-        play_case();
+        run_test(PLAY_CASE);
         if (fast_burst > 0)
           check_overflow(6'h00, "after the fast bursts");
         if (tracker) begin
-          test_window_moves();
-          test_victim_energy();
-          test_victim_order();
-          test_step_aside();
-          test_faint_victim();
-          test_upper_profile();
-          test_gap_victim();
-          test_gap_peak();
-          test_upper_quarter();
-          test_gap_opening();
-          test_shift_direction();
-          test_third_tap();
-          test_tail_target();
-          test_kept_pair();
-          test_settled_gap();
-          test_settled_head();
+          run_test(TEST_WINDOW_MOVES);
+          run_test(TEST_VICTIM_ENERGY);
+          run_test(TEST_VICTIM_ORDER);
+          run_test(TEST_STEP_ASIDE);
+          run_test(TEST_FAINT_VICTIM);
+          run_test(TEST_UPPER_PROFILE);
+          run_test(TEST_GAP_VICTIM);
+          run_test(TEST_GAP_PEAK);
+          run_test(TEST_UPPER_QUARTER);
+          run_test(TEST_GAP_OPENING);
+          run_test(TEST_SHIFT_DIRECTION);
+          run_test(TEST_THIRD_TAP);
+          run_test(TEST_TAIL_TARGET);
+          run_test(TEST_KEPT_PAIR);
+          run_test(TEST_SETTLED_GAP);
+          run_test(TEST_SETTLED_HEAD);
         end
       end
     endcase
