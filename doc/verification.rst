@@ -115,11 +115,16 @@ inside an ``if``.
        110, and lanes 2 (16) and 0 (30) each hold 7000 in the far half and
        1536, exactly a quarter of HOLD_LEVEL, in the half towards the gap.
        Neither steps away. With lane 2's tap trimmed to 1535 it steps down
-       to 12, and with both trimmed lane 0 steps up to 34 first. Six tests
-       of the newer window rules end the run. Lane 2 shifts up from 16 to
-       20 on a cut head and stays there, although tap 0 then holds its
-       largest tap and the gap to lane 1 is narrow, until its dwell count
-       reaches 15 at the eighteenth sweep end; then it shifts back to 16.
+       to 12, and with both trimmed lane 0 steps up to 34 first. Eight
+       tests of the newer window rules end the run. Lane 2 shifts up from
+       16 to 20 on a cut head and stays there, although tap 0 then holds
+       its largest tap and the gap to lane 1 is narrow, until its dwell
+       count reaches 15 at the eighteenth sweep end; then it shifts back to
+       16. Lane 0 shifts up from 0 to 4 in the same way once lane 1 has
+       moved to 110, and its shift back is still refused at the sweep end
+       after one that skipped refreshes. Lane 2 shifts up to 20, moves to
+       110 as the quiet lane, and there shifts down to 106 on a peak in
+       tap 0 at once, as the move has cleared its last shift.
        Lane 0 at 32 holds 14000 in tap 3 and 7000 in tap 7 and asks for no
        shift down, and with a candidate at 110 the quiet lane 1 goes to 40,
        where that reflection goes on. With lanes 0 and 1 meeting at lag 8
@@ -134,9 +139,9 @@ inside an ``if``.
      - bit-exact output after each reset, STATUS.READY, the WINDOW register
        after every planted spot, every victim and every sweep end of the
        narrow-gap tests and of the newer rules (a shifted lane at dwell
-       counts 0, 14 and 15), and no move when lane 1 holds its largest tap
-       in its lower half, nor at the sweep end where a candidate finds no
-       victim and lane 0 cuts no head
+       counts 0, 14 and 15, and a moved one at 0), and no move when lane 1
+       holds its largest tap in its lower half, nor at the sweep end where
+       a candidate finds no victim and lane 0 cuts no head
      - R5, R13
    * - mute
      - Reference muted and restored, and a 30 dB drop after a loud period

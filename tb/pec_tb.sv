@@ -2036,6 +2036,8 @@ module pec_tb;
   localparam int GAP_FRAMES = 3 * SWEEP + 6;
   localparam int QUARTER_FRAMES = 4 * SWEEP + 6;
   localparam int SETTLED_FRAMES = 18 * SWEEP + 6;
+  localparam int TURN_FRAMES = 4 * SWEEP + 6;
+  localparam int PAUSE_FRAMES = 5 * SWEEP + 6;
   localparam int PLAN_LAGS = 120;
   localparam int PLAN_MOVES = 2;
   localparam int SPOTS = 4;
@@ -2599,6 +2601,80 @@ module pec_tb;
                        "after the same peak at a dwell count of 15", 0, 8, 16);
   endtask
 
+  // Lane 1, the quiet victim of the second sweep end, moves to 110 from the spot at lag 117, and
+  // at the third lane 0 shifts up from 0 to 4 on a cut head at lag 7. There lag 4 is its largest
+  // tap, in tap 0. With no reference sample between frames 200 and 480 the fourth sweep skips
+  // refreshes and decides nothing, and at the fifth the shift back down to 0, asked for by the
+  // peak and by the narrow gap to lane 2, is still refused. The window logic's shift pick names
+  // lane 0 while no lane may shift, as through a sweep that skips refreshes, so lane 0's memory
+  // is tested apart from lane 2's.
+  task automatic test_first_lane_direction();
+    int error_re [] = new[PAUSE_FRAMES];
+    int error_im [] = new[PAUSE_FRAMES];
+    int first;
+
+    $display("a shift back against lane 0's last shift, after a sweep without a decision");
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(PAUSE_FRAMES);
+
+    // lags 4 and 7 to 7000
+    stim[first + 10][23:0] = word(1000, 0);
+    error_re[14] = 1800;
+    error_re[17] = 1800;
+
+    // the spot at lag 117
+    stim[first + 23][23:0] = word(-1, 0);
+    error_re[140] = 300;
+
+    // refreshes of the third and fifth sweeps
+    stim[first + 200][23:0] = word(1000, 0);
+    stim[first + 480][23:0] = word(1000, 0);
+
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, 3 * SWEEP + 1}, '{1, 0}, '{110, 4});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the quiet victim that moves lane 1 to 110", 0, 110, 16);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6, "after the cut head that shifts lane 0 up to 4",
+                       4, 110, 16);
+    send_windows_check(first + 3 * SWEEP + 6, first + PAUSE_FRAMES,
+                       "after a peak at tap 0 against lane 0's last shift", 4, 110, 16);
+  endtask
+
+  // Lanes 0 and 1 hold 1000 each, and lane 2 shifts up from 16 to 20 on a cut head of 7000 at lag
+  // 23. Once lag 23 is cleared lane 2 is the quiet victim of the third sweep end and moves to 110.
+  // The move clears its memory of the shift up, so the peak of 7000 that lag 110 then holds in
+  // tap 0 shifts it down to 106 at the fourth sweep end, at a dwell count of 0.
+  task automatic test_direction_after_move();
+    int error_re [] = new[TURN_FRAMES];
+    int error_im [] = new[TURN_FRAMES];
+    int first;
+
+    $display("a shift down after a move, against the shift up before the move");
+    silent_setup(32'h0000_003f, 32'h0000_0800);
+    first = silent_samples(TURN_FRAMES);
+
+    // lags 3, 11 and 23 to 1000, 1000 and 7000
+    stim[first + 10][23:0] = word(1000, 0);
+    error_re[13] = 300;
+    error_re[21] = 300;
+    error_re[33] = 1800;
+
+    // lag 23 back to 0 after lane 2 has switched, the spot at lag 117
+    stim[first + 240][23:0] = word(1000, 0);
+    error_re[263] = -1800;
+    stim[first + 151][23:0] = word(-1, 0);
+    error_re[268] = 300;
+
+    // lag 110 to 7000 after lane 2 has moved
+    stim[first + 280][23:0] = word(1000, 0);
+    error_re[390] = 1800;
+
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, 3 * SWEEP + 1}, '{2, 2}, '{20, 110});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the cut head that shifts lane 2 up to 20", 0, 8, 20);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6, "after the quiet victim that moves lane 2 to 110",
+                       0, 8, 110);
+    send_windows_check(first + 3 * SWEEP + 6, first + TURN_FRAMES,
+                       "after a peak at tap 0 against the shift before the move", 0, 8, 106);
+  endtask
+
   // Lane 0 moves to 32 as the quiet victim of the second sweep end, and then holds 14000 at lag 35
   // (tap 3) and 7000 at lag 39 (tap 7): a cut head with the largest tap in the lower half. A shift
   // down to 28 would bring tap 3 to tap 7 as a new cut head, so the lane asks for none. With spot,
@@ -2764,6 +2840,8 @@ module pec_tb;
     TEST_UPPER_QUARTER,
     TEST_GAP_OPENING,
     TEST_SHIFT_DIRECTION,
+    TEST_FIRST_LANE_DIRECTION,
+    TEST_DIRECTION_AFTER_MOVE,
     TEST_THIRD_TAP,
     TEST_TAIL_TARGET,
     TEST_KEPT_PAIR,
@@ -2875,6 +2953,18 @@ module pec_tb;
     test_finished = TEST_SHIFT_DIRECTION;
   end
   initial begin
+    wait (test_started == TEST_FIRST_LANE_DIRECTION);
+    if (test_started == TEST_FIRST_LANE_DIRECTION)
+      test_first_lane_direction();
+    test_finished = TEST_FIRST_LANE_DIRECTION;
+  end
+  initial begin
+    wait (test_started == TEST_DIRECTION_AFTER_MOVE);
+    if (test_started == TEST_DIRECTION_AFTER_MOVE)
+      test_direction_after_move();
+    test_finished = TEST_DIRECTION_AFTER_MOVE;
+  end
+  initial begin
     wait (test_started == TEST_THIRD_TAP);
     if (test_started == TEST_THIRD_TAP)
       test_third_tap();
@@ -2979,6 +3069,8 @@ module pec_tb;
           run_test(TEST_UPPER_QUARTER);
           run_test(TEST_GAP_OPENING);
           run_test(TEST_SHIFT_DIRECTION);
+          run_test(TEST_FIRST_LANE_DIRECTION);
+          run_test(TEST_DIRECTION_AFTER_MOVE);
           run_test(TEST_THIRD_TAP);
           run_test(TEST_TAIL_TARGET);
           run_test(TEST_KEPT_PAIR);
