@@ -166,10 +166,10 @@ GDS and views (run 256).
   Flat timing now passes, so the pending row of the old flat hold miss
   (run 200) is removed.
 
-The picture ``runs/pec_top_route.png`` is of run 256 and
-``runs/pec_top_place.png`` of run 248; ``runs/pec_leg_place.png`` is of the
-leg of run 224. ``runs/pec_leg_route.png`` now shows the leg of run 274, on
-the RTL of 6f18d58 (``runs/close_windows.rst``).
+The pictures ``runs/pec_top_route.png`` and ``runs/pec_top_place.png`` were
+made of runs 256 and 248, and ``runs/pec_leg_place.png`` of the leg of run
+224; the layouts of the RTL of 6f18d58 have replaced some of them since
+(``runs/close_windows.rst``).
 
 A clock repeater, tried outside the flow (run 260)
 --------------------------------------------------

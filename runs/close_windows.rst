@@ -136,14 +136,66 @@ against 52% +- 2. The Vt swaps left -17.5 ps on four paths whose cells were
 all at SLVT already, and the ECO's patch session now sizes up cells on such
 paths before its full route (76d328b): five size-ups, 234 hold cells and a
 full route left setup +0.4 ps at SS and hold +3.8 ps at FF with no violation.
-``runs/pec_leg_route.png`` shows this leg, routed (run 274).
+``runs/pec_leg_route.png`` was made of this leg, routed (run 274), and has
+been replaced since.
 
-The top on that leg is placed, has its clock tree and is globally routed
-with no overflow (+60.8, +7.3 and +3.3 ps at SS, runs 275 to 277).
+The top on that leg was placed, given its clock tree and globally routed
+with no overflow (+60.8, +7.3 and +3.3 ps at SS, runs 275 to 277), and was
+not routed before that machine was replaced.
 
-Not done: the top's route, ECO and final stages on this RTL, ``signoff run`` at
-either level, ``make signoff`` from a clean
-checkout, and ``make ci`` in a clean clone with the step 'windows'. A run of
-sign-off's coverage and mutants at the leg stopped on its own time-out (their
-compiles had not finished after 60 minutes on a loaded machine, run 278), so
-coverage and mutants of the new logic are not measured.
+A second layout
+---------------
+
+On a new machine with an empty build folder the leg was laid out again from
+a clean clone of 80dc3ca (runs 280 to 289). Synthesis, placement and the
+clock tree came out as before, but the global route's repair did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 269 to 274
+     - run 283 to 289
+   * - global route
+     - -20.6 ps
+     - -35.9 ps
+   * - route, then 40 Vt swaps
+     - -17.5 ps (TNS -67.9 ps)
+     - -38.0 ps, then -17.5 ps (TNS -71.0 ps)
+   * - patch and full route
+     - +0.4 ps, hold +3.8 ps (5 size-ups, 234 hold cells)
+     - +1.7 ps, hold +6.8 ps (3 size-ups, 213 hold cells)
+
+The worst paths are the same in both, from ``u_tracker.refresh_select[5]``
+into activity flops, launched about 59 ps after their capture on the
+estimate. The leg's ``signoff run``, in ``make -j 2 signoff`` from a clean
+clone of 7125a96, ended SIGNOFF PASS with 26 checks passed (run 294)::
+
+    PASS  slack        ... 0.003024 ns (at least 0), move_lane[1]$_SDFFE_PN0P_/QN to group_coeff[15]$_DFF_P_/D
+    PASS  electrical   ... 0 pins over; worst _86517_/B 0.2901 ns (at most 0.32)
+    PASS  ir           ... 0.41086 % (at most 0.7)
+    SIGNOFF PASS pec_leg: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its hold is +7.03 ps at FF. ``runs/pec_leg_route.png`` shows this leg.
+
+Before that run could pass, the bench had to compile within sign-off's
+time-out. The bench's main process held every test, and Verilator copied the
+tasks into it until it was one C++ function of 388,505 lines; sign-off's
+bench stopped after 60 minutes with the compile unfinished (run 285). Each
+test now runs in a process of its own (7125a96), and the bench compiles in
+about 80 s (runs 286 and 287).
+
+The mutant runs of both levels passed their bars but left survivors in the
+new logic. At the top (run 290) two were in the direction memory of the
+shifts, and two directed tests now catch them (dc13c95, run 295). At the leg
+(run 294) lane 1's floor_reach in the logic of faint and at_most01's load
+survived, which the tests of the victim choice caught on earlier RTL.
+
+The top on this leg was placed, given its clock tree with 27 repeaters on
+long single-load tree nets (de98dc3) and globally routed with no overflow
+(+60.8, +7.3 and +0.3 ps, hold -26.2 ps, runs 291 to 293).
+
+Not done: the top's route, ECO and final stages on this RTL, its ``signoff
+run``, a ``make signoff`` from a clean checkout that has finished, and a
+whole ``make ci`` in a clean clone. The step 'windows' alone passed in a
+clean clone (run 279).

@@ -135,7 +135,8 @@ overflow, and routed to no violation in 3,656 s. The ECO's Vt swaps (23
 chosen, then 9 faster and 2 slower) took setup from -8.8 to +5.2 ps and left
 -2.2 ps of hold at FF; the leg has no patch session, so the final stage
 reads +5.2 ps and -2.2 ps. ``runs/pec_leg_place.png`` and
-``runs/pec_leg_route.png`` show this leg.
+``runs/pec_leg_route.png`` were made of this leg, and have been replaced
+since.
 
 Its ``signoff run`` (run 220, the make's verdict step) fails on two of 27
 checks::

@@ -87,7 +87,8 @@ timed it one corner a session (run 24)::
 
 Setup is 13.5 ps worse than at the global route, where the stage's repair
 had left -7.4 ps. The GDS was streamed with the fakerams as empty outlines
-(``runs/pec_leg_route.png`` shows the routed leg). No sign-off run, flat
+(``runs/pec_leg_route.png`` was made of the routed leg, and has been
+replaced since). No sign-off run, flat
 timing, IR analysis or correlation has been made on this database yet, and
 the 2 spacing violations are still in it.
 

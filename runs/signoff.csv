@@ -2,18 +2,18 @@ name,figure,value
 pec_leg,bench_cycles,34685
 pec_leg,bench_latency_sclk,9
 pec_leg,bench_stream_msps,102.4
-pec_leg,cell_area_um2,7837.86
+pec_leg,cell_area_um2,7889.33
 pec_leg,core_area_um2,21210.5
 pec_leg,die_area_um2,21814.7
 pec_leg,excepted_endpoints,0
 pec_leg,exceptions,2
-pec_leg,hold_slack_ns,0.007269
+pec_leg,hold_slack_ns,0.007033
 pec_leg,period_ns,1
-pec_leg,power_mw,72.6883
-pec_leg,setup_slack_ns,0.008914
-pec_leg,synth_cells,49559
-pec_leg,timed_endpoints,30638
-pec_leg,wire_length_um,326251
+pec_leg,power_mw,72.7119
+pec_leg,setup_slack_ns,0.003024
+pec_leg,synth_cells,49682
+pec_leg,timed_endpoints,30674
+pec_leg,wire_length_um,331175
 pec_top,bench_cycles,34685
 pec_top,bench_latency_sclk,9
 pec_top,bench_stream_msps,102.4

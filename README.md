@@ -10,9 +10,9 @@ hardened partition, `pec_leg`, and 35 SRAM macros.
 
 ![pec_top routed](runs/pec_top_route.png)
 
-The routed top above is of the last layout (run 256): four legs (green),
-the spine between them, the west region with the SRAMs and the keep-out
-(purple).
+The routed top above is of the last top layout that finished (run 256, on
+the RTL of dc36a6c): four legs (green), the spine between them, the west
+region with the SRAMs and the keep-out (purple).
 
 **The block is not signed off.** The window rules were mended again for
 reflections close together (specification, sections Move decision and Window
@@ -21,75 +21,61 @@ lane is sent to the tail of a reflection that a window cuts off, and the
 windows beside a narrow gap move only once both have settled (7630ce4,
 2a69577 and 6f18d58). On the model, 1,118 of 1,120 legs of close, chain and
 pair plants and of the six close plants that failed before keep every tap
-in a window (run 261), and the bench passes at both levels with a directed
-test of each new rule (runs 271 and 272). **The layout of both levels on
-this RTL has not finished.** The leg is laid out to GDS (runs 266 to 274,
-below), with a size-up in the ECO's patch session that its setup needed
-(76d328b). The top is not: on that leg it is placed (+60.8 ps), has its
-clock tree (+7.3 ps) and is globally routed with no overflow (+3.3 ps, hold
--8.9 ps on the estimate for the ECO), runs 275 to 277; it is not routed. Neither level has been through `signoff run`
-on this RTL. The last layout of both levels that finished, whose figures
-the table of targets gives, is that of 363be11 on the RTL of dc36a6c,
-before this mend (runs 247 to 260).
+in a window (run 261), and the CI step 'windows' passes 416 of 416 legs in a
+clean clone (run 279).
+
+**The leg on this RTL is signed off.** It was laid out again from an empty
+build folder in a clean clone of 80dc3ca (runs 280 to 289), and the leg's
+`signoff run` in `make -j 2 signoff` from a clean clone of 7125a96 ended
+SIGNOFF PASS with 26 checks passed: setup +3.02 ps at SS, hold +7.03 ps at
+FF, IR 0.411%, power 72.71 mW (run 294). **The top on this leg is being
+laid out in that make and has not finished:** it is placed (+60.8 ps), has
+its clock tree (+7.3 ps) and is globally routed with no overflow (+0.3 ps,
+hold -26.2 ps for the ECO), runs 291 to 293. The last layout of the top that
+finished, whose figures the table of targets gives for the top, is that of
+363be11 on the RTL of dc36a6c, before this mend (runs 247 to 260).
 
 | leg of 6f18d58, stage | figure | run |
 |---|---|---|
-| synthesis | 49,682 cells, 10,816.6 um2 | 266 |
-| placement with scan flops | setup +49.5 ps, utilization 54.0% (52 +- 2, floorplan check passes) | 267 |
-| clock tree, global route | setup +1.2 ps, -20.6 ps; hold +2.3 ps, +3.4 ps; no overflow | 268, 269 |
-| route | 0 violations | 270 |
-| ECO (40 Vt swaps, 5 size-ups, 234 hold cells, full route), final | setup +0.4 ps at SS, hold +3.8 ps at FF, 0 violations, utilization 57.6% | 273, 274 |
+| synthesis | 49,682 cells, 10,816.6 um2 | 280 |
+| placement with scan flops | setup +49.5 ps, utilization 54.0% (52 +- 2, floorplan check passes) | 281 |
+| clock tree, global route | setup +1.2 ps, -35.9 ps; hold +2.3 ps, +6.2 ps; no overflow | 282, 283 |
+| route, ECO's Vt swaps | 0 violations; setup -38.0 ps, then -17.5 ps after 40 swaps | 284 |
+| ECO's patch (3 size-ups, 1 net split, 213 hold cells, full route), final | setup +1.7 ps at SS, hold +6.8 ps at FF, 0 violations, utilization 57.6% | 288, 289 |
+| `signoff run` | SIGNOFF PASS, 26 passed; setup +3.02 ps, hold +7.03 ps | 294 |
 
-On that last layout, one `make -j 2 signoff` in a clean clone of 912452d
-built the top on the leg of run 246 and ran every step, ending with 9 passed
-and 6 failed (runs 247 to 254 and 259, `runs/both_levels_layout.rst`). The
-leg's `signoff run` ended SIGNOFF FAIL with 25 checks passed, failing only
-on the pending row of a slew miss that the ECO patch's split of slow nets
-had mended; the row is gone, and electrical alone passes on that leg. Its
-setup is +8.9 ps at SS and its hold +7.3 ps at FF (run 247). The top's
-`signoff run` ended SIGNOFF FAIL with 24 passed: hold at FF, -8.0 ps on
-three paths into a snapshot SRAM's address pins; data slew at one clock
-leaf buffer's input; a stale pending row of its clocks; and its level check,
-since the leg's report says FAIL (run 254). Flat timing failed on the same
-hold paths, the correlation of both levels and the top's stage margins
-failed, and the floorplan, SLVT, scan flush, reset, added IR and the leg's
-stage margin checks passed (run 259). The top's ECO now ends with a delay
-cell in front of each endpoint still under hold, routed incrementally
-(363be11). Run on that top, it put in three cells and left hold at +6.7 ps
-and setup at +1.6 ps (runs 255 and 256). The top's `signoff run` on it (run
-257): SIGNOFF FAIL with 26 checks passed, failing only its level check on
-the leg's report, with electrical open only on that clock pin under its
-pending row; setup +2.6 ps at SS, hold +6.8 ps at FF, clocks, LVS,
-equivalence, DRC and every function check pass. Flat timing over both
-levels passes on it (run 258). A clock repeater on the slow clock net, tried
-outside the flow, took its slew from 356.6 to 86.3 ps with no router
-violation (run 260); it is not in the flow.
+The global route of this layout read 15 ps worse than that of the same RTL
+and flow in run 269 (-35.9 against -20.6 ps), from the same clock tree; the
+stage's repair is not repeatable from one machine to another, so the run
+table holds both. The ECO closed it as it had closed run 269's.
+
+The top's tree now puts a BUFx12 every 100 um on a tree net with one load
+farther than that (de98dc3): on the top of 912452d the 162 um net into the
+leaf buffer `clkbuf_leaf_79_clk_regs` read 0.3541 ns of slew at SS at
+sign-off against 0.32 ns (runs 254 and 257), and on this top the rule put 27
+repeaters on nets of 102 to 189 um (run 292). The bench now runs each test
+in a process of its own, so that Verilator's C++ compiles in about 80 s
+where sign-off's bench had stopped on its own 60-minute time-out (7125a96,
+runs 285 to 287).
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- Data slew, top: 0.3541 ns at SS on one pin, the input of the leaf buffer
-  `clkbuf_leaf_79_clk_regs`, against 0.32 ns (runs 254 and 257). Its net
-  runs 162 um from a BUFx24 of clk's register tree to that one buffer with
-  no repeater, and read 356.6 ps already on the route stage's extraction.
-  The ECO's slew swaps and splits look at data nets only.
-- The top's layout on the RTL of 6f18d58, the `signoff run` of both levels
-  and a `make signoff` from a clean checkout are still to come. The leg's
-  setup of +0.4 ps in the flow's final stage leaves little for sign-off.
-  Coverage and mutants of the new window logic are not measured: sign-off's
-  runs of both at the leg stopped on its own 60-minute compile time-out on a
-  loaded machine (run 278). No `make signoff`
-  from a clean checkout has passed: the one at 912452d ran before the top's
-  hold ECO, and the correlation steps below fail.
+- The top's layout on the RTL of 6f18d58, its `signoff run` and a `make
+  signoff` from a clean checkout are still to come.
+- Mutants, leg: the leg's sign-off (run 294) left two survivors that the
+  tests had caught on earlier RTL, lane 1's floor_reach in the logic of
+  faint (`pec_lane_mac.sv:273`) and at_most01's load (`pec_leg_windows.sv:118`),
+  besides the equivalent `pec_lane_mac.sv:267`. The top's run (run 290)
+  left two in the shift memory, which the tests of dc13c95 answer (run
+  295); sign-off's mutant runs have not been repeated with them.
 - Window placement: close plant 536, leg 3, and close plant 577, leg 2,
   keep a reflection tap outside every window (6.6 and 8.0 dB), as they did
   under the earlier rules (run 261, `runs/close_windows.rst`).
-- Level check, top: it reads the leg's sign-off report, which says FAIL
-  on the stale row above; the leg's `signoff run` has to run again without
-  it before either level can pass.
 - Correlation, leg: capacitance M2 +83.3% and M4 -24.0% against 10%, and 15
   of 500 paths over 5% (worst -6.62%), on the leg of run 246 (run 259). The
   M2 excess is the estimate's stubs from each pin to its gcell's centre,
-  which no layer table or installed setting removes.
+  which no layer table or installed setting removes. It has not been
+  measured on the leg of run 289.
 - Correlation, top: M2 +43.3%, M3 +15.4%, M4 -22.2%, M5 +28.6%, M6 -23.3%
   against 10%, M7's 129.5 um of wire read 20.6 fF on the estimate and none
   extracted, and 25 of 500 paths are over 5% (worst -10.73%) (run 258).
@@ -98,12 +84,12 @@ Open (the misses stand in `signoff/pending` with their figures):
   also start setup paths; the recovery after it gives the setup back
   (+1.6 ps in the final stage). The leg's stages are all within 13.3 ps
   (run 259).
-- Size: the leg has 49,567 cells at synthesis against the plan's 27,000
+- Size: the leg has 49,682 cells at synthesis against the plan's 27,000
   (the locked bar is 54,000), and the top's own logic 24,474 against 14,000
   (bar 28,000).
-- The bench's twelve runs took 45.7 s (top) and 46.2 s (leg) together by
-  sign-off's figure under load, 29 to 34 s one at a time, against the 40 s
-  that sign-off asks for them (run 229).
+- The bench's twelve runs took 41 s (leg, run 294) and 42 s (top, run 290)
+  together by sign-off's figure, and 45 to 52 s in other runs on a loaded
+  machine, against the 40 s that sign-off asks for them.
 
 Every timing figure on a path to or from an SRAM macro rests on views
 derived from the macros' typical views with the kit's own corner ratios
@@ -114,45 +100,44 @@ of the bench are in the test plan (`doc/verification.rst`).
 
 Figures from the databases are at SS 0.63 V 100 C for setup and FF for hold,
 with the platform's extraction rules and the fitted layer table. The run
-numbers are rows of `runs/runs.csv`. Both levels' rows are of their layout
-on the RTL of dc36a6c, the last layout that finished, and not of the RTL of
-6f18d58, whose window rules differ: the leg's in
-`runs/narrow_gap_layout.rst`, the top's and both levels' sign-off in
-`runs/both_levels_layout.rst`; figures of other layouts are in the other
-records under `runs/`.
+numbers are rows of `runs/runs.csv`. The leg's rows are of its layout on
+the RTL of 6f18d58 (runs 280 to 294, `runs/close_windows.rst`). The top's
+rows are of its layout on the RTL of dc36a6c, the last top layout that
+finished, whose window rules differ (`runs/both_levels_layout.rst`); figures
+of other layouts are in the other records under `runs/`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +52.0 ps | dc36a6c, run 224 |
-| core clock, leg after the clock tree and after global route | 1.0 GHz | +5.6 ps, +11.3 ps (hold +4.0 ps, +1.6 ps) | dc36a6c, runs 225 and 226 |
-| core clock, leg routed, after the ECO's Vt swaps and patch | 1.0 GHz | +9.0 ps after 15 Vt swaps (hold +0.4 ps); +8.4 ps after two slow nets split, 267 hold cells and a full route, hold +6.9 ps in the flow's final stage | 638249d and d8f82e0, runs 230, 245 and 246 |
-| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF FAIL, 25 passed, failing only on a stale pending row of electrical (since removed; electrical alone passes); setup +8.91 ps at SS, hold +7.27 ps at FF (estimates on SRAM paths) | 912452d, run 247 |
-| data slew, leg | at most 0.32 ns at SS | met: no pin over in sign-off's electrical check, both modes, every corner | 912452d, run 247 |
-| router violations, leg | 0 | 0 after the route stage and after the patch's full route | 638249d and d8f82e0, runs 227 and 245 |
+| core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +49.5 ps | 80dc3ca, run 281 |
+| core clock, leg after the clock tree and after global route | 1.0 GHz | +1.2 ps, -35.9 ps (hold +2.3 ps, +6.2 ps) | 80dc3ca, runs 282 and 283 |
+| core clock, leg routed, after the ECO's Vt swaps and patch | 1.0 GHz | -17.5 ps after 40 Vt swaps (hold +0.7 ps); +1.7 ps after 3 size-ups, one slow net split, 213 hold cells and a full route, hold +6.8 ps in the flow's final stage | 80dc3ca, runs 284, 288 and 289 |
+| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS, 26 passed; setup +3.02 ps at SS, hold +7.03 ps at FF (estimates on SRAM paths) | 7125a96, run 294 |
+| data slew, leg | at most 0.32 ns at SS | met: worst 0.2901 ns at SS in sign-off's electrical check, both modes, every corner | 7125a96, run 294 |
+| router violations, leg | 0 | 0 after the route stage and after the patch's full route | 80dc3ca, runs 284 and 288 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +70.7 ps | 912452d, run 248 |
 | the top after its tree and global route | 1.0 GHz | +1.5 ps, +2.2 ps (hold -30.1 ps, -39.5 ps on the estimate, for the ECO's patch) | 912452d, runs 249 and 250 |
 | the top routed, after its ECO's Vt swaps, patch, recovery and hold cells | 1.0 GHz | +7.2 ps (hold -71.8 ps), -136.2 ps (hold -16.0 ps) after 1,254 hold cells and a full route, +1.6 ps (hold -8.7 ps) after the recovery, +1.6 ps (hold +6.7 ps) after three delay cells; final stage +1.6 ps, hold +4.2 ps | 912452d, run 252; 363be11, runs 255 and 256 |
 | `signoff run` of the top | 1.0 GHz | after the hold cells: SIGNOFF FAIL, 26 passed, failing only the level check on the leg's FAIL report; electrical open on one clock pin's slew (0.3541 ns at SS against 0.32); setup +2.58 ps at SS, hold +6.77 ps at FF; before them: hold -8.0 ps at FF on 3 endpoints, the same slew, a stale clocks row | 363be11, run 257; 912452d, run 254 |
 | flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: setup +1.6 ps at SS, hold +6.7 ps at FF, every group met; added IR: VDD 1.719%, VSS 1.807% | 363be11, runs 257 and 258 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.27 ps, top +6.77 ps in sign-off; top +6.7 ps flat (estimates on SRAM paths) | 912452d, run 247; 363be11, runs 257 and 258 |
-| static IR drop, leg alone | at most 0.7% per rail | 0.411% (sign-off's figure) | 912452d, run 247 |
-| partition utilization | 52% | 53.84% after placement with scan flops (floorplan check passes), 57.3% routed | dc36a6c and d8f82e0, runs 224 and 246 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.03 ps, top +6.77 ps in sign-off; top +6.7 ps flat (estimates on SRAM paths) | leg 7125a96, run 294; top 363be11, runs 257 and 258 |
+| static IR drop, leg alone | at most 0.7% per rail | 0.407% and 0.411% (sign-off's figures) | 7125a96, run 294 |
+| partition utilization | 52% | 54.0% after placement with scan flops (floorplan check passes), 57.6% routed | 80dc3ca, runs 281 and 289 |
 | SLVT share | at most 25% of cells | leg 11.62% (6,422 of 55,257), top 2.86% (1,026 of 35,904) | SLVT check on the legs of run 246 and the top of run 256 (run 258) |
 | clock gates | LVT, drive x4 and up | ICGx4_ASAP7_75t_L: 75 in the leg, 164 at the top | counted on the final databases of runs 246 and 256 |
 | scan chains | 8 in the leg, 40 at the top | leg 8 of 914 to 915 flops, flushed (7,313 flops); top 40 chains flushed (36,350 flops) | scan flush on the leg of run 246 and the top of run 256 (run 258) |
 | capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.3%, M4 -24.0% (M3, M5, M6 within 3.5%); 15 of 500 paths over 5% (worst -6.62%) | 912452d, run 259 |
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +43.3%, M3 +15.4%, M4 -22.2%, M5 +28.6%, M6 -23.3%, M7 20.6 fF estimated and none extracted; 25 of 500 paths over 5% (worst -10.73%) | 363be11, run 258 |
 | each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: met, every stage within 13.3 ps of +8.9 ps; top: not met at the ECO's patch session (-136.2 ps, 138.8 ps off), every other stage within 11.1 ps of +2.6 ps | 912452d, run 259 |
-| power at the specification's workload |  | leg 72.69 mW, top 325.91 mW (estimates: SRAM power from typical views) | 912452d, run 247; 363be11, run 257 |
+| power at the specification's workload |  | leg 72.71 mW, top 325.91 mW (estimates: SRAM power from typical views) | leg 7125a96, run 294; top 363be11, run 257 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
 | stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2fc19e8, bench |
 | window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; of drawn plants, with every tap in a window through the last 2048 samples: 384 of 384 chain legs (27.3 to 37.8 dB), 382 of 384 close legs (not met on two, 6.6 and 8.0 dB), 256 of 256 legs with a pair 6 to 8 lags apart (30.2 to 37.7 dB), 64 of 64 without (34.7 to 38.3 dB), and 96 of 96 legs of the six close plants that failed before (33.7 to 37.7 dB) | model of 2a69577, run 261 |
-| leg cells (synthesis) | 54,000 (27,000 planned) | 49,567 | dc36a6c, run 222 |
+| leg cells (synthesis) | 54,000 (27,000 planned) | 49,682 | 80dc3ca, run 280 |
 | top's own cells (synthesis) | 28,000 (14,000 planned) | 24,474 | 912452d, run 248 |
-| RTL lines and branches covered | 90% | leg 99.50%, 97.87%; top 99.41%, 98.29% | 912452d, run 247; 8e893d1, run 241 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); survivors pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan | 8e893d1, run 241 |
-| mutants caught, leg | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20); survivor pec_lane_mac.sv:267, the equivalent mutant of the test plan | 912452d, run 247 |
+| RTL lines and branches covered | 90% | leg 99.42%, 97.15%; top 99.36%, 97.86% | 7125a96, runs 294 and 290 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); survivors pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan, and two in the shift memory, which the tests of dc13c95 answer (run 295) | 7125a96, run 290 |
+| mutants caught, leg | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20); survivors pec_lane_mac.sv:273 and pec_leg_windows.sv:118, which earlier tests caught, and the equivalent pec_lane_mac.sv:267 | 7125a96, run 294 |
 
 The die is 502.2 x 251.1 um, larger than the first estimate of 460 x 230 um,
 because the leg's outline follows its measured area with the scan flops in
@@ -183,18 +168,16 @@ and the project's floorplan, SLVT, scan-flush and added-IR checks, each with
 its failing demonstration, the check of the top's feed points against the
 bump plan, the stage margin check's failing demonstration, and the model's
 window study on the six close plants and 320 drawn legs (the step
-'windows', which passed 416 of 416 legs in 574 s on four cores and fails on
-the rules of dc36a6c, runs 262 and 263). CI passed on the landing of
-bd8e829, in 8,157 s, before the step 'windows' was added; `make ci` has not
-run in a clean clone since. The bench's twelve runs take 29 to 34 s one at
-a time and 46 s under load, against the 40 s that sign-off asks for them
-together (run 229). `make leg top`
-builds both levels through placement, the stage targets in
-`flow/README.rst` take them further, `make -j 2 signoff` builds both
-levels to GDS and runs `signoff` and the project's own checks (with `-j 2`
-the leg's sign-off runs while the top is built; on 15 cores the current
-leg took about 100 minutes to GDS and its sign-off 72 minutes, runs 182 to
-188; the top's stage times are in runs 189 to 191), and
+'windows', which passed 416 of 416 legs in 567 s on four cores in a clean
+clone and fails on the rules of dc36a6c, runs 279 and 263). CI passed on the
+landing of bd8e829, in 8,157 s, before the step 'windows' was added and
+before the bench was split into processes; a whole `make ci` has not run in
+a clean clone since. `make leg top` builds both levels through placement,
+the stage targets in `flow/README.rst` take them further, `make -j 2
+signoff` builds both levels to GDS and runs `signoff` and the project's own
+checks (with `-j 2` the leg's sign-off runs while the top is built; on 15
+cores the leg took 112 minutes to GDS and its sign-off 28 minutes, runs 280
+to 294; the top's stage times are in runs 291 to 293), and
 `make views` gathers the hand-off views. `python3 model/make_cases.py`
 writes the bench cases again.
 
