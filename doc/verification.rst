@@ -93,14 +93,17 @@ inside an ``if``.
        activity, planted spots at chosen lags (107, 213, 1023 and others),
        and coefficients set by single errors with STEP 0 and QSCALE 8. These
        give three victims chosen by energy (lane 1, lane 0 and lane 2, where
-       lanes 0 and 1 in turn hold their energy in tap 7). Two more victims
+       lanes 0 and 1 in turn hold their energy in tap 7, lane 1's 2000 there
+       under half HOLD_LEVEL, so that no pair keeps it). Two more victims
        move lane 1 to 110 and lane 0 to 100, and then a cut head in tap 7 of
        lane 0 asks for a shift up that meets lane 1, whose largest tap lies
        in its lower half. Lane 2's tap 2 holds -11000 meanwhile and meets
        samples of 1000, products that need the carry of partial rows 6 and
-       8 alone. With every lane above HOLD_LEVEL, lane 1 holding 7000 in
-       tap 7 alone and lane 2 four taps of 2000, lane 2 is the victim with
-       no tap of half HOLD_LEVEL. Then, after lane 1 has moved to 110, lane
+       8 alone. Two quiet victims then move lane 0 to 110 and lane 1 to
+       100. With every lane above HOLD_LEVEL, lane 1 holding 7000 in tap 7
+       alone, a cut head whose shift up lane 0 blocks, and lane 2 four taps
+       of 2000, lane 2 is the victim with no tap of half HOLD_LEVEL, ahead
+       of lane 1, and moves to 40. Then, after lane 1 has moved to 110, lane
        0 holds 14000 in tap 5 and 4000 in tap 7, which is neither its
        largest tap nor a quarter of its E, and lane 2's only tap of half
        HOLD_LEVEL is 3500, which reaches it by its bit 10. The narrow-gap
@@ -486,6 +489,49 @@ left to the settled-gap test. None of them has been repeated on the RTL of
 the newer rules. On the RTL before those rules (``pec_leg_windows.sv`` of
 bd8e829) each test of the newer rules fails the resets run, and so does
 the changed narrow-gap check.
+
+The leg's mutant run on the RTL of the newer rules left alive again two
+mutants that the tests above had answered. Both tests set half HOLD_LEVEL
+or more in tap 7 of lane 1 alone, at lag 15. Under the newer rules that tap
+is a cut head that lane 2's window at 16 meets, and the pair keeps lane 1
+out of the victim rules, so neither its faint flag nor the comparison of
+its energy with lane 0's reaches the decision. Each mutant below was
+applied by hand to a clone of dc13c95, the first only in lane 1 of each
+leg, through a lane parameter added to the copy. With a display of the
+decision's inputs added, each passed the bench as it stood and showed lane
+1 kept by the pair. Without the display, each fails the resets run of the
+mended bench at the check named, on all four legs, and the RTL passes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - place
+     - change
+     - answer
+   * - ``pec_lane_mac.sv:273``
+     - lane 1's floor_reach stuck at 0 in the logic of faint
+     - The faint test first moves lane 0 to 110 and lane 1 to 100 as
+       quiet victims. At the fourth sweep end lane 1 holds 7000 in tap 7
+       alone, a cut head whose shift up to 104 lane 0 blocks, and no window
+       starts at 108, so no pair keeps it. Lane 2, with four taps of 2000,
+       must be the victim and move to 40 ahead of lane 1. The mutant finds
+       lane 1 faint too and moves it, the lower lane.
+   * - ``pec_leg_windows.sv:118``
+     - at_most01 loaded in every cycle but cycle 9
+     - The first victim by energy now has 1000, 2000 and 3000, with lane
+       1's 2000 in tap 7, under half HOLD_LEVEL and so no cut head. Lane 0
+       must be the victim. The mutant compares lane 0's 1000 with lane 1's
+       sum before tap 7 is added, finds lane 0 the larger and moves lane 1
+       to 110.
+
+In the faint test only lane 1 has a tap 7 of half HOLD_LEVEL, so the same
+mutant in lane 0 or 2 is not answered. The mended tests add 256 frames, and
+the resets run simulates 236 us where it simulated 233 us. Sign-off's bench check passed
+15 of 15 items before and after, with other jobs on the machine. It timed
+the runs at 47 s before and at 42 s after, and at 45 s in a run beside
+a mutant's, so the figure still moves with the load more than with the
+tests.
 
 Some faults matter too much to leave to the draw, so each is planted as a
 patch and must fail the run named.

@@ -2295,12 +2295,14 @@ module pec_tb;
     check_windows(when, start0, start1, start2);
   endtask
 
-  // Energies of 1000, 5000 and 3000 make lane 0 the victim, and then 3000, 5000 and 1000 lane 2.
-  // Lane 1 holds its 5000 in tap 7, the last tap that the energy sum adds, so in the first
-  // case its energy is below lane 0's until the sum completes.
+  // Energies of 1000, 2000 and 3000 make lane 0 the victim, and then 3000, 5000 and 1000 lane 2.
+  // Lane 1 holds its 2000 in tap 7, the last tap that the energy sum adds, so in the first
+  // case its energy is below lane 0's until the sum completes. Keep the 2000 under half
+  // HOLD_LEVEL: a tap 7 of half of it is a cut head that lane 2's window meets, and the pair
+  // then keeps lane 1 out of the comparison.
   task automatic test_victim_order();
     $display("victims by energy, lane 0 and then lane 2");
-    quiet_victim("after the victim of 1000, 5000 and 3000", '{3, 15, 18}, '{300, 1400, 800}, 110, 8, 16);
+    quiet_victim("after the victim of 1000, 2000 and 3000", '{3, 15, 18}, '{300, 600, 800}, 110, 8, 16);
     quiet_victim("after the victim of 3000, 5000 and 1000", '{3, 11, 18}, '{800, 1400, 300}, 0, 8, 110);
   endtask
 
@@ -2349,37 +2351,54 @@ module pec_tb;
                        100, 110, 16);
   endtask
 
-  // Every lane is above HOLD_LEVEL. Lane 1 holds 7000 in tap 7 alone, a cut head that asks
-  // for no shift as lane 2 starts at lag 16. Lane 2 holds 2000 in each of four taps, so none
-  // reaches half HOLD_LEVEL, and it is the victim.
+  // Lane 0, the quiet victim of the second sweep end, moves to 110 from the spot at lag 117, and
+  // lane 1, with 1000, to 100 at the third from the spot at lag 107. At the fourth every lane is
+  // above HOLD_LEVEL. Lane 1 holds 7000 in tap 7 alone, a cut head whose shift up to 104 meets
+  // lane 0, which keeps its largest tap in its lower half and does not step aside. Lane 2 holds
+  // 2000 in each of four taps, so none reaches half HOLD_LEVEL, and it is the victim ahead of
+  // lane 1, the lower lane, and moves to 40 from a spot at lag 47. Lane 1's window must not
+  // meet another at 108, or the pair would keep it from the victim rules altogether.
   task automatic test_faint_victim();
     int spread_lag [4] = '{17, 19, 20, 22};
-    int error_re [] = new[VICTIM_FRAMES];
-    int error_im [] = new[VICTIM_FRAMES];
+    int error_re [] = new[ASIDE_FRAMES];
+    int error_im [] = new[ASIDE_FRAMES];
     int first;
 
     $display("a victim above HOLD_LEVEL with no tap of half of it");
     silent_setup(32'h0000_003f, 32'h0000_0800);
-    first = silent_samples(VICTIM_FRAMES);
+    first = silent_samples(ASIDE_FRAMES);
 
-    // lags 3 and 15 to 7000
-    stim[first + 10][23:0] = word(1000, 0);
-    error_re[13] = 1800;
+    // lag 12 to 1000
     stim[first + 50][23:0] = word(1000, 0);
-    error_re[65] = 1800;
+    error_re[62] = 300;
 
     // four taps of lane 2 to 2000
     stim[first + 80][23:0] = word(1000, 0);
     foreach (spread_lag[t])
       error_re[80 + spread_lag[t]] = 600;
 
-    // the spot at lag 117
+    // the spot at lag 117, and lag 111 to 7000 after lane 0 switches in frame 257
     stim[first + 23][23:0] = word(-1, 0);
     error_re[140] = 300;
+    stim[first + 148][23:0] = word(1000, 0);
+    error_re[259] = 1800;
 
-    plan_receive(first, error_re, error_im, '{-1, -1}, '{0, 0}, '{0, 0});
-    send_windows_check(first, first + VICTIM_FRAMES, "after the victim with no tap of half HOLD_LEVEL",
-                       0, 8, 110);
+    // the spot at lag 107, and lag 107 to 7000 after lane 1 switches in frame 385
+    stim[first + 160][23:0] = word(-1, 0);
+    error_re[267] = 300;
+    stim[first + 390][23:0] = word(1000, 0);
+    error_re[497] = 1800;
+
+    // the spot at lag 47
+    stim[first + 340][23:0] = word(-1, 0);
+    error_re[387] = 300;
+
+    plan_receive(first, error_re, error_im, '{2 * SWEEP + 1, 3 * SWEEP + 1}, '{0, 1}, '{110, 100});
+    send_windows_check(first, first + 2 * SWEEP + 6, "after the quiet victim that moves lane 0 to 110", 110, 8, 16);
+    send_windows_check(first + 2 * SWEEP + 6, first + 3 * SWEEP + 6, "after the quiet victim that moves lane 1 to 100",
+                       110, 100, 16);
+    send_windows_check(first + 3 * SWEEP + 6, first + ASIDE_FRAMES, "after the victim with no tap of half HOLD_LEVEL",
+                       110, 100, 40);
   endtask
 
   // Lane 1 is the quiet victim of the second sweep end and moves to 110. At the third the
