@@ -25,11 +25,6 @@ if {$corner eq "ss"} {
   read_db $out/6_final.odb
 }
 
-# Constraints, in the mode as sign-off reads it
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-
 # Parasitics
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 if {$corner eq "ss"} {
@@ -39,6 +34,17 @@ if {$corner eq "ss"} {
   log_time "extraction"
 }
 read_spef $out/6_final.spef
+
+# Constraints, in the mode as sign-off reads it
+# They are read after the parasitics, as sign-off reads them: the port
+# budgets count from a register that the SDC picks by the clock's arrivals
+# when it is read. Read before the SPEF, on arrivals without wires, the top
+# of 6f18d58 took another register for sclk at FF and read -52.9 ps of hold
+# on its east outputs (scan_out[36]), where sign-off read +11.4 ps at the
+# same corner (runs 298 and 299).
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 
 # Cells and utilization as sign-off counts them: fill and decap are left
 # out, and taps count towards utilization only
