@@ -193,9 +193,39 @@ survived, which the tests of the victim choice caught on earlier RTL.
 
 The top on this leg was placed, given its clock tree with 27 repeaters on
 long single-load tree nets (de98dc3) and globally routed with no overflow
-(+60.8, +7.3 and +0.3 ps, hold -26.2 ps, runs 291 to 293).
+(+60.8, +7.3 and +0.3 ps, hold -26.2 ps, runs 291 to 293), routed to no
+violation (run 296) and taken through the ECO: 265 Vt swaps, 847 hold cells
+and a full route, and 340 recovery swaps, to +2.3 ps at SS (run 298).
 
-Not done: the top's route, ECO and final stages on this RTL, its ``signoff
-run``, a ``make signoff`` from a clean checkout that has finished, and a
-whole ``make ci`` in a clean clone. The step 'windows' alone passed in a
-clean clone (run 279).
+Its final stage first read -52.9 ps of hold at FF on 59 east output ports
+of sclk. The SDC's port budgets count from a register that it picks when it
+is read, and the final stage read it before the SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - reference register for sclk at FF
+     - worst hold at FF
+   * - final stage, SDC before SPEF (run 298)
+     - ``u_ingress.g_stream[0].u_fifo.write_data[11]`` (449.7 ps)
+     - -52.9 ps, ``scan_out[36]``
+   * - sign-off, SPEF before SDC (run 299)
+     - ``u_ingress.g_stream[4].u_fifo.entries[191]``
+     - +11.4 ps
+   * - final stage, SPEF before SDC (2329bf9, run 301)
+     - as sign-off's
+     - +7.8 ps
+
+The sign-off run of run 299 was stopped by hand on the first reading, and
+its electrical check had already failed only on the pending row of the old
+clock-pin slew, which nothing broke any more; the row is gone. A scratch
+change to the ECO's hold sessions that judged hold with FF alone, tried on
+that database, would have put 59 delay cells on those ports; it was dropped
+once sign-off's reading was known. The other stages of the flow still read
+the SDC before their parasitics.
+
+Not done: the top's ``signoff run`` on this RTL, which ``make -j 2 signoff``
+from a clean clone of 2329bf9 is running, a ``make signoff`` that has
+finished, and a whole ``make ci`` in a clean clone. The step 'windows' alone
+passed in a clean clone (run 279).

@@ -10,9 +10,9 @@ hardened partition, `pec_leg`, and 35 SRAM macros.
 
 ![pec_top routed](runs/pec_top_route.png)
 
-The routed top above is of the last top layout that finished (run 256, on
-the RTL of dc36a6c): four legs (green), the spine between them, the west
-region with the SRAMs and the keep-out (purple).
+The routed top above is of run 298, on the RTL of 6f18d58: four legs
+(green), the spine between them, the west region with the SRAMs and the
+keep-out (purple).
 
 **The block is not signed off.** The window rules were mended again for
 reflections close together (specification, sections Move decision and Window
@@ -24,16 +24,27 @@ pair plants and of the six close plants that failed before keep every tap
 in a window (run 261), and the CI step 'windows' passes 416 of 416 legs in a
 clean clone (run 279).
 
-**The leg on this RTL is signed off.** It was laid out again from an empty
-build folder in a clean clone of 80dc3ca (runs 280 to 289), and the leg's
-`signoff run` in `make -j 2 signoff` from a clean clone of 7125a96 ended
-SIGNOFF PASS with 26 checks passed: setup +3.02 ps at SS, hold +7.03 ps at
-FF, IR 0.411%, power 72.71 mW (run 294). **The top on this leg is being
-laid out in that make and has not finished:** it is placed (+60.8 ps), has
-its clock tree (+7.3 ps) and is globally routed with no overflow (+0.3 ps,
-hold -26.2 ps for the ECO), runs 291 to 293. The last layout of the top that
-finished, whose figures the table of targets gives for the top, is that of
-363be11 on the RTL of dc36a6c, before this mend (runs 247 to 260).
+**Both levels are laid out on this RTL; the leg is signed off and the top's
+sign-off has not finished.** The leg was laid out again from an empty build
+folder in a clean clone of 80dc3ca (runs 280 to 289). Its `signoff run` in
+`make -j 2 signoff` from a clean clone of 7125a96 ended SIGNOFF PASS with
+26 checks passed: setup +3.02 ps at SS, hold +7.03 ps at FF, IR 0.411%,
+power 72.71 mW (run 294), and again with the mended tests of b7452e8, 27
+passed, every mutant caught but the equivalent one (run 300). The top was
+laid out on that leg in the same make, to GDS: setup +2.3 ps at SS and hold
++7.8 ps at FF in the flow's final stage (runs 291 to 298 and 301). Its
+`signoff run` was stopped by hand after 9 minutes, with slack passing every
+item and hold +11.4 ps at FF (run 299), and is running again from
+2329bf9; no result of it is in yet. Until it is, the table of targets gives
+the top's sign-off figures of the last top that went through sign-off, that
+of 363be11 on the RTL of dc36a6c (runs 247 to 260).
+
+| top of 6f18d58, stage | figure | run |
+|---|---|---|
+| placement with scan flops | setup +60.8 ps, utilization 79.4% | 291 |
+| clock tree (27 repeaters on single-load tree nets), global route | setup +7.3 ps, +0.3 ps; hold -32.1 ps, -26.2 ps for the ECO; no overflow | 292, 293 |
+| route, ECO's Vt swaps | 0 violations; 265 swaps, setup +0.3 ps in sign-off's mode | 296, 297 |
+| ECO's patch (847 hold cells, full route), recovery (340 swaps), final | setup +2.3 ps at SS, hold +7.8 ps at FF, 0 violations, utilization 80.5% | 298, 301 |
 
 | leg of 6f18d58, stage | figure | run |
 |---|---|---|
@@ -53,21 +64,29 @@ The top's tree now puts a BUFx12 every 100 um on a tree net with one load
 farther than that (de98dc3): on the top of 912452d the 162 um net into the
 leaf buffer `clkbuf_leaf_79_clk_regs` read 0.3541 ns of slew at SS at
 sign-off against 0.32 ns (runs 254 and 257), and on this top the rule put 27
-repeaters on nets of 102 to 189 um (run 292). The bench now runs each test
-in a process of its own, so that Verilator's C++ compiles in about 80 s
-where sign-off's bench had stopped on its own 60-minute time-out (7125a96,
-runs 285 to 287).
+repeaters on nets of 102 to 189 um (run 292); sign-off's electrical check
+found no pin over its limit on it (run 299). The bench now runs each test in
+a process of its own, so that Verilator's C++ compiles in about 80 s where
+sign-off's bench had stopped on its own 60-minute time-out (7125a96, runs
+285 to 287). The final stage now reads the SDC after the SPEF, as sign-off
+does (2329bf9): the port budgets count from a register that the SDC picks
+when it is read, and read before the wires it picked another one for sclk
+at FF and showed -52.9 ps of hold on 59 east outputs of the top, where
+sign-off read +11.4 ps (runs 298, 299 and 301).
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top's layout on the RTL of 6f18d58, its `signoff run` and a `make
-  signoff` from a clean checkout are still to come.
-- Mutants, leg: the leg's sign-off (run 294) left two survivors that the
-  tests had caught on earlier RTL, lane 1's floor_reach in the logic of
-  faint (`pec_lane_mac.sv:273`) and at_most01's load (`pec_leg_windows.sv:118`),
-  besides the equivalent `pec_lane_mac.sv:267`. The top's run (run 290)
-  left two in the shift memory, which the tests of dc13c95 answer (run
-  295); sign-off's mutant runs have not been repeated with them.
+- The top's `signoff run` on the RTL of 6f18d58 and a `make signoff` from a
+  clean checkout are still to come.
+- The flow's stages before the final one still read the SDC before their
+  parasitics, so their port budgets may count from another register than
+  sign-off's; their slack on port paths is then not sign-off's.
+- Mutants: the leg's sign-off with the mended tests (run 300) caught every
+  mutant but the equivalent `pec_lane_mac.sv:267`. The top's run (run 290)
+  left two survivors in the shift memory, which the tests of dc13c95 answer
+  when applied by hand (run 295); sign-off's mutant run at the top has not
+  been repeated with them. The mended faint test answers `floor_reach` stuck
+  at 0 in lane 1 only, not in lanes 0 and 2 (`doc/verification.rst`).
 - Window placement: close plant 536, leg 3, and close plant 577, leg 2,
   keep a reflection tap outside every window (6.6 and 8.0 dB), as they did
   under the earlier rules (run 261, `runs/close_windows.rst`).
@@ -85,7 +104,7 @@ Open (the misses stand in `signoff/pending` with their figures):
   (+1.6 ps in the final stage). The leg's stages are all within 13.3 ps
   (run 259).
 - Size: the leg has 49,682 cells at synthesis against the plan's 27,000
-  (the locked bar is 54,000), and the top's own logic 24,474 against 14,000
+  (the locked bar is 54,000), and the top's own logic 24,467 against 14,000
   (bar 28,000).
 - The bench's twelve runs took 41 s (leg, run 294) and 42 s (top, run 290)
   together by sign-off's figure, and 45 to 52 s in other runs on a loaded
@@ -101,22 +120,24 @@ of the bench are in the test plan (`doc/verification.rst`).
 Figures from the databases are at SS 0.63 V 100 C for setup and FF for hold,
 with the platform's extraction rules and the fitted layer table. The run
 numbers are rows of `runs/runs.csv`. The leg's rows are of its layout on
-the RTL of 6f18d58 (runs 280 to 294, `runs/close_windows.rst`). The top's
-rows are of its layout on the RTL of dc36a6c, the last top layout that
-finished, whose window rules differ (`runs/both_levels_layout.rst`); figures
-of other layouts are in the other records under `runs/`.
+the RTL of 6f18d58 (runs 280 to 301, `runs/close_windows.rst`). The top's
+flow rows are of its layout on that RTL (runs 291 to 301); its sign-off,
+flat, IR, correlation and margin rows are of the last top that went through
+sign-off, on the RTL of dc36a6c, whose window rules differ
+(`runs/both_levels_layout.rst`); figures of other layouts are in the other
+records under `runs/`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | core clock, leg after placement with scan flops | 1.0 GHz, WNS no worse than -50 ps | +49.5 ps | 80dc3ca, run 281 |
 | core clock, leg after the clock tree and after global route | 1.0 GHz | +1.2 ps, -35.9 ps (hold +2.3 ps, +6.2 ps) | 80dc3ca, runs 282 and 283 |
 | core clock, leg routed, after the ECO's Vt swaps and patch | 1.0 GHz | -17.5 ps after 40 Vt swaps (hold +0.7 ps); +1.7 ps after 3 size-ups, one slow net split, 213 hold cells and a full route, hold +6.8 ps in the flow's final stage | 80dc3ca, runs 284, 288 and 289 |
-| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS, 26 passed; setup +3.02 ps at SS, hold +7.03 ps at FF (estimates on SRAM paths) | 7125a96, run 294 |
+| core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS, 26 passed (27 with the mended tests); setup +3.02 ps at SS, hold +7.03 ps at FF (estimates on SRAM paths) | 7125a96, run 294; b7452e8, run 300 |
 | data slew, leg | at most 0.32 ns at SS | met: worst 0.2901 ns at SS in sign-off's electrical check, both modes, every corner | 7125a96, run 294 |
 | router violations, leg | 0 | 0 after the route stage and after the patch's full route | 80dc3ca, runs 284 and 288 |
-| core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +70.7 ps | 912452d, run 248 |
-| the top after its tree and global route | 1.0 GHz | +1.5 ps, +2.2 ps (hold -30.1 ps, -39.5 ps on the estimate, for the ECO's patch) | 912452d, runs 249 and 250 |
-| the top routed, after its ECO's Vt swaps, patch, recovery and hold cells | 1.0 GHz | +7.2 ps (hold -71.8 ps), -136.2 ps (hold -16.0 ps) after 1,254 hold cells and a full route, +1.6 ps (hold -8.7 ps) after the recovery, +1.6 ps (hold +6.7 ps) after three delay cells; final stage +1.6 ps, hold +4.2 ps | 912452d, run 252; 363be11, runs 255 and 256 |
+| core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +60.8 ps | 7125a96, run 291 |
+| the top after its tree and global route | 1.0 GHz | +7.3 ps, +0.3 ps (hold -32.1 ps, -26.2 ps on the estimate, for the ECO's patch) | 7125a96, runs 292 and 293 |
+| the top routed, after its ECO's Vt swaps, patch, recovery and hold cells | 1.0 GHz | +0.3 ps after 265 Vt swaps, -111.4 ps (hold +7.8 ps) after 847 hold cells and a full route, +2.3 ps after the recovery, no endpoint left for delay cells; final stage +2.3 ps at SS, hold +7.8 ps at FF (all in sign-off's mode) | 7125a96, runs 297 and 298; 2329bf9, run 301 |
 | `signoff run` of the top | 1.0 GHz | after the hold cells: SIGNOFF FAIL, 26 passed, failing only the level check on the leg's FAIL report; electrical open on one clock pin's slew (0.3541 ns at SS against 0.32); setup +2.58 ps at SS, hold +6.77 ps at FF; before them: hold -8.0 ps at FF on 3 endpoints, the same slew, a stale clocks row | 363be11, run 257; 912452d, run 254 |
 | flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: setup +1.6 ps at SS, hold +6.7 ps at FF, every group met; added IR: VDD 1.719%, VSS 1.807% | 363be11, runs 257 and 258 |
 | hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.03 ps, top +6.77 ps in sign-off; top +6.7 ps flat (estimates on SRAM paths) | leg 7125a96, run 294; top 363be11, runs 257 and 258 |
@@ -134,10 +155,10 @@ of other layouts are in the other records under `runs/`.
 | stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2fc19e8, bench |
 | window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; of drawn plants, with every tap in a window through the last 2048 samples: 384 of 384 chain legs (27.3 to 37.8 dB), 382 of 384 close legs (not met on two, 6.6 and 8.0 dB), 256 of 256 legs with a pair 6 to 8 lags apart (30.2 to 37.7 dB), 64 of 64 without (34.7 to 38.3 dB), and 96 of 96 legs of the six close plants that failed before (33.7 to 37.7 dB) | model of 2a69577, run 261 |
 | leg cells (synthesis) | 54,000 (27,000 planned) | 49,682 | 80dc3ca, run 280 |
-| top's own cells (synthesis) | 28,000 (14,000 planned) | 24,474 | 912452d, run 248 |
-| RTL lines and branches covered | 90% | leg 99.42%, 97.15%; top 99.36%, 97.86% | 7125a96, runs 294 and 290 |
+| top's own cells (synthesis) | 28,000 (14,000 planned) | 24,467 | 7125a96, run 291 |
+| RTL lines and branches covered | 90% | leg 99.42%, 97.15%; top 99.36%, 97.86% | leg b7452e8, run 300; top 7125a96, run 290 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); survivors pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan, and two in the shift memory, which the tests of dc13c95 answer (run 295) | 7125a96, run 290 |
-| mutants caught, leg | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20); survivors pec_lane_mac.sv:273 and pec_leg_windows.sv:118, which earlier tests caught, and the equivalent pec_lane_mac.sv:267 | 7125a96, run 294 |
+| mutants caught, leg | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20); survivor the equivalent pec_lane_mac.sv:267 (with the tests of 7125a96: 96.7% and 90%, run 294) | b7452e8, run 300 |
 
 The die is 502.2 x 251.1 um, larger than the first estimate of 460 x 230 um,
 because the leg's outline follows its measured area with the scan flops in
