@@ -30,12 +30,13 @@ folder in a clean clone of 80dc3ca (runs 280 to 289). Its `signoff run` in
 `make -j 2 signoff` from a clean clone of 7125a96 ended SIGNOFF PASS with
 26 checks passed: setup +3.02 ps at SS, hold +7.03 ps at FF, IR 0.411%,
 power 72.71 mW (run 294), and again with the mended tests of b7452e8, 27
-passed, every mutant caught but the equivalent one (run 300). The top was
+passed, every mutant caught but the equivalent one (run 300), and in
+`make -j 2 signoff` from a clean clone of 2329bf9 (run 303). The top was
 laid out on that leg in the same make, to GDS: setup +2.3 ps at SS and hold
 +7.8 ps at FF in the flow's final stage (runs 291 to 298 and 301). Its
 `signoff run` was stopped by hand after 9 minutes, with slack passing every
-item and hold +11.4 ps at FF (run 299), and is running again from
-2329bf9; no result of it is in yet. Until it is, the table of targets gives
+item and hold +11.4 ps at FF (run 299), and is running again in that make
+of 2329bf9; no result of it is in yet. Until it is, the table of targets gives
 the top's sign-off figures of the last top that went through sign-off, that
 of 363be11 on the RTL of dc36a6c (runs 247 to 260).
 
@@ -76,8 +77,9 @@ sign-off read +11.4 ps (runs 298, 299 and 301).
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top's `signoff run` on the RTL of 6f18d58 and a `make signoff` from a
-  clean checkout are still to come.
+- The top's `signoff run` on the RTL of 6f18d58 and the end of the `make
+  signoff` from a clean checkout of 2329bf9, which runs it, are still to
+  come.
 - The flow's stages before the final one still read the SDC before their
   parasitics, so their port budgets may count from another register than
   sign-off's; their slack on port paths is then not sign-off's.
@@ -190,15 +192,15 @@ its failing demonstration, the check of the top's feed points against the
 bump plan, the stage margin check's failing demonstration, and the model's
 window study on the six close plants and 320 drawn legs (the step
 'windows', which passed 416 of 416 legs in 567 s on four cores in a clean
-clone and fails on the rules of dc36a6c, runs 279 and 263). CI passed on the
-landing of bd8e829, in 8,157 s, before the step 'windows' was added and
-before the bench was split into processes; a whole `make ci` has not run in
-a clean clone since. `make leg top` builds both levels through placement,
+clone and fails on the rules of dc36a6c, runs 279 and 263). `.ci/run` with
+an empty HOME passed all 18 steps in 1,134 s in a clean clone of b026ab7
+(run 302). `make leg top` builds both levels through placement,
 the stage targets in `flow/README.rst` take them further, `make -j 2
 signoff` builds both levels to GDS and runs `signoff` and the project's own
 checks (with `-j 2` the leg's sign-off runs while the top is built; on 15
-cores the leg took 112 minutes to GDS and its sign-off 28 minutes, runs 280
-to 294; the top's stage times are in runs 291 to 293), and
+cores the leg took 112 minutes to GDS and its sign-off 26 to 28 minutes,
+runs 280 to 294 and 303; the top took about 100 minutes from synthesis to
+GDS, runs 291 to 298), and
 `make views` gathers the hand-off views. `python3 model/make_cases.py`
 writes the bench cases again.
 
