@@ -225,7 +225,9 @@ that database, would have put 59 delay cells on those ports; it was dropped
 once sign-off's reading was known. The other stages of the flow still read
 the SDC before their parasitics.
 
-Not done: the top's ``signoff run`` on this RTL, which ``make -j 2 signoff``
-from a clean clone of 2329bf9 is running, a ``make signoff`` that has
-finished, and a whole ``make ci`` in a clean clone. The step 'windows' alone
-passed in a clean clone (run 279).
+``make ci`` passed all 18 steps in a clean clone of b026ab7 with an empty
+HOME (run 302), and the leg's sign-off passed again in ``make -j 2 signoff``
+from a clean clone of 2329bf9 (run 303).
+
+Not done: the top's ``signoff run`` on this RTL, which that make is
+running, and a ``make signoff`` that has finished.
