@@ -14,9 +14,9 @@ The routed top above is of run 298, on the RTL of 6f18d58: four legs
 (green), the spine between them, the west region with the SRAMs and the
 keep-out (purple).
 
-**The block is not signed off.** The window rules were mended again for
-reflections close together (specification, sections Move decision and Window
-search; `runs/close_windows.rst`): shifts no longer undo each other, a quiet
+The window rules were mended again for reflections close together
+(specification, sections Move decision and Window search;
+`runs/close_windows.rst`): shifts no longer undo each other, a quiet
 lane is sent to the tail of a reflection that a window cuts off, and the
 windows beside a narrow gap move only once both have settled (7630ce4,
 2a69577 and 6f18d58). On the model, 1,118 of 1,120 legs of close, chain and
@@ -24,21 +24,27 @@ pair plants and of the six close plants that failed before keep every tap
 in a window (run 261), and the CI step 'windows' passes 416 of 416 legs in a
 clean clone (run 279).
 
-**Both levels are laid out on this RTL; the leg is signed off and the top's
-sign-off has not finished.** The leg was laid out again from an empty build
-folder in a clean clone of 80dc3ca (runs 280 to 289). Its `signoff run` in
-`make -j 2 signoff` from a clean clone of 7125a96 ended SIGNOFF PASS with
-26 checks passed: setup +3.02 ps at SS, hold +7.03 ps at FF, IR 0.411%,
-power 72.71 mW (run 294), and again with the mended tests of b7452e8, 27
-passed, every mutant caught but the equivalent one (run 300), and in
-`make -j 2 signoff` from a clean clone of 2329bf9 (run 303). The top was
-laid out on that leg in the same make, to GDS: setup +2.3 ps at SS and hold
-+7.8 ps at FF in the flow's final stage (runs 291 to 298 and 301). Its
-`signoff run` was stopped by hand after 9 minutes, with slack passing every
-item and hold +11.4 ps at FF (run 299), and is running again in that make
-of 2329bf9; no result of it is in yet. Until it is, the table of targets gives
-the top's sign-off figures of the last top that went through sign-off, that
-of 363be11 on the RTL of dc36a6c (runs 247 to 260).
+**Both levels are laid out on this RTL and each level's `signoff run` ends
+SIGNOFF PASS.** The leg was laid out again from an empty build folder in a
+clean clone of 80dc3ca (runs 280 to 289), and the top on it in `make -j 2
+signoff` from a clean clone of 7125a96 (runs 291 to 298), whose final stage
+was run again at 2329bf9 (run 301). In `make -j 2 signoff` from a clean
+clone of 2329bf9:
+
+- leg: SIGNOFF PASS, 26 checks passed, setup +3.02 ps at SS, hold +7.03 ps
+  at FF, IR 0.411%, power 72.71 mW (run 303; the same in runs 294 and 300,
+  the second with the mended tests of b7452e8, 27 passed, every mutant
+  caught but the equivalent one);
+- top: SIGNOFF PASS, 28 checks passed, setup +2.64 ps at SS, hold +8.15 ps
+  at FF, IR 1.345% and 1.397% against 1.8%, power 326.06 mW, no pin over
+  the slew limit, DRC and LVS clean (run 304).
+
+The project's own steps of that make pass the floorplan, SLVT, scan-flush,
+reset, flat-timing (setup +2.3 ps at SS, hold +7.8 ps at FF over both
+levels) and added-IR checks, and fail the correlation of both levels and the
+stage margins of both (run 305), so `make signoff` ends with 11 steps passed
+and 4 failed. Those four are the specification's targets that this layout
+misses, listed below and in `signoff/pending`.
 
 | top of 6f18d58, stage | figure | run |
 |---|---|---|
@@ -54,7 +60,7 @@ of 363be11 on the RTL of dc36a6c (runs 247 to 260).
 | clock tree, global route | setup +1.2 ps, -35.9 ps; hold +2.3 ps, +6.2 ps; no overflow | 282, 283 |
 | route, ECO's Vt swaps | 0 violations; setup -38.0 ps, then -17.5 ps after 40 swaps | 284 |
 | ECO's patch (3 size-ups, 1 net split, 213 hold cells, full route), final | setup +1.7 ps at SS, hold +6.8 ps at FF, 0 violations, utilization 57.6% | 288, 289 |
-| `signoff run` | SIGNOFF PASS, 26 passed; setup +3.02 ps, hold +7.03 ps | 294 |
+| `signoff run` | SIGNOFF PASS, 26 passed; setup +3.02 ps, hold +7.03 ps | 294, 300, 303 |
 
 The global route of this layout read 15 ps worse than that of the same RTL
 and flow in run 269 (-35.9 against -20.6 ps), from the same clock tree; the
@@ -77,34 +83,32 @@ sign-off read +11.4 ps (runs 298, 299 and 301).
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top's `signoff run` on the RTL of 6f18d58 and the end of the `make
-  signoff` from a clean checkout of 2329bf9, which runs it, are still to
-  come.
 - The flow's stages before the final one still read the SDC before their
   parasitics, so their port budgets may count from another register than
   sign-off's; their slack on port paths is then not sign-off's.
-- Mutants: the leg's sign-off with the mended tests (run 300) caught every
-  mutant but the equivalent `pec_lane_mac.sv:267`. The top's run (run 290)
-  left two survivors in the shift memory, which the tests of dc13c95 answer
-  when applied by hand (run 295); sign-off's mutant run at the top has not
-  been repeated with them. The mended faint test answers `floor_reach` stuck
-  at 0 in lane 1 only, not in lanes 0 and 2 (`doc/verification.rst`).
+- Mutants: both levels' sign-offs with the mended tests catch every mutant
+  but those the test plan names: the equivalent `pec_lane_mac.sv:267` at
+  the leg (run 300), `pec_clock_gate.sv:17` and `pec_snapshot.sv:154` at
+  the top (run 304). The mended faint test answers `floor_reach` stuck at 0
+  in lane 1 only, not in lanes 0 and 2 (`doc/verification.rst`).
 - Window placement: close plant 536, leg 3, and close plant 577, leg 2,
   keep a reflection tap outside every window (6.6 and 8.0 dB), as they did
   under the earlier rules (run 261, `runs/close_windows.rst`).
-- Correlation, leg: capacitance M2 +83.3% and M4 -24.0% against 10%, and 15
-  of 500 paths over 5% (worst -6.62%), on the leg of run 246 (run 259). The
+- Correlation, leg: capacitance M2 +87.6% and M4 -25.2% against 10%, and 14
+  of 500 paths over 5% (worst -7.68%), on the leg of run 289 (run 305). The
   M2 excess is the estimate's stubs from each pin to its gcell's centre,
-  which no layer table or installed setting removes. It has not been
-  measured on the leg of run 289.
-- Correlation, top: M2 +43.3%, M3 +15.4%, M4 -22.2%, M5 +28.6%, M6 -23.3%
-  against 10%, M7's 129.5 um of wire read 20.6 fF on the estimate and none
-  extracted, and 25 of 500 paths are over 5% (worst -10.73%) (run 258).
-- Stage margins, top: the ECO's patch session reads -136.2 ps of setup,
-  138.8 ps under sign-off's +2.6 ps, since its hold cells sit on nets that
+  which no layer table or installed setting removes.
+- Correlation, top: M2 +42.9%, M3 +14.4%, M4 -21.9%, M5 +31.6%, M6 -23.5%
+  against 10%, and 25 of 500 paths over 5% (worst -9.89%) (run 305).
+- Stage margins, leg: the global route reads -35.9 ps and the ECO's Vt swaps
+  -17.5 ps, 48.9 and 25.5 ps under sign-off's +3.0 ps once their margins are
+  taken off; the patch session's size-ups and full route give the setup back
+  (+1.7 ps). This layout's global route read 15 ps worse than run 269's on
+  the same RTL and flow (run 305).
+- Stage margins, top: the ECO's patch session reads -111.4 ps of setup,
+  114.0 ps under sign-off's +2.6 ps, since its hold cells sit on nets that
   also start setup paths; the recovery after it gives the setup back
-  (+1.6 ps in the final stage). The leg's stages are all within 13.3 ps
-  (run 259).
+  (+2.3 ps in the final stage) (run 305).
 - Size: the leg has 49,682 cells at synthesis against the plan's 27,000
   (the locked bar is 54,000), and the top's own logic 24,467 against 14,000
   (bar 28,000).
@@ -121,12 +125,8 @@ of the bench are in the test plan (`doc/verification.rst`).
 
 Figures from the databases are at SS 0.63 V 100 C for setup and FF for hold,
 with the platform's extraction rules and the fitted layer table. The run
-numbers are rows of `runs/runs.csv`. The leg's rows are of its layout on
-the RTL of 6f18d58 (runs 280 to 301, `runs/close_windows.rst`). The top's
-flow rows are of its layout on that RTL (runs 291 to 301); its sign-off,
-flat, IR, correlation and margin rows are of the last top that went through
-sign-off, on the RTL of dc36a6c, whose window rules differ
-(`runs/both_levels_layout.rst`); figures of other layouts are in the other
+numbers are rows of `runs/runs.csv`. Both levels' rows are of their layout on the RTL of 6f18d58 (runs 280 to
+305, `runs/close_windows.rst`); figures of other layouts are in the other
 records under `runs/`.
 
 | target | specification | measured | commit, run |
@@ -135,31 +135,31 @@ records under `runs/`.
 | core clock, leg after the clock tree and after global route | 1.0 GHz | +1.2 ps, -35.9 ps (hold +2.3 ps, +6.2 ps) | 80dc3ca, runs 282 and 283 |
 | core clock, leg routed, after the ECO's Vt swaps and patch | 1.0 GHz | -17.5 ps after 40 Vt swaps (hold +0.7 ps); +1.7 ps after 3 size-ups, one slow net split, 213 hold cells and a full route, hold +6.8 ps in the flow's final stage | 80dc3ca, runs 284, 288 and 289 |
 | core clock, leg, `signoff run` (both modes, every corner) | 1.0 GHz | SIGNOFF PASS, 26 passed (27 with the mended tests); setup +3.02 ps at SS, hold +7.03 ps at FF (estimates on SRAM paths) | 7125a96, run 294; b7452e8, run 300 |
-| data slew, leg | at most 0.32 ns at SS | met: worst 0.2901 ns at SS in sign-off's electrical check, both modes, every corner | 7125a96, run 294 |
+| data slew, leg; top | at most 0.32 ns at SS | met: worst 0.2901 ns (leg) and 0.2847 ns (top) at SS in sign-off's electrical check, both modes, every corner; no clock pin over its limit at the top | 7125a96, run 294; 2329bf9, run 304 |
 | router violations, leg | 0 | 0 after the route stage and after the patch's full route | 80dc3ca, runs 284 and 288 |
 | core, AXI and sample clocks, top's own logic after placement with scan flops | 1.0 GHz, 500 MHz, 102.4 MHz | +60.8 ps | 7125a96, run 291 |
 | the top after its tree and global route | 1.0 GHz | +7.3 ps, +0.3 ps (hold -32.1 ps, -26.2 ps on the estimate, for the ECO's patch) | 7125a96, runs 292 and 293 |
 | the top routed, after its ECO's Vt swaps, patch, recovery and hold cells | 1.0 GHz | +0.3 ps after 265 Vt swaps, -111.4 ps (hold +7.8 ps) after 847 hold cells and a full route, +2.3 ps after the recovery, no endpoint left for delay cells; final stage +2.3 ps at SS, hold +7.8 ps at FF (all in sign-off's mode) | 7125a96, runs 297 and 298; 2329bf9, run 301 |
-| `signoff run` of the top | 1.0 GHz | after the hold cells: SIGNOFF FAIL, 26 passed, failing only the level check on the leg's FAIL report; electrical open on one clock pin's slew (0.3541 ns at SS against 0.32); setup +2.58 ps at SS, hold +6.77 ps at FF; before them: hold -8.0 ps at FF on 3 endpoints, the same slew, a stale clocks row | 363be11, run 257; 912452d, run 254 |
-| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: setup +1.6 ps at SS, hold +6.7 ps at FF, every group met; added IR: VDD 1.719%, VSS 1.807% | 363be11, runs 257 and 258 |
-| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.03 ps, top +6.77 ps in sign-off; top +6.7 ps flat (estimates on SRAM paths) | leg 7125a96, run 294; top 363be11, runs 257 and 258 |
-| static IR drop, leg alone | at most 0.7% per rail | 0.407% and 0.411% (sign-off's figures) | 7125a96, run 294 |
+| `signoff run` of the top | 1.0 GHz | SIGNOFF PASS, 28 passed; setup +2.64 ps at SS, hold +8.15 ps at FF (estimates on SRAM paths) | 2329bf9, run 304 |
+| flat timing over both levels; static IR added | 1.0 GHz; 2.5% per rail | flat: setup +2.3 ps at SS, hold +7.8 ps at FF, every group met; added IR: VDD 1.752%, VSS 1.808% | 2329bf9, run 305 |
+| hold at FF | 0 ps slack, 8 ps uncertainty | leg +7.03 ps, top +8.15 ps in sign-off; +7.8 ps flat (estimates on SRAM paths) | 2329bf9, runs 303 to 305 |
+| static IR drop, leg alone; top | at most 0.7% per rail; 1.8% | leg 0.407% and 0.411%, top 1.345% and 1.397% (sign-off's figures) | 2329bf9, runs 303 and 304 |
 | partition utilization | 52% | 54.0% after placement with scan flops (floorplan check passes), 57.6% routed | 80dc3ca, runs 281 and 289 |
-| SLVT share | at most 25% of cells | leg 11.62% (6,422 of 55,257), top 2.86% (1,026 of 35,904) | SLVT check on the legs of run 246 and the top of run 256 (run 258) |
-| clock gates | LVT, drive x4 and up | ICGx4_ASAP7_75t_L: 75 in the leg, 164 at the top | counted on the final databases of runs 246 and 256 |
-| scan chains | 8 in the leg, 40 at the top | leg 8 of 914 to 915 flops, flushed (7,313 flops); top 40 chains flushed (36,350 flops) | scan flush on the leg of run 246 and the top of run 256 (run 258) |
-| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +83.3%, M4 -24.0% (M3, M5, M6 within 3.5%); 15 of 500 paths over 5% (worst -6.62%) | 912452d, run 259 |
-| capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +43.3%, M3 +15.4%, M4 -22.2%, M5 +28.6%, M6 -23.3%, M7 20.6 fF estimated and none extracted; 25 of 500 paths over 5% (worst -10.73%) | 363be11, run 258 |
-| each stage's setup slack less its margin, against sign-off's | within 20 ps | leg: met, every stage within 13.3 ps of +8.9 ps; top: not met at the ECO's patch session (-136.2 ps, 138.8 ps off), every other stage within 11.1 ps of +2.6 ps | 912452d, run 259 |
-| power at the specification's workload |  | leg 72.71 mW, top 325.91 mW (estimates: SRAM power from typical views) | leg 7125a96, run 294; top 363be11, run 257 |
+| SLVT share | at most 25% of cells | leg 12.61% (7,035 of 55,807), top 2.87% (1,018 of 35,527) | 2329bf9, run 305 |
+| clock gates | LVT, drive x4 and up | ICGx4_ASAP7_75t_L: 75 in the leg, 164 at the top | counted on the final DEFs of runs 289 and 298 |
+| scan chains | 8 in the leg, 40 at the top | leg 8 chains of 915 to 916 flops, flushed (7,322 flops); top 40 chains flushed (36,386 flops) | 2329bf9, run 305 |
+| capacitance and delay correlation, leg | 10% per layer, 5% on 500 paths | not met: M2 +87.6%, M4 -25.2% (M3, M5, M6 within 5.8%); 14 of 500 paths over 5% (worst -7.68%) | 2329bf9, run 305 |
+| capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +42.9%, M3 +14.4%, M4 -21.9%, M5 +31.6%, M6 -23.5% (M7 +0.7%); 25 of 500 paths over 5% (worst -9.89%) | 2329bf9, run 305 |
+| each stage's setup slack less its margin, against sign-off's | within 20 ps | not met: leg at the global route (48.9 ps off +3.0 ps) and the Vt swaps (25.5 ps off), every other stage within 11.8 ps; top at the ECO's patch session (114.0 ps off +2.6 ps), every other stage within 8.2 ps | 2329bf9, run 305 |
+| power at the specification's workload |  | leg 72.71 mW, top 326.06 mW (estimates: SRAM power from typical views) | 2329bf9, runs 303 and 304 |
 | cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
 | receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
 | stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2fc19e8, bench |
 | window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; of drawn plants, with every tap in a window through the last 2048 samples: 384 of 384 chain legs (27.3 to 37.8 dB), 382 of 384 close legs (not met on two, 6.6 and 8.0 dB), 256 of 256 legs with a pair 6 to 8 lags apart (30.2 to 37.7 dB), 64 of 64 without (34.7 to 38.3 dB), and 96 of 96 legs of the six close plants that failed before (33.7 to 37.7 dB) | model of 2a69577, run 261 |
 | leg cells (synthesis) | 54,000 (27,000 planned) | 49,682 | 80dc3ca, run 280 |
 | top's own cells (synthesis) | 28,000 (14,000 planned) | 24,467 | 7125a96, run 291 |
-| RTL lines and branches covered | 90% | leg 99.42%, 97.15%; top 99.36%, 97.86% | leg b7452e8, run 300; top 7125a96, run 290 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); survivors pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan, and two in the shift memory, which the tests of dc13c95 answer (run 295) | 7125a96, run 290 |
+| RTL lines and branches covered | 90% | leg 99.42%, 97.15%; top 99.36%, 97.86% | leg b7452e8, run 300; top 2329bf9, run 304 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); survivors pec_clock_gate.sv:17 and pec_snapshot.sv:154, as in the test plan | 2329bf9, run 304 |
 | mutants caught, leg | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20); survivor the equivalent pec_lane_mac.sv:267 (with the tests of 7125a96: 96.7% and 90%, run 294) | b7452e8, run 300 |
 
 The die is 502.2 x 251.1 um, larger than the first estimate of 460 x 230 um,
