@@ -226,8 +226,43 @@ once sign-off's reading was known. The other stages of the flow still read
 the SDC before their parasitics.
 
 ``make ci`` passed all 18 steps in a clean clone of b026ab7 with an empty
-HOME (run 302), and the leg's sign-off passed again in ``make -j 2 signoff``
-from a clean clone of 2329bf9 (run 303).
+HOME (run 302). ``make -j 2 signoff`` from a clean clone of 2329bf9 ran
+both sign-offs to SIGNOFF PASS (runs 303 and 304) and the project's own
+steps (run 305)::
 
-Not done: the top's ``signoff run`` on this RTL, which that make is
-running, and a ``make signoff`` that has finished.
+    SIGNOFF PASS pec_leg: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS pec_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FAIL correlation-leg in 220 s (build/signoff/logs/correlation-leg.log)
+    FAIL correlation-top in 114 s (build/signoff/logs/correlation-top.log)
+    FAIL margins-leg in 1 s (build/signoff/logs/margins-leg.log)
+    FAIL margins-top in 1 s (build/signoff/logs/margins-top.log)
+    11 passed, 4 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - leg
+     - top
+   * - setup at SS, sign-off
+     - +3.02 ps
+     - +2.64 ps
+   * - hold at FF, sign-off
+     - +7.03 ps
+     - +8.15 ps
+   * - IR drop, sign-off
+     - 0.411%
+     - 1.397%
+   * - power, sign-off
+     - 72.71 mW
+     - 326.06 mW
+   * - mutants caught
+     - 30 of 30, 19 of 20 (run 300)
+     - 29 of 30, 19 of 20
+
+Flat timing over both levels reads setup +2.3 ps at SS and hold +7.8 ps at
+FF. The four failing steps are the correlation of both levels, whose M2
+estimate is still far over the extraction, and the stage margins: at the
+leg its global route and Vt swaps, which read this layout 15 ps worse than
+run 269's, and at the top the patch session, as on the earlier top. They
+stand in ``signoff/pending`` with this layout's figures.

@@ -112,9 +112,9 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Size: the leg has 49,682 cells at synthesis against the plan's 27,000
   (the locked bar is 54,000), and the top's own logic 24,467 against 14,000
   (bar 28,000).
-- The bench's twelve runs took 41 s (leg, run 294) and 42 s (top, run 290)
-  together by sign-off's figure, and 45 to 52 s in other runs on a loaded
-  machine, against the 40 s that sign-off asks for them.
+- The bench's twelve runs took 41 s together at each level by sign-off's
+  figure in `make -j 2 signoff` (runs 303 and 304), and 40 to 52 s in other
+  runs on a loaded machine, against the 40 s that sign-off asks for them.
 
 Every timing figure on a path to or from an SRAM macro rests on views
 derived from the macros' typical views with the kit's own corner ratios
