@@ -125,9 +125,9 @@ of the bench are in the test plan (`doc/verification.rst`).
 
 Figures from the databases are at SS 0.63 V 100 C for setup and FF for hold,
 with the platform's extraction rules and the fitted layer table. The run
-numbers are rows of `runs/runs.csv`. Both levels' rows are of their layout on the RTL of 6f18d58 (runs 280 to
-305, `runs/close_windows.rst`); figures of other layouts are in the other
-records under `runs/`.
+numbers are rows of `runs/runs.csv`. Both levels' rows are of their layout
+on the RTL of 6f18d58 (runs 280 to 305, `runs/close_windows.rst`); figures
+of other layouts are in the other records under `runs/`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -152,9 +152,9 @@ records under `runs/`.
 | capacitance and delay correlation, top | 10% per layer, 5% on 500 paths | not met: M2 +42.9%, M3 +14.4%, M4 -21.9%, M5 +31.6%, M6 -23.5% (M7 +0.7%); 25 of 500 paths over 5% (worst -9.89%) | 2329bf9, run 305 |
 | each stage's setup slack less its margin, against sign-off's | within 20 ps | not met: leg at the global route (48.9 ps off +3.0 ps) and the Vt swaps (25.5 ps off), every other stage within 11.8 ps; top at the ECO's patch session (114.0 ps off +2.6 ps), every other stage within 8.2 ps | 2329bf9, run 305 |
 | power at the specification's workload |  | leg 72.71 mW, top 326.06 mW (estimates: SRAM power from typical views) | 2329bf9, runs 303 and 304 |
-| cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 9a472fe, bench of run 188 and by hand |
-| receive-to-cancelled latency | at most 10 sclk cycles | 9 | 9a472fe, bench |
-| stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2fc19e8, bench |
+| cancelled-stream throughput | at least 102.4 MS/s | 102.4 MS/s | 2329bf9, bench of run 304 |
+| receive-to-cancelled latency | at most 10 sclk cycles | 9 | 2329bf9, bench of run 304 |
+| stream lead or lag with all six streams running | up to 8 samples, no loss | 0 to 8 on every input, no OVERFLOW, every cancelled sample as the model's (streams run, lead case) | 2329bf9, bench of run 304 |
 | window placement on the three and jump plants | both taps of every reflection in a window | every leg of the fixed plants, 34.8 to 37.5 dB; of drawn plants, with every tap in a window through the last 2048 samples: 384 of 384 chain legs (27.3 to 37.8 dB), 382 of 384 close legs (not met on two, 6.6 and 8.0 dB), 256 of 256 legs with a pair 6 to 8 lags apart (30.2 to 37.7 dB), 64 of 64 without (34.7 to 38.3 dB), and 96 of 96 legs of the six close plants that failed before (33.7 to 37.7 dB) | model of 2a69577, run 261 |
 | leg cells (synthesis) | 54,000 (27,000 planned) | 49,682 | 80dc3ca, run 280 |
 | top's own cells (synthesis) | 28,000 (14,000 planned) | 24,467 | 7125a96, run 291 |
