@@ -255,13 +255,13 @@ the leg's survivors further on and the narrow-gap tests, the twelve runs
 simulate 751 us. The narrow-gap tests add 38 us to the resets run, which
 took 1 to 4 s longer in three timings. The tests of the newer window rules
 add 5,662 frames, and the resets run then simulates 183 us instead of
-112 us. Sign-off's bench check has not yet timed the runs with them. Before
-them, it timed the runs at 45.7 s together at the top and 46.2 s at the leg, while the other
-level's build and other jobs ran (load average about 15). Run again one at
-a time they took 29 to 34 s, and the runs without the narrow-gap tests,
-timed alongside, 28 to 45 s. The figure moves with the machine's load by
-more than the tests add, so the bench has little time left for more, and
-the top's mutant run has not been repeated with these tests. With the cases
+112 us. With every test in place, on the RTL of 6f18d58, sign-off's bench
+check timed the twelve runs at 41 s together at each level in ``make -j 2
+signoff`` (runs 303 and 304), and at 40 to 52 s in other runs on a loaded
+machine, so the bench has little time left for more. Sign-off's mutant runs
+with every test in place caught all mutants at the leg but the equivalent
+``pec_lane_mac.sv:267`` (run 300) and all at the top but
+``pec_snapshot.sv:154`` and ``pec_clock_gate.sv:17`` (run 304). With the cases
 of dc36a6c and without the narrow-gap tests, the RTL of 95fc38f, before the
 narrow-gap rules, passes ten runs at both levels and fails the streams and
 shift runs. The first wrong sample is sample 513 of stream 0 in the streams
@@ -438,7 +438,8 @@ and no lane may shift, so no window moves.
 
 Each of the three mutants was run by number on a bench built from the
 mutant netlists of those runs, and each fails the resets run at the check
-named above. Sign-off's mutant runs have not been repeated with these tests.
+named above. Sign-off's later mutant runs draw from later RTL, and on
+6f18d58 none of their survivors is one of these three (runs 300 and 304).
 
 The cases meet each of the three narrow-gap rules of the move decision
 (specification, section Move decision) only once or twice, so the resets
@@ -665,6 +666,12 @@ runs pass (runs 157 and 164), and so do the floorplan, SLVT, scan flush,
 four-state, flat timing, added IR and the leg's stage margins; the
 correlation record (the leg's M2 and M4 capacitance) and the top's stage
 margins (placement, tree and global route) fail.
+
+On the RTL of 6f18d58, ``make ci`` in a clean clone of b026ab7 passed 18 of
+18 steps (run 302), and ``make -j 2 signoff`` from a clean clone of 2329bf9
+ran every step: both sign-off runs pass (runs 303 and 304), and so do the
+floorplan, SLVT, scan flush, four-state, flat timing and added IR checks;
+the correlation of both levels and the stage margins of both fail (run 305).
 
 Known weaknesses
 ----------------
